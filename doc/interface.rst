@@ -135,15 +135,19 @@ The issue order follows these rules, and is free beyond them:
 * Lookups of a bank issue in the order in which they reached the west edge, and so do notices.
 * A notice for a line issues before any lookup of the same line that reached the west edge in the same or a later cycle.
 * A lookup that reached the west edge before a notice of the same line may issue before or after it; both outcomes are correct.
-* A notice or register read waiting in a bank issues after at most four further lookups of that bank.
+* At most four lookups of a bank issue ahead of a notice or an entry read after it reached the bank; a waiting entry read goes before waiting notices.
 * Lookups and notices of different lines are taken in any order that keeps the rules above.
 
 Responses of one bank leave the east edge in issue order.
 Responses of different banks may leave in any order.
 A back-invalidation always leaves in the flit of the lookup that chose its victim, so before the response to any later lookup of the same line.
 
-The mesh must keep one rule of its own: a module sends a request for a line only after its earlier notice for that line was accepted on the notice link.
-Without it, a notice held in the router behind a later re-request would clear the module's presence after the lookup had set it.
+The mesh must keep two rules of its own, because the slice cannot tell a stale message from a current one:
+
+* A module sends a request for a line only after its earlier notice for that line was accepted on the notice link. Otherwise a notice held in the router behind a later re-request would clear the module's presence after the lookup had set it.
+* A module sends no notice for a line while its own request for that line has no response. Otherwise a notice of an old shared copy could issue after the module's read-exclusive and clear the bit of the new owner.
+
+With both rules, a lookup and a notice of the same line from one module are never in the slice together, and the free orders above only concern different modules.
 
 Request link (west)
 -------------------
@@ -224,7 +228,7 @@ Eviction-notice link (west)
    * - [63:47]
      - reserved, ignored
 
-The slice holds 16 notice credits, returned all at once after the sweep (one per cycle) and then one for each notice that issues in its bank.
+The slice holds 16 notice credits. After the sweep it returns all 16, one per cycle, and later one for each notice that issues in its bank, at most four cycles after the issue.
 
 Response link (east)
 --------------------
@@ -273,14 +277,14 @@ Response link (east)
 
 Every lookup produces exactly one response flit.
 The slice sends a flit only while it holds a response credit from ``rsp_credit``, and uses one per flit.
-The home agent may grant up to 31 credits outstanding; 16 already allow one flit per cycle.
+The home agent must not have more than 31 credits outstanding at the slice.
 Credits are counted from the third mclk edge after reset release (below), independently of the sweep, so the home agent can grant its credits right after reset.
 
 Latency
 -------
 
 A lookup that meets no contention has its response flit on the east pins exactly 8 cycles after its request flit was on the west pins: a request with ``req_valid`` high in cycle c gives ``rsp_valid`` high in cycle c + 8.
-No contention means that the bank has no queued or waiting operation ahead of the lookup, its write buffer has room, its response queue and the east queue are empty and a response credit is held.
+No contention means, as seen at the ports, that every earlier request has had its response, no notice was accepted in the 16 cycles before, and the slice holds at least one response credit.
 Under contention a response is later, never earlier.
 
 Register access (north, AHB-Lite slave on fclk)
@@ -407,7 +411,8 @@ A write to a read-only register gets the ERROR response.
      - eleven 32-bit event counters, below
 
 INJECT arms a parity error.
-The next tag write of the chosen bank inverts the parity bit of every way that it writes and that the mask selects, and the armed bit then clears.
+The next update of the chosen bank (the next lookup or notice that writes its set) makes every way that it writes and that the mask selects fail, and the armed bit then clears, also when the update writes none of the selected ways.
+Every later operation of that bank sees those ways failed, and the stored word has its parity bit inverted.
 A write with [31] low disarms.
 
 A write to ENTRY_CMD ends only when the entry has been read into ENTRY_LO, ENTRY_HI and ENTRY_STATUS.
@@ -484,7 +489,7 @@ We call edge 1 the first rising edge of a clock at which its reset is sampled hi
 Mesh reset alone (``mrst_n``):
 
 * Minimum low time: 4 mclk cycles.
-* Every mesh queue, the pipelines, the counters, INJECT and the credit counters clear; flits and notices in flight are lost.
+* From the first mclk edge after ``mrst_n`` falls, ``rsp_valid``, ``req_credit`` and ``evn_credit`` are low. Every mesh queue, the pipelines, the counters, INJECT and the credit counters clear; flits and notices in flight are lost.
 * ``rsp_credit`` is counted when high at edge 3 or later.
 * The sweep then writes every set of every bank (256 write slots). After it the slice returns 16 request credits and 16 notice credits, the first of them no later than edge 272. Flits may be sent from the cycle after the first credit.
 * Until then ``rsp_valid``, ``req_credit`` and ``evn_credit`` stay low, and flits on ``req_valid`` and ``evn_valid`` are ignored.
@@ -494,10 +499,10 @@ Mesh reset alone (``mrst_n``):
 Fabric reset alone (``frst_n``):
 
 * Minimum low time: 4 fclk cycles.
-* The AHB slave, SCRATCH and the fabric side of the handshake clear. Mesh traffic and mesh registers are untouched.
+* From the first fclk edge after ``frst_n`` falls, the AHB slave, SCRATCH and the fabric side of the handshake are in reset. Mesh traffic and mesh registers are untouched.
 * During reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and address phases are ignored. The first address phase taken is one sampled at edge 3.
-* A mesh register write in progress when ``frst_n`` falls may or may not take effect.
+* A mesh register write in progress when ``frst_n`` falls may or may not take effect, and a read in progress is abandoned. After the reset the first mesh access waits until the mesh side has dropped its acknowledge.
 
 Both resets together: both descriptions apply, each in its own domain.
 
-In scan shift (``scan_en`` high) the SRAM chip enables are held off, so the arrays keep their content but the pipeline state is lost; a mesh reset follows any scan test.
+In scan shift (``scan_en`` high) the SRAM chip enables are held off, so shifting leaves the arrays alone, while capture cycles may write them. A mesh reset follows any scan test.

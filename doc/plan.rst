@@ -1,0 +1,876 @@
+Kythira-SF plan
+===============
+
+Kythira-SF is the snoop filter of one home slice of a 64-core processor.
+It tracks which of the chip's 32 two-core modules may hold each line of the slice's share of memory, so that the home agent snoops only those modules.
+Each of eight banks holds 256 sets of WAYS ways (12 planned), and the top steers requests to the banks and merges their responses onto one east port.
+What is seen at the ports and registers is specified in the Kythira-SF interface note.
+This plan gives the structure behind it, the reasons for it and the sizes that follow from it.
+
+Addresses and entries
+---------------------
+
+The line address, the bank and set indices, the predictor region and the entry word are defined in the interface note, sections Addresses and Entry format.
+A bank receives LA[41:8] and stores the tag LA[41:16] with the state, the activity count, the presence vector and an even parity bit, which fill the 64-bit word of one ``fakeram_256x64`` exactly.
+The bank never needs LA[7:5], because the bank number, the set and the tag determine the line.
+The top rebuilds LA[15:8] and then LA[7:5] of a back-invalidated line at M1.
+
+Both indices fold tag bits in.
+With plain indices (set LA[15:8], bank LA[7:5] ^ LA[10:8] ^ LA[13:11]) two ordinary cases go wrong:
+
+* 32 modules that each own a buffer aligned to 4 MB present lines with LA[15:0] equal at every offset, so the lines at one offset of all 32 buffers fall into one set of one bank.
+  32 lines then compete for 12 ways, and every allocation back-invalidates a line in use.
+* A stride of 1 MB or more keeps LA[13:0] fixed, so the whole stream goes to one bank, which serves it at half rate.
+
+The folded set index also takes in LA[31:16], and the folded bank index every 3-bit group up to LA[41], so both cases spread.
+The middle byte of the set index is bit-reversed so that equal values in the two tag bytes do not cancel.
+
+A predictor region (LA[41:12], 256 KB) holds 128 of the slice's lines, exactly 16 in every bank.
+Each predictor entry is therefore trained by several lines in each bank, and a wrong prediction for one line is corrected by its neighbours.
+
+Operations
+----------
+
+Every bank operation reads a whole set and both predictor entries of its region in one read slot, and writes the changed ways in one later write slot.
+The exact rules for the new entry, the result codes and the counters are in the interface note, section Operations.
+The outcomes are summarized here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Set and predictor
+     - Seen at the ports
+   * - Lookup, clean hit
+     - The way gets the new presence, state and count 7 - D. A hit on a way at count 7 trains the region up.
+     - Result 0 with the state and presence before the lookup.
+   * - Lookup, miss, a clean invalid way exists
+     - The lowest clean invalid way is allocated. Every other clean valid way ages by one.
+     - Result 1, or result 2 when the set holds a failed way.
+   * - Lookup, miss, no clean invalid way
+     - The victim is replaced and the victim pointer moves past it. Every other clean valid way ages by one.
+     - Result 1 or 2, with the victim's line and presence as a back-invalidation in the same flit.
+   * - Lookup, every way failed
+     - Nothing is written.
+     - Result 2.
+   * - Notice, clean match, other modules remain
+     - The module's presence bit is cleared.
+     - No response. One notice credit is returned when the notice issues.
+   * - Notice, clean match, last module
+     - The way becomes invalid and the region trains (down below count 7, up at 7).
+     - As above.
+   * - Notice, no clean match
+     - Nothing is written.
+     - Counted as a notice miss.
+   * - Entry read
+     - Nothing is written.
+     - ENTRY_LO, ENTRY_HI and ENTRY_STATUS.
+   * - Parity injection
+     - The selected ways of the next tag write get inverted parity and are failed from then on.
+     - The failed ways are reported as present in every module.
+   * - Reset sweep
+     - Every way is written as zero, every predictor word as 0x22222222, and every victim pointer is cleared.
+     - Credits are returned after it.
+
+A failed way is never cleared by the register block.
+The line that it tracked is unknown, so clearing it would report the modules that hold that line as absent.
+It stays failed, and reported as present in every module, until the sweep of the next mesh reset rewrites it.
+
+Predictor
+---------
+
+Each bank has two tables of 2,048 four-bit entries, T0 and T1, one ``fakeram7_256x32`` each.
+Their index hashes, the entry layout and the reset value are given in the interface note, section Predictor.
+The two hashes mix the region bits differently, so two regions that collide in one table rarely collide in the other, and the sum D = e0 + e1 (clamped to 1 to 7) is rarely wrong in both.
+
+D is the predicted remaining life of a line of the region, counted in allocations to its set.
+A line that is allocated or hit gets count 7 - D, and every allocation in the set ages the other clean valid ways by one, so a line reaches 7 (predicted dead) after D allocations without a touch.
+D never goes below 1, so a line is never predicted dead at the moment it is touched.
+
+Training is an up-down rule on both entries:
+
+* A notice that invalidates a way below count 7 steps both entries down, because the line died before its prediction.
+* A notice that invalidates a way at count 7, or a lookup that hits a way at count 7, steps both entries up, because the line outlived its prediction.
+
+Every operation reads both entries in its read slot, so training costs no read.
+The write waits in a single training register for the next write slot, and a training that finds the register full is dropped.
+A training write can overwrite a later update of the same word.
+We accept both losses because training is statistical and the predictor port then never stalls the pipeline.
+The sweep writes 0x22222222, so every region starts at D = 4, the middle of the range.
+
+Victim choice
+-------------
+
+A miss in a set without a clean invalid way replaces a clean valid way.
+The victim is the first way at count 7 at or after the set's victim pointer, wrapping at WAYS.
+With no way at 7 it is the first way of the highest count at or after the pointer.
+The pointer then moves to the way after the victim.
+
+Ways reach 7 roughly in the order in which they were last touched, so scanning from a pointer that follows the last victim takes dead lines oldest first.
+A fixed tie-break to the lowest way does the opposite.
+In a full set with D = 7 it cycles the victims through the low ways and evicts the newest dead lines there, while the high ways keep old dead lines for thousands of allocations.
+
+The pointers take 4 bits for each of 256 sets, 1,024 flops a bank.
+They are flops rather than a field of the entry because they change on every allocation and must be forwarded with the set image.
+A clean invalid way is taken without moving the pointer.
+A victim at count 7 is counted as a dead victim and any other victim as a live one, and the workload compares both counts with the reference model.
+
+Order
+-----
+
+The order rules are those of the interface note, section Order.
+The bank keeps them as follows:
+
+* Lookups wait in a FIFO and notices in another, so each kind issues in arrival order.
+* A lookup and a notice that reach the west edge in the same cycle reach their bank in the same cycle, because both take I0 and I1.
+* B0 compares the oldest lookup with every queued notice and with a notice that arrives in the same cycle.
+  While a notice of the same line is queued, the lookup waits and the notices issue ahead of it.
+* Lookups and notices of different lines, and a notice that arrived after a lookup of its line, are ordered only by the issue priority of the bank pipeline.
+
+The slice cannot keep one rule alone.
+A module must send a request for a line only after its earlier notice for that line was accepted on the notice link.
+The case that forces it is this:
+
+#. Module 9 evicts line Y and sends notice N.
+#. Module 9 misses on Y again and sends lookup L, which overtakes N in the router because the two links are separate.
+#. L reaches the slice first and sets presence bit 9.
+#. N arrives and clears bit 9.
+
+Module 9 now holds Y without a presence bit, and a later read-exclusive of Y from another module does not snoop it.
+The slice sees the same messages as in the legal order (L, then an eviction, then N), so it cannot detect the fault.
+
+Partition ports
+---------------
+
+``sf_bank`` is hardened once and placed eight times (``u_bank0`` to ``u_bank7``).
+It knows nothing of its bank number.
+Every output is driven from a flop, and every input goes to at most a few gates before its first flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mclk``
+     - in
+     - 1
+     - mesh clock
+   * - ``mrst_n``
+     - in
+     - 1
+     - mesh reset, already synchronized by the top, active low, synchronous
+   * - ``lk_valid``
+     - in
+     - 1
+     - a lookup for this bank
+   * - ``lk_line``
+     - in
+     - 34
+     - LA[41:8]
+   * - ``lk_module``
+     - in
+     - 5
+     - requesting module
+   * - ``lk_excl``
+     - in
+     - 1
+     - read-exclusive
+   * - ``lk_txn``
+     - in
+     - 16
+     - transaction tag
+   * - ``ev_valid``
+     - in
+     - 1
+     - a notice for this bank
+   * - ``ev_line``
+     - in
+     - 34
+     - LA[41:8]
+   * - ``ev_module``
+     - in
+     - 5
+     - evicting module
+   * - ``ev_issued``
+     - out
+     - 1
+     - a notice issued in this cycle (one notice credit to return)
+   * - ``rs_valid``
+     - out
+     - 1
+     - a response in this cycle
+   * - ``rs_txn``
+     - out
+     - 16
+     - transaction tag
+   * - ``rs_result``
+     - out
+     - 2
+     - result, coded as in the response flit
+   * - ``rs_state``
+     - out
+     - 2
+     - state before the lookup
+   * - ``rs_presence``
+     - out
+     - 32
+     - presence before the lookup
+   * - ``rs_binv_valid``
+     - out
+     - 1
+     - back-invalidation valid
+   * - ``rs_binv_tag``
+     - out
+     - 26
+     - victim's tag, LA[41:16]
+   * - ``rs_binv_set``
+     - out
+     - 8
+     - victim's set index
+   * - ``rs_binv_presence``
+     - out
+     - 32
+     - victim's presence
+   * - ``rs_credit``
+     - in
+     - 1
+     - the top's response queue of this bank freed one entry
+   * - ``mt_valid``
+     - in
+     - 1
+     - one-cycle request for an entry read; the top holds one outstanding at most
+   * - ``mt_set``
+     - in
+     - 8
+     - set of the entry read
+   * - ``mt_way``
+     - in
+     - 4
+     - way of the entry read, below WAYS
+   * - ``mt_hi``
+     - in
+     - 1
+     - return word bits [63:32] instead of [31:0]
+   * - ``mt_done``
+     - out
+     - 1
+     - one-cycle end of the entry read
+   * - ``mt_data``
+     - out
+     - 32
+     - the selected half of the entry word, valid with ``mt_done``
+   * - ``mt_failed``
+     - out
+     - 1
+     - the entry failed parity, valid with ``mt_done``
+   * - ``inj_arm``
+     - in
+     - 1
+     - parity injection armed for this bank
+   * - ``inj_mask``
+     - in
+     - 12
+     - ways whose parity the next tag write inverts
+   * - ``inj_taken``
+     - out
+     - 1
+     - one-cycle pulse: the injection was applied
+   * - ``evt``
+     - out
+     - 11
+     - event pulses, bit i for counter i of the register map, in counter order
+   * - ``ready``
+     - out
+     - 1
+     - the sweep has finished
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, opens the clock gates
+   * - ``scan_in``
+     - in
+     - 12
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - chain outputs, tied low in the RTL and driven by the stitched chains
+
+The bank holds a 16-entry lookup queue and a 16-entry notice queue, so that every credit of the slice can land on one bank.
+It starts with 4 response credits, one for each entry of its response queue at the top, and issues a lookup only while it holds one. ``rs_credit`` returns them.
+
+The injection is applied once per high period of ``inj_arm``, to the first tag write after it rises.
+That is the first operation whose B2 insert writes at least one way.
+The selected ways that it writes are marked failed in its write-buffer entry and in the B2 forward, and the drain inverts their parity bit.
+Every later operation of the set then sees them failed, whether it reads the macros or the buffer, and never writes them.
+
+An entry read returns the word that the next lookup of the set would see.
+For a word taken from the write buffer the bank computes the parity bit of the selected way in B2, and inverts it for a way marked failed.
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0
+     - Issue: a read slot for a lookup, a notice or an entry read, else a write slot that drains the write buffer. Set and predictor indices; macro address and controls registered at the macro pins.
+   * - B1
+     - Macro read. Parity, per-way tag compare, forwarding of the youngest write-buffer entry of the same set. Per-way results registered.
+   * - B2
+     - Hit or victim, the new set image and victim pointer, forwarding from the operation one cycle ahead in the same set, write-buffer insert at the end of the cycle.
+   * - B3
+     - Response and back-invalidation registered at the partition pins.
+
+The macros are single-port, so a cycle is either a read slot, in which all WAYS tag macros and both predictor macros are read, or a write slot.
+The macro timing model is typical only (218 ps from clock to read data), so the B1 budget rests on an estimate until a slow-corner model exists.
+
+Forwarding
+~~~~~~~~~~
+
+An operation can read a set that an earlier operation has updated but not yet written to the macros.
+Let d be the distance in issue cycles between two operations of one set.
+Two forwards cover every d:
+
+* d = 1. The later operation is in B1 while the earlier one is in B2, so neither the macros nor the write buffer hold the update yet.
+  In B2 the later operation takes the earlier set image from the B2 forward.
+* d of 2 or more. The earlier image was inserted into the write buffer at the end of its B2, which is no later than the cycle before the later operation's B1.
+  The B1 search finds it. The youngest entry of the set is taken, because every image already contains the older updates of its set.
+* An entry stays visible to the B1 search until its drain has written the macros.
+  An operation that reads the macros after that write sees the update there.
+
+The insert is at the end of B2 and not in B3, and parity is computed on the drain path to make room for it.
+With the insert in B3 an operation at d = 2 would find the update in neither place.
+
+An update changes the tag of one way at most, and the new tag is always the operation's own.
+The tag match for the B2 forward is therefore computed in B1 from the two requests.
+The forward carries the whole set image: tags, states, counts, presence, the failed marks and the victim pointer.
+
+Write buffer
+~~~~~~~~~~~~
+
+The write buffer holds 4 whole-set images, each with a write mask of ways.
+A read issues only while the buffer has a free entry for it and for every operation in B1 and B2, otherwise the slot drains the oldest entry.
+The reservation is made for every read, including one that will write nothing (a notice miss or an entry read), which releases its entry in B2.
+Without the reservation a notice that takes a slot ahead of a drain can push the inserts in flight past the size of the buffer.
+
+With B1 and B2 both busy a read needs three free entries, so three is the least depth at which a bank alternates reads and drains at its full rate.
+We use four, so that an idle bank can take four reads on consecutive cycles.
+That burst matches the four response credits and the bound of four lookups.
+
+Issue priority
+~~~~~~~~~~~~~~
+
+Every queued notice, and the entry read, counts the lookups that issue while it waits, up to four.
+A read slot goes to the first of these that can use it:
+
+#. The entry read, if its count has reached four.
+#. The oldest notice, if its count has reached four.
+#. The oldest lookup, if it holds a response credit and no queued notice of its line is ahead of it.
+#. The entry read.
+#. The oldest notice.
+
+A slot that none of them can use drains the write buffer.
+The top holds one entry read outstanding at most, so giving it precedence over notices cannot starve them, and it never waits behind a long notice queue.
+
+Lookups come first because the home agent expects their answers at a fixed cycle.
+Without a bound, a continuous stream of lookups to one bank would hold that bank's notices and entry reads for ever.
+The waiting notices keep their notice credits, and the 16 credits are shared by all banks.
+Once all of them sit in the starved bank no notice reaches any bank, and a waiting entry read holds the AHB-Lite bus in wait states.
+With the bound no notice waits for more than four lookups, besides the notices ahead of it and the entry read, so under any lookup stream every bank keeps draining its notices.
+
+Response credits
+~~~~~~~~~~~~~~~~
+
+A lookup takes one of its bank's 4 response credits when it issues in B0.
+The credit comes back on ``rs_credit`` when the response leaves the bank's queue at M0.
+Without contention the loop is six cycles:
+
+* The lookup issues in B0 in cycle k.
+* Its response passes M0 in cycle k+4 and frees its queue entry at the end of that cycle.
+* ``rs_credit`` is high at the partition pin in cycle k+5.
+* The credit can be used in B0 in cycle k+6.
+
+At one operation every two cycles a bank needs three credits for a six-cycle loop, and the fourth covers the burst of four reads.
+When the east port is held back the queue fills, the credits run out and lookups wait in their queue.
+
+Notices never wait on the response path.
+The home agent may withhold ``rsp_credit`` until outstanding back-invalidations have completed, and a module can need to send an eviction notice before it completes one.
+If a lookup without a response credit blocked the pipeline, the notices behind it could not issue and ``rsp_credit`` would never return.
+A lookup without a credit therefore waits in its queue, and notices, which make no response, issue past it.
+
+Stalls and rate
+~~~~~~~~~~~~~~~
+
+The bank stalls only in these cases:
+
+* The write-buffer reservation turns a read slot into a drain.
+* A lookup waits for a queued notice of its line.
+* A lookup waits for a response credit.
+* Nothing issues while the reset sweep runs.
+
+Every operation takes one read slot and one write slot, so a bank serves one operation every two cycles at most.
+The slice's one lookup and one notice per clock, spread over eight banks by the hashed index, use half of that capacity.
+A stream confined to one bank runs at half rate, held back by the credits and never lost.
+That is the cost of single-port macros, and we accept it.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I0
+     - request and notice flits registered at the west pins
+   * - I1
+     - bank hash; request and notice buses registered once for each half of the die, with a valid for each bank
+   * - B0 to B3
+     - in the partition
+   * - M0
+     - each half's four bank responses queued (4 entries a bank) and merged into one stream
+   * - M1
+     - the two streams merged, the back-invalidated line rebuilt, the east flit registered at the pins
+
+Banks 0 to 3 form the south row and banks 4 to 7 the north row, each numbered west to east.
+The west half holds banks 0, 1, 4 and 5, the east half banks 2, 3, 6 and 7.
+
+The request bus and the notice bus are each one broadcast bus with a valid for each bank.
+They are registered at I1 once for each half, so no I1 wire spans more than about half the die.
+M0 merges the four response queues of its half round-robin into the half's stream register, and M1 merges the two streams the same way into the east flit register.
+An east flit leaves only while the slice holds a response credit from ``rsp_credit``.
+While it waits, M1 takes nothing, the stream registers hold, and responses wait in the bank queues at M0.
+These registers are the east queue of the interface note.
+The signal by which M1 takes a flit from the west stream spans half the die in one cycle.
+If it misses timing, a queue of two entries for each half at M1, with a registered ready, replaces it without a change at the ports.
+A response and its back-invalidation travel as one entry from B3 to the east pins, so a back-invalidation always leaves in the flit of the lookup that chose its victim.
+Each bank's queue is a FIFO and the merges never reorder within a bank, so responses of one bank leave in issue order.
+
+Latency
+~~~~~~~
+
+Every stage ends in a register, so a lookup without contention takes one cycle a stage.
+Counted from the cycle c in which its request flit is on the west pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - c
+     - I0
+     - flit captured at the west pins
+   * - c+1
+     - I1
+     - bank hash, request registered for its half
+   * - c+2
+     - B0
+     - issue, macro address registered at the macro pins
+   * - c+3
+     - B1
+     - macro read, parity, tag compare
+   * - c+4
+     - B2
+     - hit or victim, new set image
+   * - c+5
+     - B3
+     - response registered at the partition pins
+   * - c+6
+     - M0
+     - merge within the half
+   * - c+7
+     - M1
+     - merge of the halves, line rebuilt, east flit registered
+   * - c+8
+     -
+     - ``rsp_valid`` and ``rsp_flit`` on the east pins
+
+The latency is 8 cycles for every bank, against the specification's bound of 10.
+The home agent expects the answer at a fixed cycle, so the interface note gives it as one number.
+We keep the two spare cycles in reserve for the spine wires, in case placed timing or the late kit update needs them.
+Using one changes the number in the interface note.
+
+Credits and queues
+------------------
+
+A request credit covers its lookup from the west pins until its flit leaves the east edge, so no more than 16 lookups are ever in the slice.
+A notice credit covers its notice until it issues in its bank.
+Every queue is covered by credits, by the write-buffer reservation or by a hold, so none can overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+     - Covered by
+   * - lookup queue, each bank
+     - 16
+     - the slice's 16 request credits
+   * - notice queue, each bank
+     - 16
+     - the slice's 16 notice credits
+   * - write buffer, each bank
+     - 4
+     - the reservation at B0
+   * - response queue, each bank, at M0
+     - 4
+     - the bank's 4 response credits
+   * - stream registers at M0 and east flit register at M1
+     - 1 each
+     - a hold from M1, which leaves the responses in the response queues
+   * - notice credits to return, at the west end
+     - counts to 16
+     - at most 16 notices between the west pins and their issue
+   * - training register, each bank
+     - 1
+     - a training that finds it full is dropped
+
+Request credits
+~~~~~~~~~~~~~~~
+
+The request credit loop without contention has three parts:
+
+* 8 cycles from a flit on the west pins to its flit on the east pins.
+* 2 cycles for the credit to travel from M1 at the east end to the ``req_credit`` flop at the west pins, through one register in the middle of the spine, so ``req_credit`` is high two cycles after the flit's ``rsp_valid``.
+* The router's turnaround, from the cycle in which ``req_credit`` is high to the cycle in which a flit that uses the credit is on ``req_valid``.
+
+The router's turnaround is not ours to measure.
+We assume it is at most 4 cycles.
+The loop is then at most 14 cycles, and one lookup per clock needs one credit for every cycle of the loop.
+16 credits leave two cycles to spare, and still sustain one lookup per clock with a turnaround of up to 6 cycles.
+
+Notice credits
+~~~~~~~~~~~~~~
+
+A notice on the west pins in cycle c issues in B0 in cycle c+2 without contention.
+``ev_issued`` is high at the partition pin in c+3, and ``evn_credit`` is high at most four cycles after the issue, through one register near the bank's half, the count at the west end and the output flop.
+With the same router assumption the loop is at most 10 cycles.
+16 credits therefore sustain one notice per clock while notices wait in their banks no more than six cycles on average.
+Several banks can issue notices in one cycle, and ``evn_credit`` returns one a cycle, so the west end counts the credits still to return.
+
+After the sweep both credit counts go out one a cycle.
+Equal counts of 16 also let every credit of each kind land on one bank, which sets the size of the lookup and notice queues.
+
+Resets
+------
+
+``mrst_n`` and ``frst_n`` are asserted asynchronously and released through a two-flop synchronizer in their own domain.
+Registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Every valid bit of a queue or pipeline stage has a reset, so one edge in reset clears it.
+The top carries the synchronized mesh reset to the partitions through one more register.
+
+Sweep
+~~~~~
+
+The SRAMs hold random data at power-on and after a scan test, and about half of the words fail parity.
+Nearly every set would then hold a failed way, and every miss would report all 32 modules.
+After every release of the mesh reset each bank therefore runs a sweep of 256 write slots.
+Slot s writes word s of every tag macro as zero (an invalid way with good parity) and word s of both predictor macros as 0x22222222.
+The victim pointers clear with the reset.
+Nothing else issues during the sweep, and the bank raises ``ready`` when it ends.
+The top returns request and notice credits only once all eight banks are ready.
+
+Edge 1 is the first mclk edge at which the synchronizer samples ``mrst_n`` high.
+The top leaves reset after edge 2, so the ``rsp_credit`` flop counts from edge 3, and the partitions leave reset one edge later.
+The sweep ends near edge 260, and the first credit goes out near edge 264 after ``ready`` has crossed the spine.
+The interface note's bound of edge 272 leaves about eight cycles for registers that the layout may add.
+
+``rsp_credit`` is counted independently of the sweep.
+A home agent that grants its credits right after reset would otherwise lose them during the sweep, and the slice would never send a flit.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``mrst_n``
+     - 4 mclk cycles (3.5 ns)
+     - The mesh synchronizer gets at least two clean samples, even when an edge falls on the transition. The fabric side also synchronizes ``mrst_n`` to answer ERROR, and 3.5 ns exceeds one fclk period (2.5 ns) by about 1 ns, so it always samples the reset low.
+   * - ``frst_n``
+     - 4 fclk cycles (10 ns)
+     - The fabric synchronizer gets at least two clean samples, as for ``mrst_n``. The request flop of the register handshake is then held low for at least 10 ns, far longer than the two mclk cycles (1.7 ns) that the mesh side needs to see it, so the mesh side always ends the old handshake.
+
+What a reset of one domain alone does is specified in the interface note, section Clocks, resets and test.
+In short:
+
+* A mesh reset clears every mesh queue, pipeline, counter and credit count, and loses the traffic in flight.
+  The fabric side keeps answering, with ERROR for mesh registers and 0 in STATUS[0].
+* A fabric reset clears the AHB-Lite slave, SCRATCH and the fabric side of the handshake.
+  Mesh traffic and mesh registers are untouched.
+
+Two hazards of the crossing need care in the RTL:
+
+* The fabric side clears its mesh-ready flag as soon as its synchronizer of ``mrst_n`` reads low, and sets it again only on a rising edge of the synchronized ``ready``.
+  A ready level from before the reset can still be in the synchronizer when the reset ends, and taking it would let an access reach a mesh domain that is still sweeping.
+* After a fabric reset the first mesh access waits until the acknowledge reads low before it raises a new request.
+  An access from before the reset can still be finishing on the mesh side.
+
+A mesh reset must follow any scan test, because capture cycles can write the SRAMs and the pipeline state is lost.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+   * - mesh
+     - ``mclk``
+     - 0.8695 ns (1.15 GHz)
+     - 26 ps, 8 ps
+   * - fabric
+     - ``fclk``
+     - 2.5 ns (400 MHz), asynchronous to mclk
+     - 75 ps, 8 ps
+   * - scan shift
+     - both clock ports
+     - 10 ns (100 MHz)
+     - 75 ps, 8 ps
+
+The modes are ``func`` and ``shift``.
+In ``shift`` both clock ports carry the 10 ns shift clock and every other port is budgeted against it.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``req_*``, ``evn_*`` (west)
+     - 350 ps
+     - 350 ps
+   * - ``rsp_*`` (east)
+     - 390 ps
+     - 390 ps
+   * - ``ahb_*`` (north, on fclk)
+     - 1.25 ns
+     - 1.25 ns
+   * - resets and ``scan_*``
+     - 25% of the period
+     - 25% of the period
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
+``rsp_credit`` takes the east budget because the home agent sits at the same distance in both directions.
+Every mesh link port is registered directly at its flop, with no logic before the input flop or after the output flop.
+The AHB-Lite slave decodes ``HSEL``, ``HTRANS`` and ``HREADY`` into its ``HREADYOUT`` and ``HRESP`` flops within the input budget, so that an idle transfer gets its zero-wait OKAY, and drives every output from a flop.
+At most 35% of the cells may be SLVT.
+
+Clock gates are ICG cells behind a wrapper.
+They gate idle pipeline stages, the write buffer, the queues, the counters and the registers, and ``scan_mode`` opens them all.
+
+Every crossing between mclk and fclk is one of these:
+
+* A level through a two-flop synchronizer (``mrst_n`` into fclk, ``ready``, and the request and acknowledge of the register handshake).
+* A data bus that the handshake holds stable from before its request is raised until after the acknowledge is seen (address, write data, read data and the error flag).
+
+Because the clocks are asynchronous, no crossing is timed as a synchronous path.
+Every crossing gets a data-path-only maximum delay of one period of its destination clock instead of a clock group, which would also remove the delay limit.
+The limit keeps each data bus settled before the synchronized request or acknowledge that qualifies it.
+
+Scan
+----
+
+The design has full scan.
+Each partition has 12 chains and the top 8, which gives 104 scan inputs and 104 scan outputs (``scan_in[12b+11:12b]`` for bank b, ``[103:96]`` for the top).
+Every chain stays in one clock domain and holds at most about 1,000 flops.
+
+We expect about 8,000 flops in a partition (1,024 victim-pointer flops, about 3,200 in the write buffer, about 1,500 in the two queues and the rest in the pipeline and at the macro pins), so 12 chains hold about 670 each.
+The top's 8 chains are 7 on mclk and 1 on fclk, whose domain holds a few hundred flops.
+These are estimates until the first synthesis.
+
+``scan_mode`` opens the clock gates and bypasses the reset synchronizers, so the resets are controlled from their ports in test.
+The SRAM chip enables are held off while ``scan_en`` is high, so shifting never writes the arrays.
+``scan_en`` and ``scan_mode`` reach every partition as ordinary inputs and are buffered as trees at the top.
+
+Floorplan and power
+-------------------
+
+Partition
+~~~~~~~~~
+
+A partition holds 12 ``fakeram_256x64`` (16.72 x 42 um) and 2 ``fakeram7_256x32`` (8.36 x 42 um)::
+
+   12 x 16.72 x 42 + 2 x 8.36 x 42 = 8,427 + 702 = 9,129 um2 of macros.
+
+Each macro has all its pins on one long edge.
+The tag macros stand in four columns of three, the outer columns facing inward and the inner two back to back, with a logic channel between each outer column and its neighbour.
+Each way's compare logic sits beside its macro, so only a few summary bits a way travel to the victim logic at the spine end.
+The predictor macros stand at the spine end of the two channels, and the partition's pins are on the edge that faces the spine.
+
+The cell area per instance is an estimate from the footprints in the kit's cell LEF, and the first synthesis replaces it.
+A scan flop (``SDFHx1``) takes 0.365 um2, and the common gates and buffers from 0.044 um2 (``INVx1``) to 0.131 um2 (``XOR2xp5``).
+We take the 8,000 flops of the Scan section (22% of the instances) at 0.365 um2 and the rest at an average of 0.085 um2::
+
+   0.22 x 0.365 + 0.78 x 0.085 = 0.147, about 0.15 um2 an instance,
+   37,000 x 0.15 = 5,550 um2 of standard cells.
+
+Utilization is counted as the floorplan tool counts it, every instance including the macros over the core area.
+At the specification's starting utilization of 63%::
+
+   (9,129 + 5,550) / 0.63 = 23,300 um2, a square of 153 x 153 um.
+
+The macro columns are 126 um tall and 67 um wide, which leaves a band of about 27 um at the spine end and about 42 um for each channel.
+The standard cells then cover about 39% of the area outside the macros.
+
+Top
+~~~
+
+The top places two rows of four partitions about a central spine that runs west to east.
+The north row is mirrored so that every partition faces the spine.
+The spine holds the top's logic in data-flow order: ingress at the west end, the steering and request buses along it, the counters and register block in the middle, the west merge in the middle and the east merge with M1 at the east end.
+AHB-Lite enters on the north edge and runs down the middle channel, and the clocks and resets enter from the south the same way.
+The scan ports of each column sit on the south edge below it and run north on M7, so no scan wire runs along the spine.
+
+The partitions block M1 to M6, M7 runs north to south and M8 and M9 hold the grid, so every west-to-east wire of the top runs in the spine on M2, M4 or M6.
+The worst cut lies between the third and fourth columns, where the west half's merged stream and the responses of the third column travel east to the east merge.
+
+.. list-table:: Wires across the cut between columns 3 and 4
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Wires
+   * - west half's merged stream (response and 2 bank bits)
+     - east
+     - 122
+   * - responses of banks 2 and 6
+     - east
+     - 240
+   * - lookup bus with the valids of banks 3 and 7
+     - east
+     - 58
+   * - notice bus with the valids of banks 3 and 7
+     - east
+     - 41
+   * - entry read and injection requests
+     - east
+     - 29
+   * - synchronized mesh reset
+     - east
+     - 1
+   * - events, notices issued, injection taken and ready of banks 3 and 7
+     - west
+     - 28
+   * - entry read returns of banks 3 and 7
+     - west
+     - 68
+   * - ``rs_credit`` of banks 2 and 6, and the request credit from M1
+     - west
+     - 3
+   * - total
+     -
+     - 590
+
+A few clock-tree wires come on top.
+The horizontal routing pitches of the kit's technology LEF are 0.036 um on M2, 0.048 um on M4 and 0.064 um on M6.
+M2 is left to the spine's own cells, whose rails and pins use it.
+We keep power straps off M4 and M6 in the spine, and reserve 10% of their tracks for the via stacks of the grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine height
+     - M4 and M6 tracks
+     - Usable after vias
+     - Use by 590 wires
+   * - 20 um
+     - 416 + 312 = 728
+     - 655
+     - 90%
+   * - 25 um
+     - 520 + 390 = 910
+     - 819
+     - 72%
+   * - 30 um
+     - 625 + 468 = 1,093
+     - 984
+     - 60%
+
+We allow at most 70% for long buses, so the spine is 30 um tall.
+The channels between partitions are 12 um, the specification's limit, and only carry north-south wires, which use M3, M5 and M7.
+With about 11 um at the west and east ends for the link pins and their flops, and 4.5 um at the north and south edges::
+
+   width  = 4 x 153 + 3 x 12 + 2 x 11 = 670 um
+   height = 2 x 153 + 30 + 2 x 4.5 = 345 um
+
+The die is about 670 x 345 um, 1.94 to 1, near the 2:1 that the specification asks for.
+It follows the partition size, so it moves with the first synthesis.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's grid is M1 and M2 rails with M5 and M6 straps, which are its power pins.
+The top's grid is M8 and M9 over the whole die, dropping through M7 onto the partitions' M6 straps and onto the spine's own straps on M5 and M7.
+
+The static drop limit of 3% a rail is shared as 1% to a partition (6.3 mV at 0.63 V) and 2% to the top (12.6 mV), because the drops of the two levels add.
+The top takes the larger share because its grid carries the current of all eight partitions across up to half the die, while a partition's grid carries only its own over 153 um.
+For analysis each ``fakeram_256x64`` draws 2.0 mW and each ``fakeram7_256x32`` 1.0 mW, enabled every cycle.
+That is 26 mW of macros a partition, about 41 mA at 0.63 V, and 208 mW over the eight.
+The standard cells' power comes from the activity of the workload run.
+
+ECO headroom
+~~~~~~~~~~~~
+
+The late kit update is closed on the frozen database with fixed outlines, pins and macros, and may change at most 10% of the instances at any level.
+The floorplan leaves room for that:
+
+* In a partition the standard cells cover about 39% of the area outside the macros at the start.
+  The L, R and SL cells of one function have the same footprint in this kit, so replacing a banned SLVT cell by its LVT twin costs no area.
+  Even if all 3,700 cells that the ECO may change in a partition doubled in area, the cells would grow by about 550 um2, 4% of that area.
+* At the top the estimated 4,500 um2 of cells (30,000 x 0.15 um2) sit in about 43,900 um2 outside the partitions.
+* The spine's long wires use 60% of the usable M4 and M6 tracks, which leaves room for the detours of an ECO.
+  The higher wire capacitance of the update costs timing, not tracks.
+
+Measured sizes
+--------------
+
+This table is filled from the first synthesis and the first placement.
+Until then the planned and estimated values above hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Planned or estimated
+     - Measured
+   * - WAYS chosen
+     - 12
+     - not yet measured
+   * - instances, one partition
+     - 37,000
+     - not yet measured
+   * - instances, top
+     - 30,000
+     - not yet measured
+   * - flops, one partition
+     - about 8,000
+     - not yet measured
+   * - cell area per instance
+     - 0.15 um2
+     - not yet measured
+   * - partition outline
+     - 153 x 153 um
+     - not yet measured
+   * - die
+     - 670 x 345 um
+     - not yet measured
+   * - wires across the worst spine cut
+     - 590
+     - not yet measured
