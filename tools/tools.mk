@@ -1,0 +1,22 @@
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR FLOW_THREADS
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# $(call synthesize,LOG) runs tools/synth.tcl, which takes SYNTH_TOP,
+# SYNTH_FILES, SYNTH_SDC, SYNTH_DIR, SYNTH_MACRO_LIBS and SYNTH_BLACKBOXES
+# from the environment and writes SYNTH_DIR/SYNTH_TOP.v.
+synthesize = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# $(call pnr_step,SCRIPT,LOG) runs one OpenROAD-style Tcl stage script.
+pnr_step = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS) -log $(2) $(1) > /dev/null
+
+# $(call simulate,FILELIST,TOP,SEED)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call prove_equal,JOB)
+prove_equal = $(EQUIV_TOOL) --config $(1)
