@@ -1,0 +1,48 @@
+set top kythira_sf
+set corner SS
+set macros {}                           ;# the partitions come from their own flow, not the platform
+set partition_master sf_bank
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*}
+
+# LAYERS
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+
+# FLOORPLAN
+set site asap7sc7p5t
+set placement_grid 1.728                ;# common multiple of the vertical track pitches and the site
+set core_margin 2.16                    ;# die edge to the partitions, 8 rows
+set spine_height 30.24                  ;# 112 rows
+set outer_channel 4.32                  ;# largest gap in banks 0|1, 2|3, 4|5 and 6|7
+set middle_channel 12.0                 ;# largest gap in banks 1|2 and 5|6
+set partition_halo 1.08                 ;# rows kept off each partition edge
+set min_row_width 14.0                  ;# shorter row pieces would get no tap
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set horizontal_pin_layers {M4 M6}       ;# west and east, in the spine
+set vertical_pin_layers {M7}            ;# north and south, straight over the partitions
+set north_pin_span 60.0                 ;# AHB-Lite, centred on the middle channel
+set south_pin_span 40.0                 ;# clocks, resets and the top's chains, likewise
+set pin_spacing_tracks 2
+
+# POWER
+set rail_width 0.018
+set spine_m5 {width 0.12 pitch 5.4 offset 0.3}
+set spine_m6 {width 0.288 pitch 10.8 offset 2.0}
+set die_m7 {width 0.544 pitch 10.8 offset 2.0}
+set die_m8 {width 1.6 pitch 21.6 offset 4.0}
+set die_m9 {width 1.6 pitch 21.6 offset 6.0}
+
+# PLACEMENT
+set place_density 0.55
+set port_register_depth 10.8           ;# spine length at each end that holds the link port flops
+
+# SCAN
+set scan_enable scan_en
+set mesh_chains {96 97 98 99 100 101 102}
+set fabric_chains {103}

@@ -1,0 +1,33 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$level/config.tcl
+
+# DESIGN
+read_platform $corner $macros
+read_lef $::env(FLOW_BANK_LEF)
+read_liberty $::env(FLOW_BANK_LIB)
+read_verilog $::env(FLOW_NETLIST)
+link_design $top
+read_constraints
+
+# OUTLINE AND PARTITIONS
+source flow/$level/floorplan.tcl
+set_layer_limits
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $min_row_width
+
+# PINS
+source flow/$level/pins.tcl
+
+# POWER GRID
+source flow/$level/pdn.tcl
+pdngen
+
+# SCAN
+scan_swap_flops $scan_enable
+global_connect
+
+save_stage 2_floorplan
+report_stage 2_floorplan

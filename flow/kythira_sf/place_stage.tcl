@@ -1,0 +1,37 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$level/config.tcl
+source flow/$level/scan.tcl
+
+# DESIGN
+read_platform $corner $macros
+read_liberty $::env(FLOW_BANK_LIB)
+read_db $results/2_floorplan.odb
+read_constraints
+set_layer_limits
+
+# GLOBAL PLACEMENT
+source flow/$level/place.tcl
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN STITCHING
+scan_stitch_domain mclk $mesh_chains
+scan_stitch_domain fclk $fabric_chains
+puts "scan: [remove_unloaded_drivers] tie-off cells removed"
+global_connect
+
+# PORT BUFFERS AND DESIGN RULES
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Clocks are still ideal here, so hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,54 @@
+SF_BANK_DIR := build/sf_bank
+SF_BANK_SDC := constraints/sf_bank.sdc
+SF_BANK_RTL ?= rtl/sf_pkg.sv rtl/sf_clock_gate.sv rtl/sf_tag_ram.sv rtl/sf_pred_ram.sv \
+  rtl/sf_bank_lookup_queue.sv rtl/sf_bank_notice_queue.sv rtl/sf_bank_issue.sv rtl/sf_bank_way.sv \
+  rtl/sf_bank_write_buffer.sv rtl/sf_bank_predictor.sv rtl/sf_bank_victim.sv rtl/sf_bank_update.sv \
+  rtl/sf_bank_response.sv rtl/sf_bank.sv
+SF_BANK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+SF_BANK_ENV = FLOW_LEVEL=sf_bank FLOW_RESULTS=$(SF_BANK_DIR) FLOW_SDC=$(SF_BANK_SDC) \
+  FLOW_NETLIST=$(SF_BANK_DIR)/1_synth.v
+SF_BANK_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/sf_bank/config.tcl $(SF_BANK_SDC)
+
+.PHONY: synth-sf_bank floorplan-sf_bank place-sf_bank cts-sf_bank image-sf_bank check-floorplan-sf_bank early-sf_bank
+
+# SYNTHESIS
+synth-sf_bank: $(SF_BANK_DIR)/1_synth.v
+$(SF_BANK_DIR)/1_synth.v: $(SF_BANK_RTL) $(SF_BANK_SDC) tools/synth.tcl
+	mkdir -p $(SF_BANK_DIR)/synth
+	SYNTH_TOP=sf_bank SYNTH_FILES="$(SF_BANK_RTL)" SYNTH_SDC=$(SF_BANK_SDC) \
+	  SYNTH_DIR=$(SF_BANK_DIR)/synth SYNTH_MACRO_LIBS="$(SF_BANK_MACRO_LIBS)" SYNTH_BLACKBOXES="" SYNTH_RESETS=mrst_n \
+	  $(call synthesize,$(SF_BANK_DIR)/synth/synth.log)
+	cp $(SF_BANK_DIR)/synth/sf_bank.v $@
+
+# FLOORPLAN
+floorplan-sf_bank: $(SF_BANK_DIR)/2_floorplan.odb
+$(SF_BANK_DIR)/2_floorplan.odb: $(SF_BANK_DIR)/1_synth.v $(SF_BANK_LIB) flow/lib/floorplan.tcl \
+    flow/sf_bank/floorplan.tcl flow/sf_bank/pdn.tcl
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/floorplan.tcl,$(SF_BANK_DIR)/2_floorplan.log)
+
+# PLACEMENT
+place-sf_bank: $(SF_BANK_DIR)/3_place.odb
+$(SF_BANK_DIR)/3_place.odb: $(SF_BANK_DIR)/2_floorplan.odb $(SF_BANK_LIB) flow/lib/place.tcl \
+    $(wildcard flow/sf_bank/place.tcl)
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/place.tcl,$(SF_BANK_DIR)/3_place.log)
+
+image-sf_bank: $(SF_BANK_DIR)/placed.png
+$(SF_BANK_DIR)/placed.png: $(SF_BANK_DIR)/3_place.odb flow/lib/image.tcl
+	$(SF_BANK_ENV) FLOW_IMAGE_DEF=$(SF_BANK_DIR)/3_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl > $(SF_BANK_DIR)/image.log 2>&1
+
+# CHECKS
+check-floorplan-sf_bank: $(SF_BANK_DIR)/3_place.odb
+	$(SF_BANK_ENV) FLOW_CHECK_DB=$(SF_BANK_DIR)/3_place.odb \
+	  $(call pnr_step,scripts/check_floorplan.tcl,$(SF_BANK_DIR)/check_floorplan.log) \
+	  || { tail -n 30 $(SF_BANK_DIR)/check_floorplan.log; exit 1; }
+	tail -n 12 $(SF_BANK_DIR)/check_floorplan.log
+
+early-sf_bank: $(SF_BANK_DIR)/3_place.odb
+	signoff run signoff/sf_bank.toml --early $(SF_BANK_DIR)/3_place.def --out build/signoff_early_bank
+
+# CLOCK TREE
+cts-sf_bank: $(SF_BANK_DIR)/4_cts.odb
+$(SF_BANK_DIR)/4_cts.odb: $(SF_BANK_DIR)/3_place.odb $(SF_BANK_LIB) flow/lib/cts.tcl flow/sf_bank/cts.tcl
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/cts.tcl,$(SF_BANK_DIR)/4_cts.log)

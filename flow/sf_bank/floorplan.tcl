@@ -1,0 +1,95 @@
+# OUTLINE
+# Core and die coincide, so the outer tag columns stand on the west and east
+# edges and leave no short rows there.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+# Four columns of three tag macros. Pins sit on the left edge in R0, so the
+# outer columns face inward (west MY, east R0), the inner two stand back to
+# back (R0 then MY) and both logic channels see two pin edges. Macro origins
+# stay on the M4 pitch (0.048 um) so that every pin lands on a track.
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc on_pitch {value pitch} {
+  expr {round($value / $pitch) * $pitch}
+}
+
+lassign [master_size $tag_master] tag_width tag_height
+lassign [master_size $predictor_master] predictor_width predictor_height
+set channel_width [expr {($die_width - 4 * $tag_width) / 2.0}]
+
+set column_x [list 0.0 \
+  [on_pitch [expr {$tag_width + $channel_width}] 0.048] \
+  [expr {[on_pitch [expr {$tag_width + $channel_width}] 0.048] + $tag_width}] \
+  [expr {$die_width - $tag_width}]]
+set column_orient {MY R0 MY R0}
+
+set tags [macro_instances $tag_master]
+if {[llength $tags] != 12} {
+  error "expected 12 $tag_master instances, found [llength $tags]"
+}
+for {set index 0} {$index < 12} {incr index} {
+  set name [lindex $tags $index]
+  set column [expr {$index / 3}]
+  set row [expr {$index % 3}]
+  place_macro -macro_name $name -exact \
+    -location [list [lindex $column_x $column] [on_pitch [expr {$row * $tag_height}] 0.048]] \
+    -orientation [lindex $column_orient $column]
+}
+
+# The predictor macros stand at the spine end of the two channels, centred in
+# them, with their pins turned towards the middle of the partition.
+set predictors [macro_instances $predictor_master]
+if {[llength $predictors] != 2} {
+  error "expected 2 $predictor_master instances, found [llength $predictors]"
+}
+set predictor_y [on_pitch [expr {$die_height - $predictor_top_margin - $predictor_height}] 0.048]
+set channel_centre [list [expr {$tag_width + $channel_width / 2.0}] \
+  [expr {3 * $tag_width + 1.5 * $channel_width}]]
+foreach name $predictors centre $channel_centre orient {MY R0} {
+  place_macro -macro_name $name -exact -orientation $orient \
+    -location [list [on_pitch [expr {$centre - $predictor_width / 2.0}] 0.048] $predictor_y]
+}
+
+# PINS
+# Every port is on the north edge, which faces the spine. Each bus keeps its
+# bits together and in order; the router at the top mirrors the north row, so
+# the order reads the same from both rows.
+set buses {
+  lk_line lk_module lk_txn ev_line ev_module mt_set mt_way inj_mask
+  rs_txn rs_result rs_state rs_presence rs_binv_tag rs_binv_set rs_binv_presence
+  mt_data evt
+}
+foreach bus $buses {
+  set_io_pin_constraint -pin_names [get_ports $bus*] -region top:* -group -order
+}
+set_io_pin_constraint -pin_names [get_ports {mclk mrst_n lk_valid lk_excl ev_valid ev_issued \
+  rs_valid rs_binv_valid rs_credit mt_valid mt_hi mt_done mt_failed inj_arm inj_taken ready \
+  scan_en scan_mode}] -region top:*
+
+# Chain i runs in the i-th twelfth of the partition from west to east, so its
+# two ports sit above that strip.
+set strip [expr {$die_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] \
+    -region top:[expr {$chain * $strip + 1.0}]-[expr {($chain + 1) * $strip - 1.0}]
+}
+
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2.0

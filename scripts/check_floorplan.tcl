@@ -1,0 +1,271 @@
+set level $::env(FLOW_LEVEL)
+source flow/$level/config.tcl
+source flow/$level/targets.tcl
+read_db $::env(FLOW_CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {ok message} {
+  if {$ok} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  format %.2f [expr {double($value) / $::dbu}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# PLACEMENT
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
+
+# UTILIZATION
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+lassign $utilization_range low high
+check [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "utilization %.1f%% within %.0f%% to %.0f%%" $utilization $low $high]
+
+# KEEP-OUTS
+set margin [expr {round($macro_keepout * $dbu)}]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$cell getName] lies within $macro_keepout um of [$macro getName]"
+      }
+    }
+  }
+}
+check [expr {$intruders == 0}] "no cell within $macro_keepout um of a macro ($intruders found)"
+
+# MACROS
+set outside 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+check [expr {$outside == 0}] "every macro inside the core ($outside outside)"
+
+dict for {master expected} $macro_orientations {
+  set found {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq $master} {
+      dict incr found [$macro getOrient]
+    }
+  }
+  set ok 1
+  dict for {orient count} $expected {
+    if {![dict exists $found $orient] || [dict get $found $orient] != $count} {
+      set ok 0
+    }
+  }
+  if {[dict size $found] != [dict size $expected]} {
+    set ok 0
+  }
+  check $ok "$master orientations $found, expected $expected"
+}
+
+# A macro's signal pins must face rows: the strip beside the edge that holds
+# them lies inside the core and under no other macro.
+set blind 0
+foreach macro $macros {
+  set pin_box ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin_box [$iterm getBBox]
+    break
+  }
+  if {$pin_box eq ""} continue
+  set box [$macro getBBox]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set strip [list [expr {[$box xMin] - $margin}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  }
+  lassign $strip sx0 sy0 sx1 sy1
+  set faces_rows [expr {$sx0 >= [$core xMin] && $sx1 <= [$core xMax]}]
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > $sx0 && [$other_box xMin] < $sx1 && [$other_box yMax] > $sy0 && [$other_box yMin] < $sy1} {
+      set faces_rows 0
+    }
+  }
+  if {!$faces_rows} {
+    incr blind
+    puts "  [$macro getName] ([$macro getOrient]) has its pins against an edge or a macro"
+  }
+}
+check [expr {$blind == 0}] "every macro's pin edge faces free rows ($blind blocked)"
+
+# PINS
+set edge_coordinate [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    incr misplaced
+    puts "  [$bterm getName] has no pin"
+    continue
+  }
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      switch $pin_side {
+        top {set touches [expr {[$box yMax] == [dict get $edge_coordinate top]}]}
+        bottom {set touches [expr {[$box yMin] == [dict get $edge_coordinate bottom]}]}
+        left {set touches [expr {[$box xMin] == [dict get $edge_coordinate left]}]}
+        right {set touches [expr {[$box xMax] == [dict get $edge_coordinate right]}]}
+      }
+      if {!$touches || $layer ni $pin_layers} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          puts "  [$bterm getName] on $layer at [microns [$box xMin]] [microns [$box yMin]]"
+        }
+      }
+    }
+  }
+}
+check [expr {$misplaced == 0}] "every signal pin on the $pin_side edge on $pin_layers ($misplaced off)"
+
+# ROUTING LAYERS
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+check [expr {$max_signal_layer eq $top_routing_layer}] "flow routes signals up to $max_signal_layer, target $top_routing_layer"
+check [expr {[$block getMaxRoutingLayer] == $top_level}] \
+  "database routing limit at level [$block getMaxRoutingLayer], target $top_level"
+set high_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        incr high_shapes
+      }
+    }
+  }
+}
+check [expr {$high_shapes == 0}] "no pin or supply shape above $top_routing_layer ($high_shapes found)"
+
+# SCAN CHAINS
+# Each chain is traced back from its output port through buffers and
+# inverters, flop by flop over SI, to its input port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach cell $cells {
+  set name [[$cell getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+  } elseif {[string match DFF* $name]} {
+    incr plain_flops
+  }
+}
+check [expr {$plain_flops == 0}] "every register is a scan flop ($plain_flops plain)"
+
+set chained 0
+set longest 0
+set broken 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set in_name "scan_in\[$chain\]"
+  set length 0
+  set status "no port"
+  if {$out ne "NULL"} {
+    set net [$out getNet]
+    set status "open"
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+      if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $in_name] >= 0} {
+        set status "complete"
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        incr length
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        set status "stops at $master [$inst getName]"
+        break
+      }
+    }
+  }
+  if {$status ne "complete" || $length == 0} {
+    incr broken
+    puts "  chain $chain: $status after $length flops"
+  }
+  incr chained $length
+  set longest [expr {max($longest, $length)}]
+}
+check [expr {$broken == 0}] "$scan_chains chains from scan_in to scan_out ($broken broken)"
+check [expr {$chained == $scan_flops}] "every scan flop on a chain ($chained of $scan_flops)"
+check [expr {$longest <= $scan_chain_max}] "longest chain $longest flops, at most $scan_chain_max"
+
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set enable_loads [llength [$enable_net getITerms]]
+check [expr {$enable_loads <= $scan_enable_max_fanout}] \
+  "$scan_enable drives a buffer tree ($enable_loads loads at the port, at most $scan_enable_max_fanout)"
+
+puts "check_floorplan $level: $failures failed"
+if {$failures > 0} {
+  exit 1
+}
