@@ -22,7 +22,9 @@ foreach lib [concat $libs $::env(SYNTH_MACRO_LIBS)] {
 # DONT USE
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN, which the
 # floorplan stage swaps to SDFH. The small xp cells are barred for congestion.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* SDF* DHL* DLL*}
+# DFFASRHQN stays free: only the reset synchronizers clear asynchronously, and
+# no ASAP7 scan flop can, so scan_mode bypasses them instead.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* SDF* DHL* DLL*}
 
 # REGISTERS
 set_register_policy keep
