@@ -24,10 +24,20 @@ bench: bench-sf_bank bench-kythira_sf
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench_$*
 
+# PLACED SLACK
+# Negative slack fails unless signoff/pending lists it as LEVEL_placed_setup_slack or _hold_slack.
+.PHONY: slack-sf_bank slack-kythira_sf selftest
+slack-%: build/%/3_place.odb
+	tclsh scripts/check_slack.tcl build/$*/reports/3_place.summary.rpt $*
+
+# The project's own checks must fail on a bad input.
+selftest:
+	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
+
 # LANDING
-CI_STEPS ?= bench-kythira_sf bench-sf_bank \
-  place-sf_bank check-floorplan-sf_bank early-sf_bank \
-  place-kythira_sf check-floorplan-kythira_sf early-kythira_sf
+CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank \
+  place-sf_bank slack-sf_bank check-floorplan-sf_bank early-sf_bank \
+  place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh

@@ -276,6 +276,7 @@ Response link (east)
      - zero
 
 Every lookup produces exactly one response flit.
+Bits [121:53] are zero when bit 52 is clear, and ``rsp_flit`` is meaningful only while ``rsp_valid`` is high.
 The slice sends a flit only while it holds a response credit from ``rsp_credit``, and uses one per flit.
 The home agent must not have more than 31 credits outstanding at the slice.
 Credits are counted from the third mclk edge after reset release (below), independently of the sweep, so the home agent can grant its credits right after reset.
@@ -448,6 +449,7 @@ A way number of WAYS or more gets the ERROR response.
      - stall cycles: for each bank, cycles with a queued lookup and no lookup issued
 
 Counters are cleared by a mesh reset and by CTRL.
+Events reach the counters a few cycles after their operation issues, so a count read just after a CTRL clear may include operations that issued up to four cycles before it.
 
 Clocks, resets and test
 -----------------------
