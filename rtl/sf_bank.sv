@@ -60,10 +60,14 @@ module sf_bank
   logic                 tag_we;
   logic [7:0]           tag_addr;
   logic                 pred_ce;
-  logic                 pred_read;
+  logic                 pred_queue;
+  logic                 pred_bypass;
   logic                 pred_train;
-  logic [29:0]          read_region;
-  logic [7:0]           read_set;
+  logic [29:0]          queue_region;
+  logic [29:0]          input_region;
+  logic [7:0]           queue_set;
+  logic [7:0]           input_set;
+  logic                 search_input;
   logic                 train_pending;
 
   logic                 b1_valid;
@@ -77,7 +81,7 @@ module sf_bank
   logic                 b1_mt_hi;
   logic [EVENTS-1:0]    b0_events;
 
-  logic                 wb_empty;
+  logic                 wb_drain_ready;
   logic [2:0]           wb_count;
   logic [7:0]           wb_head_set;
   logic [WAYS-1:0]      wb_head_mask;
@@ -102,7 +106,7 @@ module sf_bank
     .mt_hi        (mt_hi),
     .rs_credit    (rs_credit),
     .wb_count     (wb_count),
-    .wb_empty     (wb_empty),
+    .wb_drain_ready(wb_drain_ready),
     .wb_head_set  (wb_head_set),
     .ready        (ready),
     .sweeping     (sweeping),
@@ -112,10 +116,14 @@ module sf_bank
     .tag_we       (tag_we),
     .tag_addr     (tag_addr),
     .pred_ce      (pred_ce),
-    .pred_read    (pred_read),
+    .pred_queue   (pred_queue),
+    .pred_bypass  (pred_bypass),
     .pred_train   (pred_train),
-    .read_region  (read_region),
-    .read_set     (read_set),
+    .queue_region (queue_region),
+    .input_region (input_region),
+    .queue_set    (queue_set),
+    .input_set    (input_set),
+    .search_input (search_input),
     .train_pending(train_pending),
     .b1_valid     (b1_valid),
     .b1_kind      (b1_kind),
@@ -180,7 +188,7 @@ module sf_bank
   // PREDICTOR
   logic       b2_valid;
   logic [2:0] new_count;
-  logic [7:1] new_at_least;
+  logic [6:1] new_at_least;
   logic       b3_train;
   logic       b3_train_up;
 
@@ -191,9 +199,11 @@ module sf_bank
     .sweeping       (sweeping),
     .sweep_set      (sweep_set),
     .ce             (pred_ce),
-    .read           (pred_read),
+    .queue_read     (pred_queue),
+    .bypass_read    (pred_bypass),
     .train_write    (pred_train),
-    .read_region    (read_region),
+    .queue_region   (queue_region),
+    .input_region   (input_region),
     .b1_valid       (b1_valid),
     .b2_valid       (b2_valid),
     .b2_new_count   (new_count),
@@ -284,22 +294,24 @@ module sf_bank
 
   // WRITE BUFFER
   sf_bank_write_buffer u_write_buffer (
-    .clk         (mclk),
-    .rst_n       (mrst_n),
-    .scan_mode   (scan_mode),
-    .insert      (insert),
-    .insert_set  (insert_set),
-    .insert_mask (insert_mask),
-    .insert_image(insert_image),
-    .search_set  (read_set),
-    .fwd_hit     (fwd_hit),
-    .fwd_image   (fwd_image),
-    .drain       (tag_drain),
-    .empty       (wb_empty),
-    .count       (wb_count),
-    .head_set    (wb_head_set),
-    .head_mask   (wb_head_mask),
-    .head_data   (wb_head_data)
+    .clk             (mclk),
+    .rst_n           (mrst_n),
+    .scan_mode       (scan_mode),
+    .insert          (insert),
+    .insert_set      (insert_set),
+    .insert_mask     (insert_mask),
+    .insert_image    (insert_image),
+    .search_set      (queue_set),
+    .search_set_input(input_set),
+    .search_input    (search_input),
+    .fwd_hit         (fwd_hit),
+    .fwd_image       (fwd_image),
+    .drain           (tag_drain),
+    .head_ready      (wb_drain_ready),
+    .count           (wb_count),
+    .head_set        (wb_head_set),
+    .head_mask       (wb_head_mask),
+    .head_data       (wb_head_data)
   );
 
   // B3: RESPONSE

@@ -22,7 +22,7 @@ module sf_bank_issue
   input  logic                 rs_credit,
 
   input  logic [2:0]           wb_count,
-  input  logic                 wb_empty,
+  input  logic                 wb_drain_ready,
   input  logic [7:0]           wb_head_set,
 
   output logic                 ready,
@@ -35,10 +35,14 @@ module sf_bank_issue
   output logic                 tag_we,
   output logic [7:0]           tag_addr,
   output logic                 pred_ce,
-  output logic                 pred_read,
+  output logic                 pred_queue,      // a queued operation reads
+  output logic                 pred_bypass,     // the arriving lookup reads
   output logic                 pred_train,
-  output logic [29:0]          read_region,     // LA[41:12] of the read
-  output logic [7:0]           read_set,
+  output logic [29:0]          queue_region,    // LA[41:12] of a queued operation
+  output logic [29:0]          input_region,    // LA[41:12] of the arriving lookup
+  output logic [7:0]           queue_set,
+  output logic [7:0]           input_set,
+  output logic                 search_input,
   input  logic                 train_pending,
 
   // operation in B1
@@ -222,54 +226,72 @@ module sf_bank_issue
   end
 
   // SLOT CHOICE
-  // A read needs a write-buffer entry for itself and for every read still in B1 and B2.
+  // The choice among queued work uses registered state only. An arriving lookup takes the slot
+  // only when nothing at all waits, so the input pins reach the macros through one last select.
   logic b2_read;
   logic room;
   logic credit;
+  logic open_slot;
   logic lookup_ready;
+  logic queue_lookup;
+  logic queue_entry;
+  logic queue_notice;
+  logic queue_read;
+  logic bypass_ready;
   logic issue_notice;
   logic issue_read;
   logic write_slot;
-  logic [LINE_BITS-1:0] read_line;
+  logic [LINE_BITS-1:0] queue_line;
+  logic [TAG_BITS-1:0]  read_tag;
+  logic [7:0] read_set;
 
   assign room = ({1'b0, wb_count} + {3'b000, b1_valid} + {3'b000, b2_read}) < {1'b0, WB_DEPTH};
   assign credit = (credits != '0);
-  assign issue_bypass = lq_empty && lk_in && nq_empty && !ev_in && credit && room && !sweeping
-                        && !mt_starved;
-  assign lookup_ready = lq_head_ready && credit;
-  assign issue_lookup = issue_bypass
-                        || (room && !sweeping && lookup_ready && !nq_head_starved && !mt_starved);
-  assign issue_entry = room && !sweeping && !issue_lookup && mt_pending
-                       && (mt_starved || !nq_head_starved);
-  assign issue_notice = room && !sweeping && !issue_lookup && !issue_entry && !nq_empty;
-  assign nq_pop = issue_notice;
+  assign open_slot = room && !sweeping;
 
-  // Same as the OR of the three issues, written flat because it drives every macro enable.
-  assign issue_read = room && !sweeping
-                      && (mt_pending || !nq_empty || lookup_ready
-                          || (lq_empty && lk_in && nq_empty && !ev_in && credit));
+  assign lookup_ready = lq_head_ready && credit;
+  assign queue_lookup = lookup_ready && !nq_head_starved && !mt_starved;
+  assign queue_entry = !queue_lookup && mt_pending && (mt_starved || !nq_head_starved);
+  assign queue_notice = !queue_lookup && !queue_entry && !nq_empty;
+  assign queue_read = open_slot && (lookup_ready || mt_pending || !nq_empty);
+  assign bypass_ready = open_slot && lq_empty && nq_empty && !mt_pending && credit;
+
+  assign issue_bypass = bypass_ready && lk_in && !ev_in;
+  assign issue_lookup = issue_bypass || (open_slot && queue_lookup);
+  assign issue_entry = open_slot && queue_entry;
+  assign issue_notice = open_slot && queue_notice;
+  assign nq_pop = issue_notice;
+  assign issue_read = queue_read || issue_bypass;
   assign write_slot = !sweeping && !issue_read;
 
-  always_comb begin
-    if (issue_bypass) begin
-      read_line = lk_line;
-    end else if (issue_lookup) begin
-      read_line = lq_head_line;
-    end else begin
-      read_line = nq_head_line;
-    end
-  end
-
-  assign read_region = read_line[LINE_BITS-1:4];
-  assign read_set = issue_entry ? mt_pending_set : set_of(read_line);
+  assign queue_line = queue_lookup ? lq_head_line : nq_head_line;
+  assign queue_set = queue_entry ? mt_pending_set : set_of(queue_line);
+  assign input_set = set_of(lk_line);
+  assign read_tag = issue_bypass ? lk_line[LINE_BITS-1 -: TAG_BITS] : queue_line[LINE_BITS-1 -: TAG_BITS];
+  assign search_input = issue_bypass;
+  assign read_set = issue_bypass ? input_set : queue_set;
+  assign queue_region = queue_line[LINE_BITS-1:4];
+  assign input_region = lk_line[LINE_BITS-1:4];
 
   // MACRO CONTROLS
   // Chip enables stay off during scan shift so that the arrays keep their content.
-  assign tag_ce = !scan_en && (issue_read || sweeping);
-  assign tag_drain = !scan_en && write_slot && !wb_empty;
-  assign tag_we = !issue_read;
-  assign tag_addr = sweeping ? sweep_set : (issue_read ? read_set : wb_head_set);
-  assign pred_read = issue_read;
+  always_comb begin
+    if (sweeping) begin
+      tag_addr = sweep_set;
+    end else if (queue_read) begin
+      tag_addr = queue_set;
+    end else if (issue_bypass) begin
+      tag_addr = input_set;
+    end else begin
+      tag_addr = wb_head_set;
+    end
+  end
+
+  assign tag_ce = !scan_en && (sweeping || queue_read || issue_bypass);
+  assign tag_drain = !scan_en && !sweeping && !queue_read && !issue_bypass && wb_drain_ready;
+  assign tag_we = !queue_read && !issue_bypass;
+  assign pred_queue = queue_read;
+  assign pred_bypass = issue_bypass;
   assign pred_train = write_slot && train_pending;
   assign pred_ce = !scan_en && (issue_read || sweeping || pred_train);
 
@@ -294,7 +316,7 @@ module sf_bank_issue
   );
 
   always_ff @(posedge b1_gclk) begin
-    b1_tag <= read_line[LINE_BITS-1 -: TAG_BITS];
+    b1_tag <= read_tag;
     b1_set <= read_set;
     b1_mt_way <= mt_pending_way;
     b1_mt_hi <= mt_pending_hi;

@@ -10,15 +10,17 @@ module sf_bank_predictor
   input  logic                 sweeping,
   input  logic [7:0]           sweep_set,
   input  logic                 ce,
-  input  logic                 read,
+  input  logic                 queue_read,
+  input  logic                 bypass_read,
   input  logic                 train_write,
-  input  logic [29:0]          read_region,     // LA[41:12]
+  input  logic [29:0]          queue_region,    // LA[41:12]
+  input  logic [29:0]          input_region,
 
   // B1 and B2
   input  logic                 b1_valid,
   input  logic                 b2_valid,
   output logic [2:0]           b2_new_count,        // 7 - D
-  output logic [7:1]           b2_new_at_least,
+  output logic [6:1]           b2_new_at_least,  // count 7 - D never reaches 7
 
   // B3
   input  logic                 b3_train,
@@ -53,13 +55,22 @@ module sf_bank_predictor
   endfunction
 
   // INDICES
-  logic [29:0] region;
-  logic [10:0] index0;
-  logic [10:0] index1;
+  // Both regions are hashed before the select, so that the arriving lookup sees one mux.
+  function automatic logic [21:0] indices_of(input logic [29:0] region);
+    logic [10:0] index0;
+    logic [10:0] index1;
+    index0 = region[10:0] ^ region[21:11] ^ {3'b000, region[29:22]};
+    index1 = region[21:11] ^ reverse11(region[10:0]) ^ {region[29:22], 3'b000};
+    return {index1, index0};
+  endfunction
 
-  assign region = read_region;
-  assign index0 = region[10:0] ^ region[21:11] ^ {3'b000, region[29:22]};
-  assign index1 = region[21:11] ^ reverse11(region[10:0]) ^ {region[29:22], 3'b000};
+  logic        read;
+  logic [21:0] queue_indices;
+  logic [21:0] input_indices;
+
+  assign read = queue_read || bypass_read;
+  assign queue_indices = indices_of(queue_region);
+  assign input_indices = indices_of(input_region);
 
   // TABLES
   logic        train_valid;
@@ -68,14 +79,25 @@ module sf_bank_predictor
   logic [31:0] rdata [2];
   logic [10:0] index [2];
 
-  assign index[0] = index0;
-  assign index[1] = index1;
+  assign index[0] = bypass_read ? input_indices[10:0] : queue_indices[10:0];
+  assign index[1] = bypass_read ? input_indices[21:11] : queue_indices[21:11];
 
   for (genvar t = 0; t < 2; t++) begin : g_table
     logic [7:0]  addr;
     logic [31:0] wdata;
 
-    assign addr = sweeping ? sweep_set : (read ? index[t][10:3] : train_addr[t]);
+    always_comb begin
+      if (sweeping) begin
+        addr = sweep_set;
+      end else if (queue_read) begin
+        addr = queue_indices[11 * t + 3 +: 8];
+      end else if (bypass_read) begin
+        addr = input_indices[11 * t + 3 +: 8];
+      end else begin
+        addr = train_addr[t];
+      end
+    end
+
     assign wdata = sweeping ? PRED_RESET_WORD : train_data[t];
 
     sf_pred_ram u_ram (
@@ -137,7 +159,7 @@ module sf_bank_predictor
 
   always_ff @(posedge b2_gclk) begin
     b2_new_count <= ~life;
-    for (int k = 1; k < 8; k++) begin
+    for (int k = 1; k < 7; k++) begin
       b2_new_at_least[k] <= (~life >= 3'(k));
     end
     b2_index <= b1_index;

@@ -27,7 +27,7 @@ module sf_bank_update
   input  logic [WAYS-1:0]            way_tag_equal,
   input  logic [WAYS-1:0][7:1]       way_at_least,
   input  logic [2:0]                 new_count,
-  input  logic [7:1]                 new_at_least,
+  input  logic [6:1]                 new_at_least,
 
   input  logic                       inj_arm,
   input  logic [WAYS-1:0]            inj_mask,
@@ -258,11 +258,11 @@ module sf_bank_update
         target_valid = (notice_presence != '0);
       end else if (hit) begin
         target_word = {hit_presence, new_count, hit_state, tag};
-        target_at_least = new_at_least;
+        target_at_least = {1'b0, new_at_least};
         target_valid = 1'b1;
       end else begin
         target_word = {allocate_presence, new_count, allocate_state, b2_tag};
-        target_at_least = new_at_least;
+        target_at_least = {1'b0, new_at_least};
         target_valid = 1'b1;
       end
     end
@@ -347,7 +347,6 @@ module sf_bank_update
   logic [MODULES-1:0]  victim_presence;
   logic                victim_dead;
   logic                hit_dead;
-  logic                notice_clears;
   logic [62:0]         entry_word;
   logic                entry_failed;
 
@@ -358,7 +357,6 @@ module sf_bank_update
     victim_presence = '0;
     victim_dead = 1'b0;
     hit_dead = 1'b0;
-    notice_clears = 1'b0;
     entry_word = '0;
     entry_failed = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
@@ -370,8 +368,6 @@ module sf_bank_update
         hit_state_old = hit_state_old | word[w][STATE_LSB +: 2];
         hit_presence_old = hit_presence_old | word[w][PRESENCE_LSB +: MODULES];
         hit_dead = hit_dead | at_least[w][7];
-        notice_clears = notice_clears
-                        | ((word[w][PRESENCE_LSB +: MODULES] & ~module_bit) == '0);
       end
       if (pick[w]) begin
         victim_tag = victim_tag | word[w][TAG_LSB +: TAG_BITS];
@@ -381,7 +377,10 @@ module sf_bank_update
     end
   end
 
-  logic b3_gclk;
+  logic               b3_gclk;
+  logic               train_on_hit;
+  logic               notice_hit;
+  logic [4:0]         b3_module;
 
   sf_clock_gate u_b3_gate (
     .clk      (clk),
@@ -395,13 +394,15 @@ module sf_bank_update
       b3_response <= 1'b0;
       b3_evict <= 1'b0;
       b3_entry <= 1'b0;
-      b3_train <= 1'b0;
+      train_on_hit <= 1'b0;
+      notice_hit <= 1'b0;
       b3_inj_taken <= 1'b0;
     end else begin
       b3_response <= b2_valid && is_lookup;
       b3_evict <= b2_valid && evict;
       b3_entry <= b2_valid && is_entry;
-      b3_train <= b2_valid && hit && ((is_lookup && hit_dead) || (is_notice && notice_clears));
+      train_on_hit <= b2_valid && hit && is_lookup && hit_dead;
+      notice_hit <= b2_valid && hit && is_notice;
       b3_inj_taken <= inject;
     end
   end
@@ -419,7 +420,13 @@ module sf_bank_update
     b3_entry_word <= entry_word;
     b3_entry_failed <= entry_failed;
     b3_train_up <= is_lookup || hit_dead;
+    b3_module <= b2_module;
   end
+
+  // TRAINING
+  // A notice trains when it empties its way; the presence compare waits for B3 to stay off B2.
+  assign b3_train = train_on_hit
+                    || (notice_hit && ((b3_presence & ~(MODULES'(1) << b3_module)) == '0));
 
   // EVENTS
   always_comb begin

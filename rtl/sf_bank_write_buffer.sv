@@ -14,12 +14,14 @@ module sf_bank_write_buffer
 
   // search: the set read in B0, used in B1
   input  logic [7:0]             search_set,
+  input  logic [7:0]             search_set_input,  // the arriving lookup's
+  input  logic                   search_input,
   output logic                   fwd_hit,
   output logic [WAYS-1:0][63:0]  fwd_image,
 
   // drain of the oldest entry
   input  logic                   drain,
-  output logic                   empty,
+  output logic                   head_ready,      // the oldest entry can drain in this slot
   output logic [2:0]             count,
   output logic [7:0]             head_set,
   output logic [WAYS-1:0]        head_mask,
@@ -36,6 +38,8 @@ module sf_bank_write_buffer
   logic [WAYS-1:0]         mask [DEPTH];
   logic [WAYS-1:0][63:0]   image [DEPTH];
   logic [DEPTH-1:0]        hit;         // for the operation in B1
+  logic [WAYS-1:0]         head_parity;
+  logic                    head_settled;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -53,8 +57,6 @@ module sf_bank_write_buffer
       count <= count + {2'b00, insert} - {2'b00, drain};
     end
   end
-
-  assign empty = (count == '0);
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -103,14 +105,21 @@ module sf_bank_write_buffer
 
     // The search is made in B0 against the entries as they will stand in B1, so that B1
     // starts with a registered select.
+    logic newest_next;
+    logic [7:0] set_next;
+    logic hit_queue;
+    logic hit_input;
+
+    assign newest_next = write || (valid[i] && newest[i] && !(insert && set[i] == insert_set));
+    assign set_next = write ? insert_set : set[i];
+    assign hit_queue = newest_next && (set_next == search_set);
+    assign hit_input = newest_next && (set_next == search_set_input);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hit[i] <= 1'b0;
-      end else if (write) begin
-        hit[i] <= (insert_set == search_set);
       end else begin
-        hit[i] <= valid[i] && newest[i] && !(insert && set[i] == insert_set)
-                  && (set[i] == search_set);
+        hit[i] <= search_input ? hit_input : hit_queue;
       end
     end
   end
@@ -128,15 +137,30 @@ module sf_bank_write_buffer
   assign fwd_hit = |hit;
 
   // DRAIN
-  // Parity is made here, so that a failed way is written back with its parity still bad.
+  // The parity of the oldest entry is registered a cycle ahead of its drain, so that a drain
+  // only selects words. It is good once the head has stood still for a cycle, which rules out
+  // two drains in a row; reads and drains alternate at full rate anyway. A failed way is
+  // written back with its bad parity.
   assign head_set = set[head];
   assign head_mask = mask[head];
+  assign head_ready = valid[head] && head_settled;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      head_parity[w] <= (^image[head][w][62:0]) ^ image[head][w][63];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= !drain && !(insert && tail == head);
+    end
+  end
 
   for (genvar w = 0; w < WAYS; w++) begin : g_drain
-    logic [63:0] entry;
-
-    assign entry = image[head][w];
-    assign head_data[w] = {(^entry[62:0]) ^ entry[63], entry[62:0]};
+    assign head_data[w] = {head_parity[w], image[head][w][62:0]};
   end
 
   // CHECKS
@@ -144,8 +168,8 @@ module sf_bank_write_buffer
     if (rst_n) begin
       assert (!(insert && count == 3'(DEPTH) && !drain))
         else $error("write buffer overflow");
-      assert (!(drain && empty))
-        else $error("write buffer drained while empty");
+      assert (!(drain && !head_ready))
+        else $error("write buffer drained before its parity was ready");
       assert ($onehot0(hit))
         else $error("two newest write-buffer entries of one set");
     end

@@ -96,19 +96,16 @@ module sf_top_east_stage (
   assign west_flit = flit_of(west_data);
   assign east_flit = flit_of(east_data);
 
+  // The flit register has no reset and is read only with rsp_valid.
   sf_clock_gate u_gate_flit (
     .clk       (clk),
-    .en        (send | ~rst_n),
+    .en        (send),
     .scan_mode (scan_mode),
     .gclk      (flit_clk)
   );
 
   always_ff @(posedge flit_clk) begin
-    if (!rst_n) begin
-      rsp_flit <= '0;
-    end else begin
-      rsp_flit <= pick_east ? east_flit : west_flit;
-    end
+    rsp_flit <= pick_east ? east_flit : west_flit;
   end
 
   always_ff @(posedge clk) begin

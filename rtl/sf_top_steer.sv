@@ -55,6 +55,7 @@ module sf_top_steer (
 
   // HALF BUSES
   // Banks 0, 1, 4 and 5 sit in the west half, so bank bit 1 picks the half.
+  // The buses are reset so that the partitions never see an unknown input.
   logic west_lookup_clk;
   logic east_lookup_clk;
   logic west_notice_clk;
@@ -62,46 +63,62 @@ module sf_top_steer (
 
   sf_clock_gate u_gate_west_lookup (
     .clk       (clk),
-    .en        (take_lookup & ~lookup_bank[1]),
+    .en        ((take_lookup & ~lookup_bank[1]) | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (west_lookup_clk)
   );
 
   sf_clock_gate u_gate_east_lookup (
     .clk       (clk),
-    .en        (take_lookup & lookup_bank[1]),
+    .en        ((take_lookup & lookup_bank[1]) | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (east_lookup_clk)
   );
 
   sf_clock_gate u_gate_west_notice (
     .clk       (clk),
-    .en        (take_notice & ~notice_bank[1]),
+    .en        ((take_notice & ~notice_bank[1]) | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (west_notice_clk)
   );
 
   sf_clock_gate u_gate_east_notice (
     .clk       (clk),
-    .en        (take_notice & notice_bank[1]),
+    .en        ((take_notice & notice_bank[1]) | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (east_notice_clk)
   );
 
   always_ff @(posedge west_lookup_clk) begin
-    west_lookup <= lookup_bus;
+    if (!rst_n) begin
+      west_lookup <= '0;
+    end else begin
+      west_lookup <= lookup_bus;
+    end
   end
 
   always_ff @(posedge east_lookup_clk) begin
-    east_lookup <= lookup_bus;
+    if (!rst_n) begin
+      east_lookup <= '0;
+    end else begin
+      east_lookup <= lookup_bus;
+    end
   end
 
   always_ff @(posedge west_notice_clk) begin
-    west_notice <= notice_bus;
+    if (!rst_n) begin
+      west_notice <= '0;
+    end else begin
+      west_notice <= notice_bus;
+    end
   end
 
   always_ff @(posedge east_notice_clk) begin
-    east_notice <= notice_bus;
+    if (!rst_n) begin
+      east_notice <= '0;
+    end else begin
+      east_notice <= notice_bus;
+    end
   end
 
 endmodule
