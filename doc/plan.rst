@@ -144,7 +144,7 @@ Partition ports
 
 ``sf_bank`` is hardened once and placed eight times (``u_bank0`` to ``u_bank7``).
 It knows nothing of its bank number.
-Every output is driven from a flop, and every input goes to at most a few gates before its first flop.
+Every output is driven from a flop. An arriving lookup or notice reaches the macro address registers through the issue select in its own cycle, so the input budget leaves 60% of the period inside the partition.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +422,22 @@ The slice's one lookup and one notice per clock, spread over eight banks by the 
 A stream confined to one bank runs at half rate, held back by the credits and never lost.
 That is the cost of single-port macros, and we accept it.
 
+Cycle-level details
+~~~~~~~~~~~~~~~~~~~
+
+These follow from the RTL and are held by its testbench.
+
+* An arriving lookup issues in its own cycle only when nothing else waits: both queues empty, no entry read pending, no notice arriving in the same cycle, a response credit and write-buffer room. Otherwise it is queued and issues two cycles after arrival at the earliest, because its same-line compare against the queued notices is registered.
+* An entry read reserves a write-buffer entry like any read, although it writes nothing, and reads the predictor too.
+* ``ev_issued`` is high in the cycle after the notice's issue slot.
+* The sweep writes set s at edge s + 1, counted from the first edge with the synchronized reset released, and ``ready`` rises after the last write. ``lk_valid``, ``ev_valid`` and ``mt_valid`` are ignored while ``ready`` is low, and ``rs_credit`` is counted from the first cycle out of reset.
+* An allocation writes every clean way, for the aging. A hit or a notice hit writes only its own way.
+* A failed-set miss with the read-exclusive flag allocates with every presence bit set and the exclusive state, which is the state rule read literally.
+* The parity-error event counts lookups and notices, not entry reads. The stall event counts cycles in which the lookup queue holds a lookup and none issues, including a lookup still waiting for its same-line compare.
+* The parity injection is applied at the write-buffer insert of the first operation that writes at least one way after ``inj_arm`` rises. An operation that writes nothing does not use it up. ``inj_taken`` follows two cycles after that operation's B2.
+* The write buffer drains its oldest entry, never in two consecutive cycles and never right after an insert into an empty buffer.
+* A training write goes out in any write slot. A new training while one waits is dropped, unless the waiting one is written in that same cycle.
+
 Top pipeline
 ------------
 
@@ -499,6 +515,19 @@ The latency is 8 cycles for every bank, against the specification's bound of 10.
 The home agent expects the answer at a fixed cycle, so the interface note gives it as one number.
 We keep the two spare cycles in reserve for the spine wires, in case placed timing or the late kit update needs them.
 Using one changes the number in the interface note.
+
+Top details
+~~~~~~~~~~~
+
+* Each half merges its four banks round-robin, and the east stage alternates between the halves when both have a response. A bank's response queue is bypassed when it is empty.
+* ``req_credit`` and ``evn_credit`` start two edges after the last bank raises ``ready`` (the cycle after edge 260 with the RTL as built) and then run for 16 cycles. A flit is accepted from the cycle after the first credit; one in that cycle or earlier is ignored.
+* A flit on the east pins in cycle k returns its request credit in cycle k + 2. An ``ev_issued`` in cycle j returns its notice credit in cycle j + 3, one a cycle when several banks issue together.
+* ``rsp_credit`` counts when sampled high at edge 3 or later, and a credit sampled at edge s can release a flit in cycle s + 2.
+* The fabric side has its own synchronizer for ``mrst_n``, so mesh registers answer ERROR by the third fclk edge after ``mrst_n`` falls. The mesh side starts no register access before the sweep ends, so a request still up across a short mesh reset cannot hang the handshake.
+* An entry read is two bank reads, the low word and then the high word, and ENTRY_STATUS comes from the second. The way-number check is made in the data phase, without a handshake.
+* Every INJECT write drops ``inj_arm`` for one cycle, so arming the same bank again is seen as a new rise.
+* Each event counter is a 16-bit low half and a high half with a one-cycle carry, to shorten the adder. A read adds the pending carry, so the value read is exact. Events reach the counters two cycles after the bank's pulse.
+* Queue entries, stream data and handshake data have no reset. The half-die request and notice buses are reset, so the banks never see an unknown valid.
 
 Credits and queues
 ------------------
