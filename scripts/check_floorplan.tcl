@@ -114,13 +114,18 @@ foreach macro $macros {
   }
   if {$pin_box eq ""} continue
   set box [$macro getBBox]
-  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-    set strip [list [expr {[$box xMin] - $margin}] [$box yMin] [$box xMin] [$box yMax]]
-  } else {
-    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+  set gaps [dict create \
+    left [expr {[$pin_box xMin] - [$box xMin]}] right [expr {[$box xMax] - [$pin_box xMax]}] \
+    bottom [expr {[$pin_box yMin] - [$box yMin]}] top [expr {[$box yMax] - [$pin_box yMax]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  switch $edge {
+    left {set strip [list [expr {[$box xMin] - $margin}] [$box yMin] [$box xMin] [$box yMax]]}
+    right {set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]}
+    bottom {set strip [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [$box yMin]]}
+    top {set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $margin}]]}
   }
   lassign $strip sx0 sy0 sx1 sy1
-  set faces_rows [expr {$sx0 >= [$core xMin] && $sx1 <= [$core xMax]}]
+  set faces_rows [expr {$sx0 >= [$core xMin] && $sx1 <= [$core xMax] && $sy0 >= [$core yMin] && $sy1 <= [$core yMax]}]
   foreach other $macros {
     if {$other eq $macro} continue
     set other_box [$other getBBox]
@@ -137,9 +142,25 @@ check [expr {$blind == 0}] "every macro's pin edge faces free rows ($blind block
 
 # PINS
 set edge_coordinate [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
+if {![info exists pin_sides]} {
+  set pin_sides [list $pin_side *]
+}
 set misplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin_side ""
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$pin_side eq "" && [string match $pattern [$bterm getName]]} {
+        set pin_side $side
+      }
+    }
+  }
+  if {$pin_side eq ""} {
+    incr misplaced
+    puts "  [$bterm getName] has no side in the targets"
+    continue
+  }
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
     incr misplaced
@@ -164,7 +185,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-check [expr {$misplaced == 0}] "every signal pin on the $pin_side edge on $pin_layers ($misplaced off)"
+check [expr {$misplaced == 0}] "every signal pin on its edge ([dict keys $pin_sides]) on $pin_layers ($misplaced off)"
 
 # ROUTING LAYERS
 set tech [[ord::get_db] getTech]
@@ -172,11 +193,16 @@ set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
 check [expr {$max_signal_layer eq $top_routing_layer}] "flow routes signals up to $max_signal_layer, target $top_routing_layer"
 check [expr {[$block getMaxRoutingLayer] == $top_level}] \
   "database routing limit at level [$block getMaxRoutingLayer], target $top_level"
+if {![info exists top_supply_layer]} {
+  set top_supply_layer $top_routing_layer
+}
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 set high_shapes 0
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
         incr high_shapes
       }
     }
@@ -186,13 +212,13 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
         incr high_shapes
       }
     }
   }
 }
-check [expr {$high_shapes == 0}] "no pin or supply shape above $top_routing_layer ($high_shapes found)"
+check [expr {$high_shapes == 0}] "no pin above $top_routing_layer, no supply shape above $top_supply_layer ($high_shapes found)"
 
 # SCAN CHAINS
 # Each chain is traced back from its output port through buffers and
@@ -206,6 +232,9 @@ proc driver_of {net} {
   return ""
 }
 
+if {![info exists unscanned_masters]} {
+  set unscanned_masters {}
+}
 set scan_flops 0
 set plain_flops 0
 foreach cell $cells {
@@ -213,7 +242,16 @@ foreach cell $cells {
   if {[string match SDFH* $name]} {
     incr scan_flops
   } elseif {[string match DFF* $name]} {
-    incr plain_flops
+    set listed 0
+    foreach pattern $unscanned_masters {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      incr plain_flops
+      puts "  [$cell getName] is not a scan flop"
+    }
   }
 }
 check [expr {$plain_flops == 0}] "every register is a scan flop ($plain_flops plain)"
@@ -221,7 +259,13 @@ check [expr {$plain_flops == 0}] "every register is a scan flop ($plain_flops pl
 set chained 0
 set longest 0
 set broken 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+if {![info exists scan_chain_ports]} {
+  set scan_chain_ports {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend scan_chain_ports $chain
+  }
+}
+foreach chain $scan_chain_ports {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set in_name "scan_in\[$chain\]"
   set length 0

@@ -52,7 +52,7 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.hs_req*", "u_mesh_regs.hs_ack*", "u_credit.mesh_ready_crossing*"]
+from = ["u_ahb.hs_req*", "u_mesh_regs.hs_ack*", "u_credit.mesh_ready*"]
 reason = "handshake request and acknowledge, and the mesh ready level, each into a two-flop synchronizer"
 
 [[crossing]]

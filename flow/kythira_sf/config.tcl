@@ -13,9 +13,8 @@ set min_clock_layer M4
 set site asap7sc7p5t
 set placement_grid 1.728                ;# common multiple of the vertical track pitches and the site
 set core_margin 2.16                    ;# die edge to the partitions, 8 rows
-set spine_height 30.24                  ;# 112 rows
-set outer_channel 4.32                  ;# largest gap in banks 0|1, 2|3, 4|5 and 6|7
-set middle_channel 12.0                 ;# largest gap in banks 1|2 and 5|6
+set spine_height 32.4                   ;# 120 rows
+set channel_limit 4.32                  ;# largest gap between partition columns
 set partition_halo 1.08                 ;# rows kept off each partition edge
 set min_row_width 14.0                  ;# shorter row pieces would get no tap
 
@@ -26,7 +25,7 @@ set tap_distance 25
 # PINS
 set horizontal_pin_layers {M4 M6}       ;# west and east, in the spine
 set vertical_pin_layers {M7}            ;# north and south, straight over the partitions
-set north_pin_span 60.0                 ;# AHB-Lite, centred on the middle channel
+set north_pin_span 60.0                 ;# AHB-Lite, centred on the die
 set south_pin_span 40.0                 ;# clocks, resets and the top's chains, likewise
 set pin_spacing_tracks 2
 

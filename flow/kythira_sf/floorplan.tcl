@@ -42,10 +42,10 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # Columns stand on the placement grid, so the partitions' pins fall on the
 # top's tracks. Snapping down keeps each channel within its limit.
-set column_x [list [snap_up $core_margin $placement_grid]]
-foreach channel [list $outer_channel $middle_channel $outer_channel] {
-    set step [snap_down [expr {$bank_width + $channel}] $placement_grid]
-    lappend column_x [expr {[lindex $column_x end] + $step}]
+set column_step [snap_down [expr {$bank_width + $channel_limit}] $placement_grid]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [expr {[snap_up $core_margin $placement_grid] + $column * $column_step}]
 }
 set bank_rows [snap_up $bank_height $row_height]
 set south_y $core_margin

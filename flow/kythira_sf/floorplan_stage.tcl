@@ -9,6 +9,9 @@ read_liberty $::env(FLOW_BANK_LIB)
 read_verilog $::env(FLOW_NETLIST)
 link_design $top
 read_constraints
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # OUTLINE AND PARTITIONS
 source flow/$level/floorplan.tcl

@@ -33,7 +33,7 @@ set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
 set_io_pin_constraint -pin_names $north_pins -group -order
 
 # SOUTH
-# Clocks, resets and the top's own chains enter below the middle channel.
+# Clocks, resets and the top's own chains enter at the middle of the edge.
 # Each partition's chains enter below its column, so they run straight up on
 # M7 over the south row.
 set south_middle [concat mclk fclk mrst_n frst_n scan_en scan_mode [bus_bits scan_in 103 96] [bus_bits scan_out 103 96]]

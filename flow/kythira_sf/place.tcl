@@ -2,28 +2,28 @@
 # The link ports are registered at their own flops. Those flops are fenced
 # into the end of the spine beside their pins, so that the router next door
 # and the home agent see the short pin-to-flop paths that their budgets assume.
-# Flops on a port's net, directly or through buffers and inverters, which
-# synthesis puts behind outputs because SDFH has only QN.
+
+# The flops that take an input port, or drive an output port, directly or
+# through buffers and inverters. Synthesis puts an inverter behind each output
+# flop because SDFH has only QN.
 proc flops_on_port {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
     set found {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    set seen {}
+    set nets [list [$bterm getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
-        if {$net eq "NULL" || [dict exists $seen $net]} continue
-        dict set seen $net 1
+        if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
+            if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master]} {
                 lappend found $inst
             } elseif {[regexp {^(BUF|INV)} $master]} {
-                foreach other [$inst getITerms] {
-                    if {[$other isInputSignal] || [$other isOutputSignal]} {
-                        lappend nets [$other getNet]
-                    }
-                }
+                set pin [expr {$inward ? "Y" : "A"}]
+                lappend nets [[$inst findITerm $pin] getNet]
             }
         }
     }

@@ -8,6 +8,9 @@ read_platform $corner $macros
 read_liberty $::env(FLOW_BANK_LIB)
 read_db $results/2_floorplan.odb
 read_constraints
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_layer_limits
 
 # GLOBAL PLACEMENT
