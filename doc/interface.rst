@@ -496,7 +496,7 @@ Mesh reset alone (``mrst_n``):
 * The sweep then writes every set of every bank (256 write slots). After it the slice returns 16 request credits and 16 notice credits, the first of them no later than edge 272. Flits may be sent from the cycle after the first credit.
 * Until then ``rsp_valid``, ``req_credit`` and ``evn_credit`` stay low, and flits on ``req_valid`` and ``evn_valid`` are ignored.
 * On fclk, STATUS[0] reads 0 and mesh registers answer ERROR from at most 3 fclk cycles after ``mrst_n`` falls until the fabric side has seen the sweep end.
-  A mesh register access in progress when ``mrst_n`` falls ends with ERROR.
+  A mesh register access still waiting at the third fclk edge after ``mrst_n`` falls ends with ERROR. One whose acknowledge crossed before then ends OKAY, with the value read before the reset, because the fabric side learns of the mesh reset only through its synchronizer.
 
 Fabric reset alone (``frst_n``):
 
