@@ -1,0 +1,1718 @@
+`timescale 1ns/1ps
+module kythira_sf_tb;
+  import sf_pkg::WAYS;
+  import sf_pkg::BANKS;
+  import sf_pkg::SETS;
+  import sf_pkg::MODULES;
+  import sf_ref_pkg::*;
+
+  localparam int REQUEST_CREDITS = 16;
+  localparam int NOTICE_CREDITS = 16;
+  localparam int LATENCY = 8;
+  localparam int SWEEP_EDGES = 256;
+
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONFIG = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_SCRATCH = 12'h00C;
+  localparam logic [11:0] A_CTRL = 12'h100;
+  localparam logic [11:0] A_INJECT = 12'h104;
+  localparam logic [11:0] A_ENTRY_CMD = 12'h108;
+  localparam logic [11:0] A_ENTRY_LO = 12'h10C;
+  localparam logic [11:0] A_ENTRY_HI = 12'h110;
+  localparam logic [11:0] A_ENTRY_STATUS = 12'h114;
+  localparam logic [11:0] A_COUNTERS = 12'h140;
+  localparam logic [31:0] ID_VALUE = 32'h4B53_4631;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // RUN SETTINGS
+  string  test_name = "workload";
+  int     seed = 1;
+  string  sram_init = "random";
+  real    mclk_period = 0.8695;
+  real    fclk_period = 2.5;
+  longint cycle_limit = 200000;
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator so that every simulator draws the same sequence.
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int permille);
+    return random_below(1000) < permille;
+  endfunction
+
+  // CLOCKS
+  logic mclk = 1'b0;
+  logic fclk = 1'b0;
+  logic mrst_n = 1'b1;
+  logic frst_n = 1'b1;
+
+  initial begin
+    real next_edge;
+    void'($value$plusargs("period_ns=%f", mclk_period));
+    next_edge = 0.0;
+    forever begin
+      next_edge += mclk_period / 2.0;
+      #(next_edge - $realtime);
+      mclk = ~mclk;
+    end
+  end
+
+  // The fabric clock starts at a seed-dependent phase and wanders by a few picoseconds,
+  // so its phase to mclk drifts through every offset during a run.
+  initial begin
+    real next_edge;
+    real drift;
+    int unsigned state;
+    int fclk_seed;
+    fclk_seed = 1;
+    void'($value$plusargs("seed=%d", fclk_seed));
+    state = 32'h1234_5678 ^ (fclk_seed * 32'h9E37_79B9);
+    next_edge = 0.05 + (state % 2400) / 1000.0;
+    drift = 0.0;
+    forever begin
+      state = state * 32'd1664525 + 32'd1013904223;
+      drift += ((state >> 16) % 3 == 0) ? -0.0005 : ((state >> 16) % 3 == 1) ? 0.0005 : 0.0;
+      if (drift > 0.004) drift = 0.004;
+      if (drift < -0.004) drift = -0.004;
+      next_edge += fclk_period / 2.0 + drift;
+      #(next_edge - $realtime);
+      fclk = ~fclk;
+    end
+  end
+
+  // DUT
+  logic         req_valid = 1'b0;
+  logic [95:0]  req_flit = '0;
+  logic         req_credit;
+  logic         evn_valid = 1'b0;
+  logic [63:0]  evn_flit = '0;
+  logic         evn_credit;
+  logic         rsp_valid;
+  logic [127:0] rsp_flit;
+  logic         rsp_credit = 1'b0;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [103:0] scan_out;
+
+  kythira_sf dut (
+    .mclk          (mclk),
+    .mrst_n        (mrst_n),
+    .fclk          (fclk),
+    .frst_n        (frst_n),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (104'd0),
+    .scan_out      (scan_out),
+    .req_valid     (req_valid),
+    .req_flit      (req_flit),
+    .req_credit    (req_credit),
+    .evn_valid     (evn_valid),
+    .evn_flit      (evn_flit),
+    .evn_credit    (evn_credit),
+    .rsp_valid     (rsp_valid),
+    .rsp_flit      (rsp_flit),
+    .rsp_credit    (rsp_credit),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  sf_link_checker u_link_checker (
+    .mclk          (mclk),
+    .mrst_n        (mrst_n),
+    .fclk          (fclk),
+    .frst_n        (frst_n),
+    .req_valid     (req_valid),
+    .req_credit    (req_credit),
+    .evn_valid     (evn_valid),
+    .evn_credit    (evn_credit),
+    .rsp_valid     (rsp_valid),
+    .rsp_credit    (rsp_credit),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  sf_model model = new();
+
+  // MESH CLOCK BOOKKEEPING
+  longint mcycle = 0;
+  int     medge = 0;              // mclk edges at which mrst_n was sampled high
+  realtime mrst_fall_time = 0;
+  realtime mrst_rise_time = 0;
+  bit     mrst_seen = 0;
+
+  always @(posedge mclk) begin
+    mcycle <= mcycle + 1;
+    medge <= mrst_n ? medge + 1 : 0;
+  end
+
+  always @(negedge mrst_n) begin
+    mrst_fall_time = $realtime;
+    mrst_seen = 1;
+  end
+
+  always @(posedge mrst_n) mrst_rise_time = $realtime;
+
+  // MESH AGENTS
+  // router
+  int  request_credits = 0;
+  int  notice_credits = 0;
+  bit  swept = 0;                 // a credit has come back since the last mesh reset
+  bit  send_garbage = 0;          // flits without credits while the slice sweeps
+  lookup_rec planned_lookups[$];
+  longint    lookup_not_before[$];
+  notice_rec planned_notices[$];
+  longint    notice_not_before[$];
+  lookup_rec outstanding[int];
+  int        next_txn = 0;
+  longint    lookups_sent = 0;
+  longint    notices_sent = 0;
+  longint    last_notice_cycle = -1000;
+  lookup_rec last_lookup;
+  longint    notice_credits_back = 0;
+  int        request_credits_since_reset = 0;
+  int        notice_credits_since_reset = 0;
+  longint    responses_seen = 0;
+
+  // home agent
+  int  grant_limit = 24;          // credits the home agent keeps outstanding
+  int  grant_permille = 1000;
+  bit  grant_hold = 0;
+  int  credits_in_slice = 0;
+  bit  grant_at_edges = 0;        // grant at exactly the edges below after a mesh reset
+  int  grant_edge_first = 0;
+  int  grant_edge_last = 0;
+
+  // traffic generator
+  logic [41:0] pool[$];
+  int  lookup_permille = 0;
+  int  notice_permille = 0;
+  int  exclusive_permille = 100;
+  int  upgrade_permille = 20;
+  bit  measuring = 0;
+  longint window_cycles = 0;
+  longint window_lookups = 0;
+  longint window_notices = 0;
+  longint starved_notices = 0;
+  longint starved_lookups = 0;
+
+  // modules: who holds each line LA[41:5]
+  logic [31:0] holders[logic [36:0]];
+  logic [31:0] requesting[logic [36:0]];
+  logic [36:0] held_lines[MODULES][$];
+
+  // latency
+  int latency_min = 1000;
+  int latency_max = 0;
+  bit check_uncontended = 0;
+  int uncontended_seen = 0;
+
+  function automatic logic [36:0] line_of(logic [41:0] la);
+    return la[41:5];
+  endfunction
+
+  function automatic logic [31:0] holders_of(logic [36:0] line);
+    return holders.exists(line) ? holders[line] : 32'd0;
+  endfunction
+
+  function automatic logic [31:0] requesting_of(logic [36:0] line);
+    return requesting.exists(line) ? requesting[line] : 32'd0;
+  endfunction
+
+  function automatic void give_line(int module_id, logic [36:0] line);
+    holders[line] = holders_of(line) | (32'd1 << module_id);
+    held_lines[module_id].push_back(line);
+  endfunction
+
+  function automatic void drop_lines(logic [36:0] line, logic [31:0] modules);
+    holders[line] = holders_of(line) & ~modules;
+  endfunction
+
+  function automatic void forget_mesh_state();
+    holders.delete();
+    requesting.delete();
+    for (int m = 0; m < MODULES; m++) held_lines[m].delete();
+    outstanding.delete();
+    planned_lookups.delete();
+    lookup_not_before.delete();
+    planned_notices.delete();
+    notice_not_before.delete();
+    request_credits = 0;
+    notice_credits = 0;
+    credits_in_slice = 0;
+    request_credits_since_reset = 0;
+    notice_credits_since_reset = 0;
+    swept = 0;
+    model.reset();
+  endfunction
+
+  function automatic lookup_rec new_lookup(logic [41:0] la, int module_id, bit excl);
+    lookup_rec lk = new();
+    lk.la = la;
+    lk.bank = bank_of(la);
+    lk.set = set_of(la);
+    lk.tag = tag_of(la);
+    lk.module_id = 5'(module_id);
+    lk.excl = excl;
+    return lk;
+  endfunction
+
+  function automatic notice_rec new_notice(logic [41:0] la, int module_id);
+    notice_rec n = new();
+    n.la = la;
+    n.bank = bank_of(la);
+    n.set = set_of(la);
+    n.tag = tag_of(la);
+    n.module_id = 5'(module_id);
+    return n;
+  endfunction
+
+  function automatic void plan_lookup(logic [41:0] la, int module_id, bit excl, longint not_before = 0);
+    planned_lookups.push_back(new_lookup(la, module_id, excl));
+    lookup_not_before.push_back(not_before);
+  endfunction
+
+  function automatic void plan_notice(logic [41:0] la, int module_id, longint not_before = 0);
+    planned_notices.push_back(new_notice(la, module_id));
+    notice_not_before.push_back(not_before);
+  endfunction
+
+  // A random line of the pool that this module neither holds nor requests, or an upgrade.
+  function automatic lookup_rec generate_lookup();
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int module_id = random_below(MODULES);
+      logic [41:0] la = pool[random_below(pool.size())];
+      logic [36:0] line = line_of(la);
+      la[4:0] = 5'(random32());
+      if (requesting_of(line)[module_id]) continue;
+      if (holders_of(line)[module_id]) begin
+        if (chance(upgrade_permille * 10)) return new_lookup(la, module_id, 1);
+        continue;
+      end
+      return new_lookup(la, module_id, chance(exclusive_permille));
+    end
+    return null;
+  endfunction
+
+  // A line that a random module holds and is not requesting again.
+  function automatic notice_rec generate_notice();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int module_id = random_below(MODULES);
+      while (held_lines[module_id].size() > 0) begin
+        int pick = random_below(held_lines[module_id].size());
+        logic [36:0] line = held_lines[module_id][pick];
+        held_lines[module_id][pick] = held_lines[module_id][held_lines[module_id].size() - 1];
+        void'(held_lines[module_id].pop_back());
+        if (holders_of(line)[module_id] && !requesting_of(line)[module_id])
+          return new_notice({line, 5'(random32())}, module_id);
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic int free_txn();
+    while (outstanding.exists(next_txn)) next_txn = (next_txn + 1) % 65536;
+    return next_txn;
+  endfunction
+
+  function automatic void send_lookup(lookup_rec lk);
+    lk.txn = 16'(free_txn());
+    next_txn = (next_txn + 1) % 65536;
+    lk.arrival = mcycle;
+    lk.uncontended = outstanding.size() == 0 && mcycle - last_notice_cycle > 16 && credits_in_slice > 0;
+    last_lookup = lk;
+    req_valid <= 1'b1;
+    req_flit <= {32'(random32()), lk.txn, lk.excl, lk.module_id, lk.la};
+    outstanding[lk.txn] = lk;
+    requesting[line_of(lk.la)] = requesting_of(line_of(lk.la)) | (32'd1 << lk.module_id);
+    model.lookup_arrived(lk);
+    request_credits--;
+    lookups_sent++;
+    if (measuring) window_lookups++;
+  endfunction
+
+  function automatic void send_notice(notice_rec n);
+    n.arrival = mcycle;
+    last_notice_cycle = mcycle;
+    if (last_lookup != null && last_lookup.arrival == mcycle) last_lookup.uncontended = 0;
+    evn_valid <= 1'b1;
+    evn_flit <= {17'(random32()), n.module_id, n.la};
+    drop_lines(line_of(n.la), 32'd1 << n.module_id);
+    model.notice_arrived(n);
+    notice_credits--;
+    notices_sent++;
+    if (measuring) window_notices++;
+  endfunction
+
+  // One cycle of the router and the home agent: drive the inputs of this cycle, then take the outputs.
+  function automatic void mesh_cycle();
+    now_cycle = mcycle;
+    req_valid <= 1'b0;
+    evn_valid <= 1'b0;
+    rsp_credit <= 1'b0;
+
+    if (!mrst_n) begin
+      if (swept || outstanding.size() > 0 || request_credits > 0) forget_mesh_state();
+      if (send_garbage) begin
+        req_valid <= chance(500);
+        req_flit <= {random32(), random32(), random32()};
+        evn_valid <= chance(500);
+        evn_flit <= {random32(), random32()};
+      end
+      return;
+    end
+
+    if (measuring) window_cycles++;
+
+    // requests: planned ones first, then the generator
+    if (!swept && send_garbage) begin
+      req_valid <= chance(500);
+      req_flit <= {random32(), random32(), random32()};
+      evn_valid <= chance(500);
+      evn_flit <= {random32(), random32()};
+    end
+    if (request_credits > 0) begin
+      if (planned_lookups.size() > 0) begin
+        // A module re-requests a line only once its notice is on the link, so a planned lookup
+        // never passes a planned notice that was due no later.
+        if (lookup_not_before[0] <= mcycle && (planned_notices.size() == 0 || notice_not_before[0] > lookup_not_before[0]
+                                               || (notice_credits > 0 && notice_not_before[0] <= mcycle))) begin
+          void'(lookup_not_before.pop_front());
+          send_lookup(planned_lookups.pop_front());
+        end
+      end else if (lookup_permille > 0 && chance(lookup_permille)) begin
+        lookup_rec lk = generate_lookup();
+        if (lk != null) send_lookup(lk);
+        else if (measuring) starved_lookups++;
+      end
+    end
+    if (notice_credits > 0) begin
+      if (planned_notices.size() > 0) begin
+        if (notice_not_before[0] <= mcycle) begin
+          void'(notice_not_before.pop_front());
+          send_notice(planned_notices.pop_front());
+        end
+      end else if (notice_permille > 0 && chance(notice_permille)) begin
+        notice_rec n = generate_notice();
+        if (n != null) send_notice(n);
+        else if (measuring) starved_notices++;
+      end
+    end
+
+    // home agent: grants count from edge 3 after mesh reset
+    if (grant_at_edges) begin
+      if (medge + 1 >= grant_edge_first && medge + 1 <= grant_edge_last) begin
+        rsp_credit <= 1'b1;
+        if (medge + 1 >= 3) credits_in_slice++;
+      end
+    end else if (!grant_hold && credits_in_slice < grant_limit && chance(grant_permille)) begin
+      rsp_credit <= 1'b1;
+      if (medge + 1 >= 3) credits_in_slice++;
+    end
+
+    // outputs of this cycle
+    if (req_credit === 1'b1) begin
+      request_credits++;
+      request_credits_since_reset++;
+      swept = 1;
+    end
+    if (evn_credit === 1'b1) begin
+      notice_credits++;
+      notice_credits_back++;
+      notice_credits_since_reset++;
+      swept = 1;
+    end
+    if (rsp_valid === 1'b1) take_response(decode_response(rsp_flit));
+  endfunction
+
+  function automatic void take_response(response_t r);
+    lookup_rec lk;
+    logic [36:0] line;
+    int latency;
+
+    responses_seen++;
+    credits_in_slice--;
+    if (r.zero != 6'd0) fail($sformatf("response %04h has bits [127:122] = %02h", r.txn, r.zero));
+    if (!outstanding.exists(r.txn)) begin
+      fail($sformatf("response with tag %04h matches no lookup in flight (lost, duplicated or invented)", r.txn));
+      return;
+    end
+    lk = outstanding[r.txn];
+    outstanding.delete(r.txn);
+    lk.answered = mcycle;
+    line = line_of(lk.la);
+
+    latency = int'(mcycle - lk.arrival);
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency < LATENCY) fail($sformatf("lookup %04h answered after %0d cycles, before the pipeline allows", lk.txn, latency));
+    if (check_uncontended || lk.uncontended) uncontended_seen++;
+    if ((check_uncontended || lk.uncontended) && latency != LATENCY)
+      fail($sformatf("uncontended lookup %04h answered after %0d cycles, not %0d", lk.txn, latency, LATENCY));
+    if (!r.binv_valid && (r.binv_line != 0 || r.binv_presence != 0))
+      fail($sformatf("response %04h has no back-invalidation but bits [121:53] are not zero", r.txn));
+
+    // safety: whoever holds a line is reported present or back-invalidated
+    if (r.result == 2'd0 && (holders_of(line) & ~r.presence) != 0)
+      fail($sformatf("lookup %04h hit line %011h without modules %08h that hold it", lk.txn, {line, 5'b0},
+                     holders_of(line) & ~r.presence));
+    if (r.result == 2'd1 && holders_of(line) != 0)
+      fail($sformatf("lookup %04h missed line %011h that modules %08h hold", lk.txn, {line, 5'b0}, holders_of(line)));
+    if (r.binv_valid && (holders_of(r.binv_line) & ~r.binv_presence) != 0)
+      fail($sformatf("back-invalidation of line %011h misses modules %08h that hold it", {r.binv_line, 5'b0},
+                     holders_of(r.binv_line) & ~r.binv_presence));
+
+    model.lookup_answered(lk, r);
+
+    if (r.binv_valid) drop_lines(r.binv_line, r.binv_presence);
+    requesting[line] = requesting_of(line) & ~(32'd1 << lk.module_id);
+    if (lk.excl) drop_lines(line, ~(32'd1 << lk.module_id));
+    if (!holders_of(line)[lk.module_id]) give_line(lk.module_id, line);
+  endfunction
+
+  always @(negedge mclk) mesh_cycle();
+
+  always @(posedge mclk)
+    if (mcycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d mesh cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+
+  // AHB-LITE MASTER
+  typedef struct {
+    int          id;
+    bit          ours;            // this slave, else the other slave on the bus
+    logic [1:0]  trans;
+    logic [11:0] addr;
+    bit          write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    int          at_edge;         // present the address phase for this fclk edge after fabric reset
+  } ahb_request_t;
+
+  typedef struct {
+    bit          error;
+    logic [31:0] rdata;
+    int          waits;
+    bit          first_error;     // the first data cycle already showed ERROR
+    bit          fabric_reset;    // frst_n was low during the transfer
+    bit          mesh_window;     // sampled while mesh registers must answer ERROR at once
+    realtime     sampled;
+    int          edge_number;
+  } ahb_result_t;
+
+  longint       fcycle = 0;
+  int           fedge = 0;
+  realtime      fclk_rise_time = 0;
+  ahb_request_t ahb_queue[$];
+  ahb_result_t  ahb_results[int];
+  int           ahb_next_id = 1;
+  bit           address_busy = 0;
+  ahb_request_t address_request;
+  bit           data_busy = 0;
+  ahb_request_t data_request;
+  ahb_result_t  data_result;
+  int           other_waits = 0;
+  logic         other_ready = 1'b1;
+  bit           data_other = 0;
+  bit           data_ours = 0;
+  logic         bus_ready_seen = 1'b1;
+  logic         seen_hresp = 1'b0;
+  logic [31:0]  seen_hrdata = '0;
+  bit           address_reset_hit = 0;
+  int           mesh_transfer_waits = 200;
+
+  assign ahb_hready = data_other ? other_ready : (data_ours ? ahb_hreadyout : 1'b1);
+
+  always @(posedge fclk) begin
+    fcycle <= fcycle + 1;
+    fedge <= frst_n ? fedge + 1 : 0;
+    fclk_rise_time <= $realtime;
+  end
+
+  function automatic bit mesh_register(logic [11:0] addr);
+    return addr >= 12'h100;
+  endfunction
+
+  function automatic bit in_mesh_window(realtime sampled);
+    if (!mrst_seen || sampled < mrst_fall_time + 3.0 * fclk_period) return 0;
+    if (mrst_rise_time < mrst_fall_time) return 1;
+    return sampled < mrst_rise_time + SWEEP_EDGES * mclk_period;
+  endfunction
+
+  function automatic void ahb_finish_data();
+    data_result.error = seen_hresp;
+    data_result.rdata = seen_hrdata;
+    if (data_request.ours && !data_result.fabric_reset) begin
+      if (data_request.trans[1] == 1'b0 && (data_result.error || data_result.waits != 0))
+        fail($sformatf("IDLE or BUSY transfer at %03h got %s after %0d waits", data_request.addr,
+                       data_result.error ? "ERROR" : "OKAY", data_result.waits));
+      if (data_request.trans[1] && data_result.mesh_window && mesh_register(data_request.addr)
+          && !(data_result.error && data_result.first_error))
+        fail($sformatf("mesh register %03h during mesh reset or sweep: expected ERROR without waiting, got %s after %0d waits",
+                       data_request.addr, data_result.error ? "ERROR" : "OKAY", data_result.waits));
+      if (data_request.trans[1] && !mesh_register(data_request.addr) && !data_result.error && data_result.waits != 0)
+        fail($sformatf("fabric register %03h answered after %0d wait states", data_request.addr, data_result.waits));
+    end
+    ahb_results[data_request.id] = data_result;
+    data_busy = 0;
+    data_ours = 0;
+    data_other = 0;
+  endfunction
+
+  always @(negedge fclk) begin
+    // end of the last cycle
+    if (!frst_n) begin
+      if (address_busy) address_reset_hit = 1;
+      if (data_busy) data_result.fabric_reset = 1;
+    end
+    if (bus_ready_seen) begin
+      if (data_busy) ahb_finish_data();
+      if (address_busy) begin
+        data_request = address_request;
+        data_result = '{default: 0};
+        data_result.sampled = fclk_rise_time;
+        data_result.edge_number = fedge;
+        data_result.fabric_reset = address_reset_hit || !frst_n;
+        data_result.mesh_window = in_mesh_window(fclk_rise_time);
+        data_busy = 1;
+        data_ours = address_request.ours;
+        data_other = !address_request.ours;
+        other_waits = address_request.ours ? 0 : random_below(4);
+        address_busy = 0;
+      end
+      if (ahb_queue.size() > 0) begin
+        if (ahb_queue[0].at_edge == 0 || (frst_n && fedge + 1 == ahb_queue[0].at_edge)) begin
+          address_request = ahb_queue.pop_front();
+          address_busy = 1;
+          address_reset_hit = !frst_n;
+        end
+      end
+    end else if (data_busy) begin
+      data_result.waits++;
+      if (data_result.waits > mesh_transfer_waits)
+        fail($sformatf("AHB transfer at %03h still waiting after %0d cycles", data_request.addr, data_result.waits));
+    end
+
+    // this cycle
+    if (address_busy) begin
+      ahb_hsel <= address_request.ours;
+      ahb_haddr <= address_request.addr;
+      ahb_htrans <= address_request.trans;
+      ahb_hwrite <= address_request.write;
+      ahb_hsize <= address_request.size;
+    end else begin
+      ahb_hsel <= 1'b0;
+      ahb_haddr <= 12'(random32());
+      ahb_htrans <= IDLE;
+      ahb_hwrite <= 1'(random32());
+      ahb_hsize <= 3'b010;
+    end
+    ahb_hwdata <= data_busy && data_request.write ? data_request.wdata : random32();
+    if (data_other) begin
+      other_ready <= other_waits == 0;
+      if (other_waits > 0) other_waits--;
+    end else begin
+      other_ready <= 1'b1;
+    end
+  end
+
+  // Sampled just before the edge, once the inputs of this cycle have settled.
+  always @(posedge fclk) begin
+    bus_ready_seen = ahb_hready;
+    seen_hresp = ahb_hresp;
+    seen_hrdata = ahb_hrdata;
+    if (data_busy && data_ours && data_result.waits == 0 && ahb_hresp === 1'b1) data_result.first_error = 1;
+  end
+
+  task automatic ahb_transfer(ahb_request_t request, output ahb_result_t result);
+    int waited = 0;
+    request.id = ahb_next_id++;
+    ahb_queue.push_back(request);
+    while (!ahb_results.exists(request.id)) begin
+      @(posedge fclk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AHB transfer at %03h never completed", request.addr));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+    result = ahb_results[request.id];
+    ahb_results.delete(request.id);
+  endtask
+
+  function automatic ahb_request_t ahb_request(logic [11:0] addr, bit write, logic [31:0] wdata = 0,
+                                               logic [2:0] size = 3'b010, logic [1:0] trans = NONSEQ);
+    ahb_request_t request;
+    request.id = 0;
+    request.ours = 1;
+    request.trans = trans;
+    request.addr = addr;
+    request.write = write;
+    request.size = size;
+    request.wdata = wdata;
+    request.at_edge = 0;
+    return request;
+  endfunction
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    ahb_result_t result;
+    ahb_transfer(ahb_request(addr, 0), result);
+    data = result.rdata;
+    error = result.error;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, output bit error);
+    ahb_result_t result;
+    ahb_transfer(ahb_request(addr, 1, data), result);
+    error = result.error;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] data;
+    bit error;
+    reg_read(addr, data, error);
+    if (error) fail($sformatf("read of %03h answered ERROR", addr));
+    else if (((data ^ expected) & mask) != 0)
+      fail($sformatf("read of %03h gave %08h, expected %08h under mask %08h", addr, data, expected, mask));
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] data);
+    bit error;
+    reg_write(addr, data, error);
+    if (error) fail($sformatf("write of %08h to %03h answered ERROR", data, addr));
+  endtask
+
+  task automatic expect_error(logic [11:0] addr, bit write, logic [2:0] size = 3'b010);
+    ahb_result_t result;
+    ahb_transfer(ahb_request(addr, write, random32(), size), result);
+    if (!result.error)
+      fail($sformatf("%s of %03h with size %0d should answer ERROR", write ? "write" : "read", addr, size));
+  endtask
+
+  // WAITING
+  task automatic wait_mesh(int cycles);
+    repeat (cycles) @(posedge mclk);
+  endtask
+
+  // The sixteen credits of each west link come back after the sweep, whatever the traffic does with them.
+  task automatic wait_swept();
+    int waited = 0;
+    while (!(request_credits_since_reset >= REQUEST_CREDITS && notice_credits_since_reset >= NOTICE_CREDITS)) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("the slice returned %0d request and %0d notice credits after mesh reset",
+                       request_credits_since_reset, notice_credits_since_reset));
+        return;
+      end
+    end
+  endtask
+
+  // Stops the generator and waits until every lookup is answered and every credit is back.
+  task automatic wait_quiet(int idle = 24);
+    int calm = 0;
+    int waited = 0;
+    lookup_permille = 0;
+    notice_permille = 0;
+    while (calm < idle) begin
+      @(posedge mclk);
+      waited++;
+      if (planned_lookups.size() == 0 && planned_notices.size() == 0 && outstanding.size() == 0
+          && request_credits == REQUEST_CREDITS && notice_credits == NOTICE_CREDITS) calm++;
+      else calm = 0;
+      if (waited > 20000) begin
+        fail($sformatf("traffic did not drain: %0d lookups unanswered, %0d request and %0d notice credits held",
+                       outstanding.size(), request_credits, notice_credits));
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end
+    model.quiesce();
+    model.settle();
+  endtask
+
+  task automatic wait_answers();
+    int waited = 0;
+    while (planned_lookups.size() > 0 || outstanding.size() > 0) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 20000) begin
+        fail("lookups were never answered");
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic mesh_reset(int cycles = 4);
+    mrst_n = 1'b0;
+    #(cycles * mclk_period + 0.001);
+    mrst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(int cycles = 4);
+    frst_n = 1'b0;
+    #(cycles * fclk_period + 0.001);
+    frst_n = 1'b1;
+  endtask
+
+  // Both resets fall before the first clock edge, and after time 0 so that the falling edges are seen.
+  task automatic start_up();
+    #0.1;
+    mrst_n = 1'b0;
+    frst_n = 1'b0;
+    #(10 * fclk_period);
+    @(negedge fclk);
+    frst_n = 1'b1;
+    @(negedge mclk);
+    mrst_n = 1'b1;
+    wait_swept();
+    wait_status_ready();
+  endtask
+
+  task automatic wait_status_ready();
+    logic [31:0] status;
+    bit error;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read(A_STATUS, status, error);
+      if (!error && status[0]) return;
+    end
+    fail("STATUS[0] did not read 1 after the sweep");
+  endtask
+
+  // REGISTER HELPERS
+  task automatic check_counters(string where);
+    for (int c = 0; c < COUNTERS; c++) begin
+      logic [31:0] value;
+      bit error;
+      longint low, high;
+      reg_read(12'(A_COUNTERS + 4 * c), value, error);
+      if (c == C_STALL) begin
+        low = 0;
+        high = longint'(BANKS) * mcycle;
+      end else begin
+        model.counter_range(c, low, high);
+      end
+      if (error) fail($sformatf("%s: counter %03h answered ERROR", where, A_COUNTERS + 4 * c));
+      else if (value < low || value > high)
+        fail($sformatf("%s: counter %03h reads %0d, expected %0d..%0d", where, A_COUNTERS + 4 * c, value, low, high));
+    end
+  endtask
+
+  task automatic read_counter(int counter, output logic [31:0] value);
+    bit error;
+    reg_read(12'(A_COUNTERS + 4 * counter), value, error);
+    if (error) fail($sformatf("counter %03h answered ERROR", A_COUNTERS + 4 * counter));
+  endtask
+
+  task automatic clear_counters();
+    expect_write(A_CTRL, 32'h1);
+    model.clear_counters();
+  endtask
+
+  task automatic read_entry(int bank, int set, int way, output logic [63:0] word, output bit failed);
+    logic [31:0] low_word, high_word, status;
+    bit error;
+    reg_write(A_ENTRY_CMD, (32'(way) << 16) | (32'(set) << 4) | 32'(bank), error);
+    if (error) fail($sformatf("ENTRY_CMD for bank %0d set %02h way %0d answered ERROR", bank, set, way));
+    reg_read(A_ENTRY_LO, low_word, error);
+    reg_read(A_ENTRY_HI, high_word, error);
+    reg_read(A_ENTRY_STATUS, status, error);
+    word = {high_word, low_word};
+    failed = status[0];
+  endtask
+
+  task automatic check_entry(int bank, int set, int way);
+    logic [63:0] word;
+    bit failed;
+    string problem;
+    read_entry(bank, set, way, word, failed);
+    problem = model.entry_read(bank, set, way, word, failed);
+    if (problem != "") fail({"entry read: ", problem});
+  endtask
+
+  task automatic check_set(int bank, int set);
+    for (int w = 0; w < WAYS; w++) check_entry(bank, set, w);
+  endtask
+
+  task automatic arm_injection(int bank, logic [WAYS-1:0] mask);
+    expect_write(A_INJECT, (32'd1 << 31) | (32'(mask) << 4) | 32'(bank));
+    model.arm_injection(bank, mask);
+  endtask
+
+  // ADDRESSES
+  function automatic logic [41:0] line_at(int bank, int set, int tag);
+    return make_line(3'(bank), 8'(set), 26'(tag), 5'(random32()));
+  endfunction
+
+  function automatic logic [25:0] random_tag();
+    return 26'(random32());
+  endfunction
+
+  // Lines spread over every bank, a few sets each, so that sets fill and victims leave.
+  task automatic build_pool(int sets_per_bank, int tags_per_set, int only_bank = -1);
+    pool.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      if (only_bank >= 0 && b != only_bank) continue;
+      for (int s = 0; s < sets_per_bank; s++) begin
+        int set = (s * 37 + b * 11 + random_below(5) * 64) % SETS;
+        for (int t = 0; t < tags_per_set; t++) pool.push_back(line_at(b, set, random_tag()));
+      end
+    end
+  endtask
+
+  function automatic void start_window();
+    measuring = 1;
+    window_cycles = 0;
+    window_lookups = 0;
+    window_notices = 0;
+    starved_lookups = 0;
+    starved_notices = 0;
+  endfunction
+
+  function automatic string ratio(longint part, longint whole);
+    return $sformatf("%0.4f", whole == 0 ? 0.0 : real'(part) / real'(whole));
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    logic [31:0] dead_count, live_count;
+    build_pool(24, 18);
+    exclusive_permille = 100;
+    upgrade_permille = 20;
+    grant_limit = 31;
+
+    lookup_permille = 1000;
+    wait_mesh(2500);
+
+    notice_permille = 1000;
+    wait_mesh(200);
+    start_window();
+    wait_mesh(6000);
+    measuring = 0;
+    wait_quiet();
+
+    $display("FIGURE lookups_per_cycle %s", ratio(window_lookups, window_cycles));
+    $display("FIGURE notices_per_cycle %s", ratio(window_notices, window_cycles));
+    if (starved_lookups > 0 || starved_notices > 0)
+      note($sformatf("the generator had nothing to offer in %0d lookup and %0d notice slots", starved_lookups, starved_notices));
+    if (real'(window_lookups) < 0.99 * real'(window_cycles) || real'(window_notices) < 0.99 * real'(window_cycles))
+      fail($sformatf("sustained rate below one lookup and one notice per cycle: %0d lookups, %0d notices in %0d cycles",
+                     window_lookups, window_notices, window_cycles));
+
+    check_counters("after the workload");
+    read_counter(C_DEAD, dead_count);
+    read_counter(C_LIVE, live_count);
+    $display("FIGURE dead_victims %0d", dead_count);
+    $display("FIGURE live_victims %0d", live_count);
+    note($sformatf("%0d lookups, %0d notices, widest open order %0d views", lookups_sent, notices_sent, model.open_views()));
+
+    for (int i = 0; i < 24; i++) begin
+      logic [41:0] la = pool[random_below(pool.size())];
+      check_entry(bank_of(la), set_of(la), random_below(WAYS));
+    end
+  endtask
+
+  task automatic test_latency();
+    grant_limit = 16;
+    wait_mesh(20);
+    check_uncontended = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [41:0] first_line = line_at(b, random_below(SETS), random_tag());
+      logic [41:0] second_line = line_at(b, random_below(SETS), random_tag());
+      plan_lookup(first_line, 1, 0);
+      wait_quiet(16);
+      plan_lookup(first_line, 2, 0);
+      wait_quiet(16);
+      plan_lookup(first_line, 3, 1);
+      wait_quiet(16);
+      plan_lookup(second_line, 4, 0);
+      wait_quiet(16);
+      plan_notice(second_line, 4);
+      wait_quiet(16);
+      plan_lookup(second_line, 5, 1);
+      wait_quiet(16);
+    end
+    check_uncontended = 0;
+    $display("FIGURE latency_cycles %0d", latency_max);
+    check_counters("after the latency run");
+  endtask
+
+  // Lookups and notices of one set at a fixed distance in cycles.
+  task automatic same_set_round(int bank, int set, int distance);
+    logic [41:0] line[6];
+    longint start;
+    for (int i = 0; i < 6; i++) line[i] = line_at(bank, set, random_tag());
+    wait_mesh(2);
+    start = mcycle + 2;
+
+    // two misses to one line: the second must find the first allocation
+    plan_lookup(line[0], 1, 0, start);
+    plan_lookup(line[0], 2, 0, start + distance);
+    plan_lookup(line[1], 3, 1, start + 2 * distance);
+    plan_lookup(line[1], 4, 0, start + 3 * distance);
+    plan_lookup(line[2], 5, 0, start + 4 * distance);
+    wait_answers();
+
+    start = mcycle + 2;
+    plan_notice(line[0], 1, start);
+    plan_lookup(line[0], 6, 1, start + distance);
+    plan_notice(line[2], 5, start + distance);
+    plan_lookup(line[3], 7, 0, start + 2 * distance);
+    plan_notice(line[1], 3, start + 2 * distance);
+    plan_lookup(line[2], 8, 0, start + 3 * distance);
+    plan_notice(line[1], 4, start + 3 * distance);
+    plan_lookup(line[1], 9, 0, start + 4 * distance);
+    plan_lookup(line[4], 10, 0, start + 5 * distance);
+    wait_quiet(16);
+    check_set(bank, set);
+  endtask
+
+  task automatic fill_and_victims(int bank, int set, int distance, int extra);
+    logic [41:0] line[$];
+    longint start;
+    wait_mesh(2);
+    start = mcycle + 2;
+    for (int i = 0; i < WAYS + extra; i++) begin
+      line.push_back(line_at(bank, set, random_tag()));
+      plan_lookup(line[i], i % MODULES, 0, start + i * distance);
+    end
+    wait_quiet(16);
+    check_set(bank, set);
+  endtask
+
+  task automatic test_same_set();
+    int bank = 3;
+    int set_base = random_below(64);
+    grant_limit = 24;
+    wait_mesh(10);
+
+    for (int distance = 1; distance <= 4; distance++) begin
+      same_set_round(bank, set_base + distance, distance);
+      note($sformatf("same-set round at distance %0d done", distance));
+    end
+
+    // victims: dead ways first, from the pointer on
+    for (int distance = 1; distance <= 4; distance++) fill_and_victims(bank, set_base + 8 + distance, distance, 6);
+
+    // victims mixed with notices that free ways
+    for (int distance = 1; distance <= 4; distance++) begin
+      int set = set_base + 16 + distance;
+      logic [41:0] line[$];
+      longint start;
+      for (int i = 0; i < WAYS; i++) begin
+        line.push_back(line_at(bank, set, random_tag()));
+        plan_lookup(line[i], i, 0);
+      end
+      wait_quiet(16);
+      start = mcycle + 2;
+      for (int i = 0; i < 8; i++) begin
+        line.push_back(line_at(bank, set, random_tag()));
+        plan_lookup(line[WAYS + i], 20 + i, 0, start + 2 * i * distance);
+        plan_notice(line[3 * i % WAYS], 3 * i % WAYS, start + (2 * i + 1) * distance);
+      end
+      wait_quiet(16);
+      check_set(bank, set);
+    end
+
+    predictor_steps(bank, set_base + 32);
+    check_counters("after the same-set run");
+  endtask
+
+  // Trains one region of the predictor and reads back the counts that it gives.
+  task automatic predictor_steps(int bank, int set);
+    logic [41:0] first, second, third;
+    logic [41:0] filler[$];
+    first = line_at(bank, set, random_tag());
+    second = first;
+    second[11:8] = first[11:8] ^ 4'b0101;
+    second[7:5] = 3'b000;
+    second[7:5] = 3'(bank) ^ bank_of(second);
+    third = first;
+    third[11:8] = first[11:8] ^ 4'b0011;
+    third[7:5] = 3'b000;
+    third[7:5] = 3'(bank) ^ bank_of(third);
+
+    // D = 4 at reset
+    plan_lookup(first, 7, 0);
+    wait_quiet(32);
+    check_set(bank, set_of(first));
+
+    // an early death steps both entries down
+    plan_notice(first, 7);
+    wait_quiet(32);
+    plan_lookup(second, 8, 0);
+    wait_quiet(32);
+    check_set(bank, set_of(second));
+
+    plan_notice(second, 8);
+    wait_quiet(32);
+    plan_lookup(first, 9, 0);
+    wait_quiet(32);
+    check_set(bank, set_of(first));
+
+    // age the line to 7, then a hit steps the entries up
+    for (int i = 0; i < 3; i++) begin
+      filler.push_back(line_at(bank, set_of(first), random_tag()));
+      plan_lookup(filler[i], 10 + i, 0);
+      wait_quiet(32);
+    end
+    plan_lookup(first, 14, 0);
+    wait_quiet(32);
+    check_set(bank, set_of(first));
+    plan_lookup(third, 15, 0);
+    wait_quiet(32);
+    check_set(bank, set_of(third));
+  endtask
+
+  task automatic test_stride();
+    int bank = 5;
+    build_pool(24, 16, bank);
+    grant_limit = 24;
+    wait_mesh(10);
+    lookup_permille = 500;
+    wait_mesh(600);
+    notice_permille = 500;
+    wait_mesh(3000);
+    wait_quiet();
+    check_counters("after the one-bank run");
+    for (int i = 0; i < 16; i++) begin
+      logic [41:0] la = pool[random_below(pool.size())];
+      check_entry(bank, set_of(la), random_below(WAYS));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    longint notices_before, credits_before, starved_before;
+    build_pool(12, 16);
+    grant_limit = 31;
+    lookup_permille = 1000;
+    notice_permille = 200;
+    wait_mesh(2000);
+
+    for (int round = 0; round < 3; round++) begin
+      // withheld for long: lookups back up, notices must keep issuing
+      grant_hold = 1;
+      notice_permille = 1000;
+      wait_mesh(60);
+      notices_before = notices_sent;
+      credits_before = notice_credits_back;
+      measuring = 1;
+      starved_before = starved_notices;
+      wait_mesh(300 + random_below(200));
+      measuring = 0;
+      if (starved_notices != starved_before) note("the modules ran out of lines to evict");
+      if (notices_sent - notices_before < 200)
+        fail($sformatf("only %0d notices were sent in a withheld stretch: the notice link stalled with the responses",
+                       notices_sent - notices_before));
+      if (notice_credits_back - credits_before < notices_sent - notices_before - NOTICE_CREDITS)
+        fail("notice credits stopped coming back while responses were blocked");
+      grant_hold = 0;
+      notice_permille = 200;
+
+      // random short grants
+      grant_permille = 200;
+      wait_mesh(400);
+      grant_permille = 1000;
+      wait_mesh(400);
+    end
+    grant_permille = 1000;
+    wait_quiet();
+    check_counters("after withheld credits");
+    begin
+      logic [31:0] stalls;
+      read_counter(C_STALL, stalls);
+      if (stalls == 0) fail("the stall counter stayed at 0 while responses were withheld");
+    end
+  endtask
+
+  // A notice and an ENTRY read must pass a stream of lookups to their bank.
+  task automatic test_starve();
+    int bank = 2;
+    int full_set;
+    logic [41:0] quiet_line, full_line[$];
+    bit error;
+    longint stream_start, entry_start;
+
+    build_pool(16, 16, bank);
+    grant_limit = 31;
+
+    // a full set whose lines each have one holder, and a line in a quiet set
+    full_set = (set_of(pool[0]) + 128) % SETS;
+    for (int i = 0; i < WAYS; i++) begin
+      full_line.push_back(line_at(bank, full_set, random_tag()));
+      plan_lookup(full_line[i], i, 0);
+    end
+    quiet_line = line_at(bank, (full_set + 1) % SETS, random_tag());
+    plan_lookup(quiet_line, 20, 0);
+    plan_lookup(quiet_line, 21, 0);
+    wait_quiet();
+
+    lookup_permille = 1000;
+    wait_mesh(200);
+    stream_start = notice_credits_back;
+    plan_notice(quiet_line, 20);
+    plan_notice(full_line[5], 5);
+    wait_mesh(2);
+    for (int i = 0; i < 8; i++) pool.push_back(line_at(bank, full_set, random_tag()));
+    wait_mesh(100);
+    if (notice_credits_back - stream_start < 2) fail("notices waited behind a stream of lookups for 100 cycles");
+
+    entry_start = mcycle;
+    reg_write(A_ENTRY_CMD, (32'd0 << 16) | (32'((full_set + 1) % SETS) << 4) | 32'(bank), error);
+    if (error) fail("ENTRY_CMD write during a lookup stream answered ERROR");
+    note($sformatf("ENTRY read took %0d mesh cycles during the stream", mcycle - entry_start));
+    if (mcycle - entry_start > 200) fail("the ENTRY read waited behind the lookup stream");
+    wait_mesh(200);
+    wait_quiet();
+    check_set(bank, (full_set + 1) % SETS);
+    check_set(bank, full_set);
+    check_counters("after the stream");
+  endtask
+
+  task automatic test_parity();
+    int bank = 6;
+    int set_one, set_some, set_all;
+    logic [41:0] line_one[$], line_some[$], line_all[$];
+    grant_limit = 24;
+    set_one = random_below(80);
+    set_some = set_one + 80;
+    set_all = set_one + 160;
+    wait_mesh(10);
+
+    // one way fails
+    for (int i = 0; i < 5; i++) begin
+      line_one.push_back(line_at(bank, set_one, random_tag()));
+      plan_lookup(line_one[i], i + 1, 0);
+    end
+    wait_quiet(32);
+    arm_injection(bank, 12'b0000_0000_0100);
+    expect_read(A_INJECT, 32'h8000_0046, 32'h8000_fff7);
+    wait_mesh(8);
+    plan_lookup(line_one[2], 9, 0);
+    wait_quiet(32);
+    expect_read(A_INJECT, 32'h0000_0000, 32'h8000_0000);
+    check_set(bank, set_one);
+    plan_lookup(line_one[2], 10, 0);
+    wait_quiet(16);
+    plan_lookup(line_one[0], 11, 0);
+    wait_quiet(16);
+    plan_notice(line_one[2], 9);
+    plan_notice(line_at(bank, set_one, random_tag()), 12);
+    wait_quiet(16);
+    check_set(bank, set_one);
+
+    // a disarmed injection does nothing
+    expect_write(A_INJECT, 32'h0000_fff6);
+    model.disarm_injection();
+    plan_lookup(line_one[1], 13, 1);
+    wait_quiet(16);
+    check_set(bank, set_one);
+
+    // several ways, some of them raised in the same write
+    for (int i = 0; i < 4; i++) begin
+      line_some.push_back(line_at(bank, set_some, random_tag()));
+      plan_lookup(line_some[i], i + 1, 0);
+    end
+    wait_quiet(32);
+    arm_injection(bank, 12'b0000_0001_1010);
+    wait_mesh(8);
+    line_some.push_back(line_at(bank, set_some, random_tag()));
+    plan_lookup(line_some[4], 5, 0);
+    wait_quiet(32);
+    check_set(bank, set_some);
+
+    // allocation around the failed ways, then victims among the clean ones
+    for (int i = 5; i < 16; i++) begin
+      line_some.push_back(line_at(bank, set_some, random_tag()));
+      plan_lookup(line_some[i], i, 0);
+    end
+    plan_lookup(line_some[4], 20, 0);
+    wait_quiet(32);
+    check_set(bank, set_some);
+    plan_notice(line_some[7], 7);
+    plan_notice(line_some[1], 1);
+    wait_quiet(16);
+
+    // every way fails, one write each
+    for (int i = 0; i < WAYS; i++) begin
+      line_all.push_back(line_at(bank, set_all, random_tag()));
+      arm_injection(bank, WAYS'(1) << i);
+      wait_mesh(8);
+      plan_lookup(line_all[i], i, 0);
+      wait_quiet(16);
+    end
+    check_set(bank, set_all);
+    plan_lookup(line_all[0], 20, 0);
+    plan_lookup(line_at(bank, set_all, random_tag()), 21, 1);
+    plan_notice(line_all[3], 3);
+    wait_quiet(16);
+    check_set(bank, set_all);
+    check_counters("after parity errors");
+
+    // a mesh reset clears the failures
+    mesh_reset();
+    wait_swept();
+    wait_status_ready();
+    expect_read(A_INJECT, 32'h0, 32'h8000_fff7);
+    check_set(bank, set_all);
+    plan_lookup(line_all[0], 3, 0);
+    wait_quiet(16);
+    check_set(bank, set_all);
+    check_counters("after the mesh reset");
+  endtask
+
+  task automatic test_ahb();
+    ahb_request_t request;
+    ahb_result_t result;
+    ahb_request_t batch[$];
+    int ids[$];
+    logic [31:0] value;
+    bit error;
+    logic [11:0] unmapped[$] = '{12'h010, 12'h0FC, 12'h118, 12'h13C, 12'h16C, 12'h200, 12'hFFC};
+    logic [11:0] read_only[$] = '{A_ID, A_CONFIG, A_STATUS, A_ENTRY_LO, A_ENTRY_HI, A_ENTRY_STATUS, 12'h140, 12'h168};
+
+    // fabric registers
+    expect_read(A_ID, ID_VALUE);
+    expect_read(A_CONFIG, 32'(WAYS) | (32'(BANKS) << 4) | (32'(REQUEST_CREDITS) << 8) | (32'(NOTICE_CREDITS) << 16));
+    expect_read(A_STATUS, 32'h1, 32'h1);
+    expect_read(A_SCRATCH, 32'h0);
+    expect_write(A_SCRATCH, 32'hA5C3_0F96);
+    expect_read(A_SCRATCH, 32'hA5C3_0F96);
+
+    // idle and busy transfers with the slave selected
+    for (int i = 0; i < 4; i++) begin
+      ahb_transfer(ahb_request(12'(4 * i), i[0], random32(), 3'b010, i[1] ? BUSY : IDLE), result);
+    end
+
+    // back to back: writes and reads pipelined, fabric and mesh registers mixed
+    batch.delete();
+    batch.push_back(ahb_request(A_SCRATCH, 1, 32'h1111_2222));
+    batch.push_back(ahb_request(A_SCRATCH, 0));
+    batch.push_back(ahb_request(A_INJECT, 1, 32'h0000_5553));
+    batch.push_back(ahb_request(A_INJECT, 0));
+    batch.push_back(ahb_request(A_ID, 0));
+    batch.push_back(ahb_request(A_ENTRY_CMD, 1, 32'h000B_0A75));
+    batch.push_back(ahb_request(A_ENTRY_CMD, 0));
+    batch.push_back(ahb_request(A_SCRATCH, 1, 32'h3333_4444));
+    batch.push_back(ahb_request(12'h001, 0));
+    batch.push_back(ahb_request(A_SCRATCH, 0));
+    begin
+      int first_id = ahb_next_id;
+      foreach (batch[i]) begin
+        batch[i].id = ahb_next_id++;
+        ahb_queue.push_back(batch[i]);
+      end
+      while (!ahb_results.exists(first_id + batch.size() - 1)) @(posedge fclk);
+      for (int i = 0; i < batch.size(); i++) begin
+        result = ahb_results[first_id + i];
+        ahb_results.delete(first_id + i);
+        case (i)
+          1: if (result.error || result.rdata != 32'h1111_2222) fail("back-to-back read of SCRATCH after its write");
+          3: if (result.error || (result.rdata & 32'h8000_fff7) != 32'h0000_5553) fail($sformatf("INJECT read back %08h", result.rdata));
+          4: if (result.error || result.rdata != ID_VALUE) fail("back-to-back read of ID");
+          6: if (result.error || (result.rdata & 32'h000F_0FF7) != 32'h000B_0A75) fail($sformatf("ENTRY_CMD read back %08h", result.rdata));
+          8: if (!result.error) fail("unaligned read between back-to-back transfers should answer ERROR");
+          9: if (result.error || result.rdata != 32'h3333_4444) fail("SCRATCH after an ERROR transfer");
+          default: if (result.error) fail($sformatf("back-to-back transfer %0d answered ERROR", i));
+        endcase
+      end
+    end
+    check_entry(0, 8'hA7, 11);
+
+    // transfers behind another slave that inserts wait states
+    for (int i = 0; i < 8; i++) begin
+      request = ahb_request(12'(random32()), i[0]);
+      request.ours = 0;
+      request.id = ahb_next_id++;
+      ids.push_back(request.id);
+      ahb_queue.push_back(request);
+      ahb_transfer(ahb_request(i[1] ? A_SCRATCH : A_COUNTERS, 0), result);
+      if (result.error) fail("transfer after another slave's wait states answered ERROR");
+    end
+
+    // ERROR responses
+    foreach (unmapped[i]) begin
+      expect_error(unmapped[i], 0);
+      expect_error(unmapped[i], 1);
+    end
+    foreach (read_only[i]) expect_error(read_only[i], 1);
+    expect_error(12'h002, 0);
+    expect_error(12'h00D, 1);
+    expect_error(12'h106, 0);
+    expect_error(12'h141, 0);
+    expect_error(A_SCRATCH, 0, 3'b000);
+    expect_error(A_SCRATCH, 1, 3'b001);
+    expect_error(A_CTRL, 1, 3'b000);
+    expect_error(A_COUNTERS, 0, 3'b001);
+    expect_error(A_ID, 0, 3'b011);
+    for (int way = WAYS; way < 16; way++) begin
+      ahb_transfer(ahb_request(A_ENTRY_CMD, 1, (32'(way) << 16) | 32'h0000_0030), result);
+      if (!result.error) fail($sformatf("ENTRY_CMD with way %0d should answer ERROR", way));
+    end
+    foreach (ids[i]) ahb_results.delete(ids[i]);
+    expect_read(A_SCRATCH, 32'h3333_4444);
+
+    // counters after traffic, cleared by CTRL
+    build_pool(4, 14);
+    lookup_permille = 1000;
+    wait_mesh(300);
+    notice_permille = 1000;
+    wait_mesh(300);
+    wait_quiet();
+    check_counters("after traffic");
+    expect_read(A_CTRL, 32'h0);
+    clear_counters();
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_read(12'(A_COUNTERS + 4 * c), value, error);
+      if (error || value != 0) fail($sformatf("counter %03h reads %0d after CTRL", A_COUNTERS + 4 * c, value));
+    end
+    expect_read(A_CTRL, 32'h0);
+
+    // mesh registers during mesh reset and sweep answer ERROR at once
+    fork
+      mesh_reset();
+    join_none
+    #(4 * fclk_period);
+    for (int i = 0; i < 12; i++) begin
+      ahb_transfer(ahb_request(i[0] ? A_INJECT : A_COUNTERS, 0), result);
+      if (result.mesh_window && !result.error) fail("mesh register answered OKAY during mesh reset");
+      ahb_transfer(ahb_request(A_STATUS, 0), result);
+      if (result.mesh_window && (result.error || result.rdata[0]))
+        fail($sformatf("STATUS reads %08h during mesh reset or sweep", result.rdata));
+      expect_read(A_SCRATCH, 32'h3333_4444);
+    end
+    wait_swept();
+    wait_status_ready();
+    check_counters("after mesh reset");
+    expect_read(A_INJECT, 32'h0, 32'h8000_fff7);
+  endtask
+
+  // Mesh traffic on every bank that keeps running through the reset tests.
+  task automatic background_traffic(int permille);
+    build_pool(8, 14);
+    lookup_permille = permille;
+    notice_permille = permille;
+  endtask
+
+  task automatic reset_during_mesh_transfer(int offset_mclk, bit fabric);
+    ahb_request_t request;
+    ahb_result_t result;
+    logic [31:0] value;
+    bit in_progress;
+    logic [31:0] pattern;
+
+    // a mesh register write when the fabric side resets, a mesh register read when the mesh side does
+    pattern = 32'h0000_1230 | 32'(offset_mclk % 8);
+    request = fabric ? ahb_request(A_ENTRY_CMD, 1, 32'h0003_0A50 | 32'(offset_mclk % 8)) : ahb_request(A_COUNTERS, 0);
+    request.id = ahb_next_id++;
+    ahb_queue.push_back(request);
+    @(posedge fclk);
+    while (!(data_busy && data_request.id == request.id) && !ahb_results.exists(request.id)) @(negedge fclk);
+    #(offset_mclk * mclk_period + 0.1);
+    in_progress = data_busy && data_request.id == request.id && ahb_hreadyout === 1'b0;
+    if (fabric) fabric_reset();
+    else mesh_reset();
+    while (!ahb_results.exists(request.id)) @(posedge fclk);
+    result = ahb_results[request.id];
+    ahb_results.delete(request.id);
+    if (!fabric && in_progress && !result.error)
+      fail($sformatf("mesh register read in progress when mrst_n fell (offset %0d mclk) ended OKAY", offset_mclk));
+
+    if (fabric) begin
+      // the first address phase allowed is at edge 3, and the handshake must not hand over a stale answer
+      request = ahb_request(A_SCRATCH, 1, 32'hC001_0000 | 32'(offset_mclk));
+      request.at_edge = 3;
+      ahb_transfer(request, result);
+      if (result.error || result.edge_number != 3)
+        fail($sformatf("SCRATCH write at fclk edge 3 after fabric reset failed (edge %0d)", result.edge_number));
+      expect_write(A_INJECT, pattern);
+      expect_read(A_INJECT, pattern, 32'h8000_fff7);
+      expect_read(A_SCRATCH, 32'hC001_0000 | 32'(offset_mclk));
+      read_counter(C_LOOKUP, value);
+      if (value != model.committed_low[C_LOOKUP])
+        fail($sformatf("lookup counter reads %0d after fabric reset, expected %0d", value, model.committed_low[C_LOOKUP]));
+    end else begin
+      wait_swept();
+      wait_status_ready();
+    end
+  endtask
+
+  task automatic test_resets();
+    ahb_request_t request;
+    ahb_result_t result;
+    logic [31:0] value;
+    bit error;
+    int transfer_mclk;
+    longint start;
+
+    // mesh reset alone, in mid-traffic, from whatever state the traffic left
+    background_traffic(800);
+    wait_mesh(800 + random_below(200));
+    expect_write(A_SCRATCH, 32'h5CA7_C401);
+    send_garbage = 1;
+    fork
+      mesh_reset();
+    join_none
+    for (int i = 0; i < 6; i++) expect_read(A_SCRATCH, 32'h5CA7_C401);
+    wait_swept();
+    send_garbage = 0;
+    wait_mesh(400);
+    wait_quiet();
+    wait_status_ready();
+    check_counters("after mesh reset in traffic");
+
+    // the first cycles after a mesh reset: grants from edge 3, flits after the first credit
+    grant_at_edges = 1;
+    grant_edge_first = 1;
+    grant_edge_last = 6;
+    mesh_reset();
+    while (!swept) @(negedge mclk);
+    grant_at_edges = 0;
+    grant_hold = 1;
+    plan_lookup(line_at(1, 7, random_tag()), 1, 0);
+    plan_lookup(line_at(4, 9, random_tag()), 2, 0);
+    plan_lookup(line_at(6, 2, random_tag()), 3, 0);
+    plan_lookup(line_at(0, 5, random_tag()), 4, 0);
+    plan_lookup(line_at(3, 5, random_tag()), 5, 0);
+    wait_mesh(100);
+    if (outstanding.size() != 1)
+      fail($sformatf("credits granted at edges 3 to 6 should let exactly four responses leave, %0d wait", outstanding.size()));
+    grant_hold = 0;
+    wait_quiet();
+    wait_status_ready();
+
+    // fabric reset alone, in mid-traffic: mesh traffic goes on untouched
+    background_traffic(700);
+    wait_mesh(300);
+    fabric_reset();
+    request = ahb_request(A_SCRATCH, 0);
+    request.at_edge = 3;
+    ahb_transfer(request, result);
+    if (result.error || result.rdata != 0 || result.edge_number != 3)
+      fail($sformatf("SCRATCH at fclk edge 3 after fabric reset: %s %08h at edge %0d",
+                     result.error ? "ERROR" : "OKAY", result.rdata, result.edge_number));
+    wait_mesh(300);
+    wait_quiet();
+    check_counters("after fabric reset in traffic");
+
+    // address phases during fabric reset, and at edges 2 and 3 after it
+    frst_n = 1'b0;
+    ahb_transfer(ahb_request(A_SCRATCH, 1, 32'hDEAD_0001), result);
+    ahb_transfer(ahb_request(A_INJECT, 1, 32'h8000_0010), result);
+    #(4 * fclk_period);
+    frst_n = 1'b1;
+    request = ahb_request(A_SCRATCH, 1, 32'hDEAD_0002);
+    request.at_edge = 2;
+    ahb_queue.push_back(request);
+    request = ahb_request(A_SCRATCH, 0);
+    request.at_edge = 3;
+    ahb_transfer(request, result);
+    if (result.error || result.rdata != 0) fail($sformatf("address phases before fabric edge 3 were taken (SCRATCH %08h)", result.rdata));
+    expect_read(A_INJECT, 32'h0, 32'h8000_0000);
+
+    // both together, then mesh traffic right after
+    background_traffic(800);
+    wait_mesh(500);
+    fork
+      mesh_reset();
+      fabric_reset();
+    join
+    request = ahb_request(A_SCRATCH, 0);
+    request.at_edge = 3;
+    ahb_transfer(request, result);
+    if (result.error || result.rdata != 0) fail("SCRATCH after both resets");
+    wait_swept();
+    wait_mesh(400);
+    wait_quiet();
+    wait_status_ready();
+    check_counters("after both resets");
+
+    // each cycle of a mesh register transfer: measure one, then reset at every offset
+    start = mcycle;
+    reg_read(A_COUNTERS, value, error);
+    if (error) fail("lookup counter answered ERROR before the reset sweep");
+    transfer_mclk = int'(mcycle - start) + 2;
+    note($sformatf("a mesh register read takes about %0d mesh cycles", transfer_mclk));
+    for (int offset = 0; offset <= transfer_mclk; offset++) begin
+      reset_during_mesh_transfer(offset, 0);
+      wait_mesh(random_below(4));
+    end
+    for (int offset = 0; offset <= transfer_mclk; offset++) begin
+      reset_during_mesh_transfer(offset, 1);
+      wait_mesh(random_below(4));
+    end
+    wait_quiet();
+    check_counters("after resets during register transfers");
+    for (int i = 0; i < 8; i++) check_entry(random_below(BANKS), random_below(SETS), random_below(WAYS));
+  endtask
+
+  // The mesh ordering rule, and an SRAM start content that the sweep must hide.
+  task automatic test_ordering();
+    logic [41:0] line, other;
+    longint start;
+
+    // before the sweep ends: STATUS 0, mesh registers ERROR, garbage flits ignored
+    #0.1;
+    mrst_n = 1'b0;
+    frst_n = 1'b0;
+    #(10 * fclk_period);
+    @(negedge fclk);
+    frst_n = 1'b1;
+    @(negedge mclk);
+    send_garbage = 1;
+    grant_at_edges = 1;
+    grant_edge_first = 1;
+    grant_edge_last = 4;
+    mrst_n = 1'b1;
+    #(8 * fclk_period);
+    for (int i = 0; i < 6; i++) begin
+      ahb_result_t result;
+      ahb_transfer(ahb_request(A_STATUS, 0), result);
+      if (result.mesh_window && (result.error || result.rdata[0]))
+        fail($sformatf("STATUS reads %08h during the sweep", result.rdata));
+      ahb_transfer(ahb_request(12'(A_COUNTERS + 4 * i), 0), result);
+      if (result.mesh_window && !result.error) fail("counter answered OKAY during the sweep");
+    end
+    while (!swept) @(negedge mclk);
+    send_garbage = 0;
+    grant_at_edges = 0;
+    grant_hold = 1;
+    wait_swept();
+
+    // two credits counted (edges 3 and 4), so two of three responses leave
+    plan_lookup(line_at(2, 40, random_tag()), 1, 0);
+    plan_lookup(line_at(5, 41, random_tag()), 2, 0);
+    plan_lookup(line_at(7, 42, random_tag()), 3, 0);
+    wait_mesh(80);
+    if (outstanding.size() != 1)
+      fail($sformatf("credits granted at edges 1 to 4 should let exactly two responses leave, %0d of 3 wait", outstanding.size()));
+    grant_hold = 0;
+    wait_quiet();
+    wait_status_ready();
+    check_counters("after the first lookups");
+    for (int i = 0; i < 8; i++) check_entry(random_below(BANKS), random_below(SETS), random_below(WAYS));
+
+    // a notice and a lookup of its line in the same cycle from two modules: the notice goes first
+    line = line_at(4, 77, random_tag());
+    plan_lookup(line, 6, 0);
+    wait_quiet(16);
+    plan_lookup(line, 7, 0);
+    wait_quiet(16);
+    start = mcycle + 4;
+    plan_notice(line, 6, start);
+    plan_lookup(line, 8, 0, start);
+    wait_quiet(16);
+    plan_notice(line, 7, mcycle + 4);
+    plan_lookup(line, 7, 1, mcycle + 5);
+    wait_quiet(16);
+    check_set(4, 77);
+
+    // the same with lookups queued in the bank behind withheld credits
+    other = line_at(4, 77, random_tag());
+    plan_lookup(line, 9, 0);
+    wait_quiet(16);
+    grant_hold = 1;
+    wait_mesh(40);
+    for (int i = 0; i < 10; i++) plan_lookup(line_at(4, 78 + i, random_tag()), 10 + i, 0);
+    wait_mesh(20);
+    start = mcycle + 2;
+    plan_lookup(line, 20, 0, start);
+    plan_notice(line, 6, start + 1);
+    plan_lookup(line, 6, 0, start + 2);
+    plan_notice(line, 9, start + 2);
+    plan_lookup(line, 9, 1, start + 3);
+    plan_lookup(other, 21, 0, start + 3);
+    wait_mesh(40);
+    grant_hold = 0;
+    wait_quiet(16);
+    check_set(4, 77);
+
+    // a stream where each module evicts and re-requests its lines at once
+    build_pool(3, 14);
+    lookup_permille = 900;
+    notice_permille = 900;
+    for (int i = 0; i < 600; i++) begin
+      @(posedge mclk);
+      if (planned_lookups.size() == 0 && random_below(4) == 0) begin
+        for (int m = 0; m < MODULES; m++)
+          if (held_lines[m].size() > 0) begin
+            logic [36:0] held = held_lines[m][held_lines[m].size() - 1];
+            if (holders_of(held)[m] && !requesting_of(held)[m]) begin
+              longint when = mcycle + 1;
+              plan_notice({held, 5'(random32())}, m, when);
+              plan_lookup({held, 5'(random32())}, m, 1'(random32()), when + 1 + random_below(2));
+              break;
+            end
+          end
+      end
+    end
+    wait_quiet();
+    check_counters("after the ordering run");
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sram_init=%s", sram_init));
+    random_state ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
+    void'(random32());
+    $display("run %s, seed %0d, mclk %0.4f ns, fclk %0.4f ns, SRAM start %s", test_name, seed, mclk_period, fclk_period, sram_init);
+
+    if (test_name != "ordering") start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "sameset":      test_same_set();
+      "stride":       test_stride();
+      "backpressure": test_backpressure();
+      "starve":       test_starve();
+      "parity":       test_parity();
+      "ahb":          test_ahb();
+      "resets":       test_resets();
+      "ordering":     test_ordering();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d lookups, %0d notices, %0d responses, latency %0d..%0d cycles, %0d uncontended, %0d mesh cycles",
+             lookups_sent, notices_sent, responses_seen, latency_min, latency_max, uncontended_seen, mcycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish(0);
+  end
+
+endmodule
