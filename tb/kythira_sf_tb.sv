@@ -529,6 +529,7 @@ module kythira_sf_tb;
     bit          fabric_reset;    // frst_n was low during the transfer
     bit          mesh_window;     // sampled while mesh registers must answer ERROR at once
     realtime     sampled;
+    realtime     ended;           // the fclk edge that ended the data phase
     int          edge_number;
   } ahb_result_t;
 
@@ -574,6 +575,7 @@ module kythira_sf_tb;
   function automatic void ahb_finish_data();
     data_result.error = seen_hresp;
     data_result.rdata = seen_hrdata;
+    data_result.ended = fclk_rise_time;
     if (data_request.ours && !data_result.fabric_reset) begin
       if (data_request.trans[1] == 1'b0 && (data_result.error || data_result.waits != 0))
         fail($sformatf("IDLE or BUSY transfer at %03h got %s after %0d waits", data_request.addr,
@@ -1449,8 +1451,11 @@ module kythira_sf_tb;
     while (!ahb_results.exists(request.id)) @(posedge fclk);
     result = ahb_results[request.id];
     ahb_results.delete(request.id);
-    if (!fabric && in_progress && !result.error)
-      fail($sformatf("mesh register read in progress when mrst_n fell (offset %0d mclk) ended OKAY", offset_mclk));
+    // The fabric side learns of the mesh reset through a synchronizer: an acknowledge that crossed
+    // before the third fclk edge after the fall ends the transfer OKAY by the fourth edge at the latest.
+    if (!fabric && in_progress && !result.error && result.ended > mrst_fall_time + 4.0 * fclk_period)
+      fail($sformatf("mesh register read in progress when mrst_n fell (offset %0d mclk) ended OKAY %.3f ns after the fall",
+                     offset_mclk, result.ended - mrst_fall_time));
 
     if (fabric) begin
       // the first address phase allowed is at edge 3, and the handshake must not hand over a stale answer
