@@ -2,6 +2,10 @@ FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR FLOW_THREADS
 
+# Repair of the routed layout, run at the end of detailed routing.
+FLOW_ROUTE_HOOK ?= tools/hooks/route.tcl
+export FLOW_ROUTE_HOOK
+
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SIM_TOOL ?= poppy
