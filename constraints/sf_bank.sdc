@@ -30,7 +30,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set outside [at_mean_arrival mclk]
 set bus_inputs [get_ports {mrst_n lk_* ev_valid ev_line* ev_module* rs_credit mt_valid mt_set* mt_way* mt_hi inj_arm inj_mask*}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $bus_inputs
-set_input_delay {*}$outside -min [expr {0.05 * $period}] $bus_inputs
+# The early arrival is taken as 0 rather than the top's 5% of the period. The
+# layout flow repairs hold against this file alone, and the shift mode times
+# the same inputs from 0.
+set_input_delay {*}$outside -min 0 $bus_inputs
 
 # Every bank output is a flop at the partition pin. Outside, the wire runs to
 # the M0 queues or the counters and still needs the queue write logic and its

@@ -24,7 +24,7 @@ $(SF_BANK_DIR)/1_synth.v: $(SF_BANK_RTL) $(SF_BANK_SDC) tools/synth.tcl
 # FLOORPLAN
 floorplan-sf_bank: $(SF_BANK_DIR)/2_floorplan.odb
 $(SF_BANK_DIR)/2_floorplan.odb: $(SF_BANK_DIR)/1_synth.v $(SF_BANK_LIB) flow/lib/floorplan.tcl \
-    flow/sf_bank/floorplan.tcl flow/sf_bank/pdn.tcl
+    flow/sf_bank/floorplan.tcl flow/sf_bank/pdn.tcl flow/sf_bank/pins.tcl
 	$(SF_BANK_ENV) $(call pnr_step,flow/lib/floorplan.tcl,$(SF_BANK_DIR)/2_floorplan.log)
 
 # PLACEMENT
@@ -52,3 +52,88 @@ early-sf_bank: $(SF_BANK_DIR)/3_place.odb
 cts-sf_bank: $(SF_BANK_DIR)/4_cts.odb
 $(SF_BANK_DIR)/4_cts.odb: $(SF_BANK_DIR)/3_place.odb $(SF_BANK_LIB) flow/lib/cts.tcl flow/sf_bank/cts.tcl
 	$(SF_BANK_ENV) $(call pnr_step,flow/lib/cts.tcl,$(SF_BANK_DIR)/4_cts.log)
+
+# GLOBAL ROUTE
+.PHONY: grt-sf_bank
+grt-sf_bank: $(SF_BANK_DIR)/5_1_grt.odb
+$(SF_BANK_DIR)/5_1_grt.odb: $(SF_BANK_DIR)/4_cts.odb $(SF_BANK_LIB) flow/lib/global_route.tcl
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/global_route.tcl,$(SF_BANK_DIR)/5_1_grt.log)
+
+# DETAILED ROUTE
+.PHONY: route-sf_bank check-route-sf_bank
+route-sf_bank: $(SF_BANK_DIR)/5_2_route.odb
+$(SF_BANK_DIR)/5_2_route.odb: $(SF_BANK_DIR)/5_1_grt.odb $(SF_BANK_LIB) flow/lib/detail_route.tcl $(FLOW_ROUTE_HOOK)
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/detail_route.tcl,$(SF_BANK_DIR)/5_2_route.log)
+
+check-route-sf_bank: $(SF_BANK_DIR)/5_2_route.odb
+	tclsh flow/lib/check_route.tcl $(SF_BANK_DIR)/reports/5_2_route.drc.rpt
+
+# FILL, FINAL DATABASE AND PARASITICS
+.PHONY: final-sf_bank
+final-sf_bank: $(SF_BANK_DIR)/6_final.odb
+$(SF_BANK_DIR)/6_final.odb: $(SF_BANK_DIR)/5_2_route.odb $(SF_BANK_LIB) flow/lib/final.tcl
+	$(SF_BANK_ENV) $(call pnr_step,flow/lib/final.tcl,$(SF_BANK_DIR)/6_final.log)
+
+# EXTRACTED TIMING
+# One session for each mode and corner, with the scan inputs held in the
+# functional mode as sign-off holds them.
+SF_BANK_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(SF_BANK_DIR)/reports/6_final.$(mode).$(corner).summary.rpt))
+SF_BANK_MODE_SDC_func := $(SF_BANK_SDC)
+SF_BANK_MODE_SDC_shift := constraints/sf_bank_shift.sdc
+
+.PHONY: timing-sf_bank
+timing-sf_bank: $(SF_BANK_TIMING)
+	@for report in $^; do echo "$$report"; sed 's/^/  /' $$report; done
+
+$(SF_BANK_DIR)/reports/6_final.%.summary.rpt: $(SF_BANK_DIR)/6_final.odb flow/lib/timing.tcl $(SF_BANK_SDC) constraints/sf_bank_shift.sdc
+	$(SF_BANK_ENV) SIGNOFF_MODE=$(basename $*) FLOW_SDC=$(SF_BANK_MODE_SDC_$(basename $*)) \
+	  FLOW_TIMING_MODE=$(basename $*) FLOW_TIMING_CORNER=$(shell echo $(subst .,,$(suffix $*)) | tr a-z A-Z) \
+	  $(call pnr_step,flow/lib/timing.tcl,$(SF_BANK_DIR)/timing_$*.log)
+
+# GDS
+# The platform ships no layout for the fakeram macros, so they stay empty
+# cells and are judged as black boxes.
+SF_BANK_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SF_BANK_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: gds-sf_bank
+gds-sf_bank: $(SF_BANK_DIR)/final.gds
+$(SF_BANK_DIR)/final.gds: $(SF_BANK_DIR)/6_final.odb flow/lib/gds.py
+	python3 flow/lib/gds.py --def $(SF_BANK_DIR)/final.def --top sf_bank \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SF_BANK_GDS_LEFS) --gds $(SF_BANK_GDS_CELLS) \
+	  --empty 'fakeram.*' --out $@ > $(SF_BANK_DIR)/gds.log 2>&1 || { cat $(SF_BANK_DIR)/gds.log; exit 1; }
+	tail -n 1 $(SF_BANK_DIR)/gds.log
+
+.PHONY: image-routed-sf_bank
+image-routed-sf_bank: $(SF_BANK_DIR)/routed.png
+$(SF_BANK_DIR)/routed.png: $(SF_BANK_DIR)/6_final.odb flow/lib/image.tcl
+	$(SF_BANK_ENV) FLOW_IMAGE_DEF=$(SF_BANK_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl > $(SF_BANK_DIR)/image_routed.log 2>&1
+
+# VIEWS FOR THE TOP
+# The views come from the routed database and its extracted parasitics, unless
+# SF_BANK_VIEW_STAGE names an earlier stage (4_cts gave the first ones). Their
+# SDC has no set_driving_cell, which the timing model would otherwise add to
+# every arc.
+SF_BANK_VIEW_STAGE ?= 6_final
+SF_BANK_VIEW_DEPS = $(SF_BANK_DIR)/$(SF_BANK_VIEW_STAGE).odb $(SF_BANK_DIR)/views.sdc \
+  flow/lib/common.tcl flow/lib/views.tcl flow/sf_bank/config.tcl
+SF_BANK_VIEW_ENV = $(SF_BANK_ENV) FLOW_SDC=$(SF_BANK_DIR)/views.sdc FLOW_VIEW_STAGE=$(SF_BANK_VIEW_STAGE)
+
+.PHONY: views-sf_bank
+views-sf_bank: $(SF_BANK_DIR)/sf_bank.lef $(SF_BANK_DIR)/sf_bank_slow.lib \
+  $(SF_BANK_DIR)/sf_bank_typical.lib $(SF_BANK_DIR)/sf_bank_fast.lib
+
+$(SF_BANK_DIR)/views.sdc: $(SF_BANK_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SF_BANK_DIR)/sf_bank.lef $(SF_BANK_DIR)/sf_bank_slow.lib &: $(SF_BANK_VIEW_DEPS)
+	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=SS $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_slow.log)
+
+$(SF_BANK_DIR)/sf_bank_typical.lib: $(SF_BANK_VIEW_DEPS)
+	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=TT $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_typical.log)
+
+$(SF_BANK_DIR)/sf_bank_fast.lib: $(SF_BANK_VIEW_DEPS)
+	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=FF $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_fast.log)

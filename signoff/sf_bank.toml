@@ -1,10 +1,15 @@
 include = "signoff/sf_bank.limits.toml"
 design = "designs/sf_bank.json"
 
+# A long run can be pointed at a copy of the results (-D results=FOLDER), so
+# that a rebuild during the run does not change its inputs.
+[vars]
+results = "build/sf_bank"
+
 [files]
-synth = "build/sf_bank/1_synth.v"
-def = "build/sf_bank/final.def"
-gds = "build/sf_bank/final.gds"
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"

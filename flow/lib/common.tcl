@@ -85,10 +85,13 @@ proc save_stage {name} {
   write_def $::results/$name.def
 }
 
-proc report_stage {name} {
+# Routed stages pass "" once extracted parasitics are loaded.
+proc report_stage {name {parasitics -placement}} {
   set dir $::results/reports
   file mkdir $dir
-  estimate_parasitics -placement
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $dir/$name.setup.rpt
   report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $dir/$name.endpoints.rpt
@@ -116,10 +119,10 @@ proc report_design_area_summary {} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set std_area [expr {$std_area + $area}]
       incr cells
-      set physical [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+      set physical [string match TAPCELL* [$master getName]]
       if {!$physical && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
         dict incr vt_count $vt
       }

@@ -7,7 +7,7 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $top
 read_constraints
 
-# OUTLINE, MACROS AND PINS
+# OUTLINE AND MACROS
 source flow/$level/floorplan.tcl
 set_layer_limits
 
@@ -20,6 +20,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # POWER GRID
 source flow/$level/pdn.tcl
 pdngen
+
+# PINS
+# Placed after the grid, so that they keep off the straps on their layer.
+source flow/$level/pins.tcl
 
 # SCAN
 if {$scan_chains > 0} {

@@ -9,6 +9,9 @@ if {[file exists flow/$level/place.tcl]} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+if {[llength [info procs after_global_placement]]} {
+  after_global_placement
+}
 
 # SCAN STITCHING
 # A level whose chains must follow its clock domains defines its own
