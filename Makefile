@@ -5,7 +5,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/sf_bank.mk
 include flow/kythira_sf.mk
--include model/model.mk
+include tools/equiv.mk
+include model/model.mk
 
 LEVELS := sf_bank kythira_sf
 
@@ -37,7 +38,8 @@ selftest:
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank \
   place-sf_bank slack-sf_bank check-floorplan-sf_bank early-sf_bank \
-  place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf
+  place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf \
+  equiv-sf_bank equiv-kythira_sf
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
