@@ -14,7 +14,7 @@ LEVELS := sf_bank kythira_sf
 
 help:
 	@echo "make ci            the landing checks (README, Tests)"
-	@echo "make bench         sign-off's lock, design and bench checks at both levels"
+	@echo "make bench         sign-off's lock, design, bench, coverage and mutant checks at both levels"
 	@echo "make place-LEVEL   synthesis, floorplan and placement of one level"
 	@echo "make model         the protocol models (outside CI)"
 
@@ -23,13 +23,19 @@ help:
 bench: bench-sf_bank bench-kythira_sf
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_$*
 
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_placed_setup_slack or _hold_slack.
-.PHONY: slack-sf_bank slack-kythira_sf selftest
+.PHONY: slack-sf_bank slack-kythira_sf slack-final-sf_bank selftest
 slack-%: build/%/3_place.odb
 	tclsh scripts/check_slack.tcl build/$*/reports/3_place.summary.rpt $*
+
+# Extracted timing of the routed partition, each mode at the slow and fast corner.
+slack-final-sf_bank: timing-sf_bank
+	for report in build/sf_bank/reports/6_final.{func,shift}.{ss,ff}.summary.rpt; do \
+	  tclsh scripts/check_slack.tcl $$report sf_bank || exit 1; \
+	done
 
 # The project's own checks must fail on a bad input.
 selftest:
@@ -38,6 +44,7 @@ selftest:
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank \
   place-sf_bank slack-sf_bank check-floorplan-sf_bank early-sf_bank \
+  route-sf_bank check-route-sf_bank slack-final-sf_bank gds-sf_bank views-sf_bank \
   place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf \
   equiv-sf_bank equiv-kythira_sf
 

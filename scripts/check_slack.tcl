@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Fails on negative placed slack of a level unless signoff/pending lists it.
+# Fails on negative slack in a level's summary report unless signoff/pending lists it.
 # usage: check_slack.tcl SUMMARY.rpt LEVEL [PENDING]
 
 lassign $argv summary level pending
@@ -40,6 +40,12 @@ if {[file readable $pending]} {
 }
 
 set failures 0
+# Placement reports setup as wns_ps, the extracted timing as setup_wns_ps.
+if {![dict exists $figures wns_ps] && [dict exists $figures setup_wns_ps]} {
+  dict set figures wns_ps [dict get $figures setup_wns_ps]
+}
+set stage [join [lrange [split [file tail $summary] .] 0 end-2] _]
+regsub {^[0-9]+_([0-9]+_)?} $stage {} stage
 foreach {figure key} {wns_ps setup_slack hold_wns_ps hold_slack} {
   if {![dict exists $figures $figure]} {
     puts "FAIL $level: $summary has no $figure"
@@ -47,7 +53,7 @@ foreach {figure key} {wns_ps setup_slack hold_wns_ps hold_slack} {
     continue
   }
   set value [dict get $figures $figure]
-  set row ${level}_placed_$key
+  set row ${level}_${stage}_$key
   if {$value >= 0} {
     puts "PASS $level $figure $value"
   } elseif {$row in $listed} {
