@@ -22,14 +22,23 @@ help:
 # Each level gets its own output folder, since a run empties the folder it writes.
 bench: bench-sf_bank bench-kythira_sf
 
-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_$*
+# Phony targets take no pattern rules, so each level has its own.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+
+bench-sf_bank:
+	signoff run signoff/sf_bank.toml --only $(BENCH_CHECKS) --out build/signoff_bench_sf_bank
+
+bench-kythira_sf:
+	signoff run signoff/kythira_sf.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf
 
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_placed_setup_slack or _hold_slack.
 .PHONY: slack-sf_bank slack-kythira_sf slack-final-sf_bank selftest
-slack-%: build/%/3_place.odb
-	tclsh scripts/check_slack.tcl build/$*/reports/3_place.summary.rpt $*
+slack-sf_bank: build/sf_bank/3_place.odb
+	tclsh scripts/check_slack.tcl build/sf_bank/reports/3_place.summary.rpt sf_bank
+
+slack-kythira_sf: build/kythira_sf/3_place.odb
+	tclsh scripts/check_slack.tcl build/kythira_sf/reports/3_place.summary.rpt kythira_sf
 
 # Extracted timing of the routed partition, each mode at the slow and fast corner.
 slack-final-sf_bank: timing-sf_bank
