@@ -19,79 +19,89 @@ A cover marked pending does not exist yet.
      - At power-on, or after a scan test, the first lookup reads 12 random words. About half fail parity, so nearly every set holds a failed way, every miss reports all 32 modules, and the failed ways are never rewritten.
      - high
      - After every release of the mesh reset each bank sweeps its 256 sets, writing every way invalid with good parity and every predictor word as 0x22222222, and clears its victim pointers. Credits go out only after the sweep. The SRAM chip enables are held off while ``scan_en`` is high.
-     - ``+test=sram_init`` from random and all-ones SRAM contents, ``+test=resets`` (pending)
+     - ``+test=ordering +sram_init=ones`` and the other runs from random SRAM contents, ``+test=resets``; sign-off's gate simulation from random and all-ones starts
    * - 2
      - The home agent withholds ``rsp_credit`` for three cycles while lookups arrive one a clock, and responses reach a one-flit merge register with nowhere to go. Responses of two banks can also meet at a merge after one bank has stalled.
      - high
      - A back-invalidation travels in the flit of its lookup's response. Each bank has a 4-entry response queue at M0, covered by its response credits, and a request credit returns only when its flit leaves the east edge. The latency without contention is 8 cycles for every bank.
-     - the pipeline model, ``+test=rsp_credit``, ``+test=latency`` (pending)
+     - the pipeline model, ``+test=backpressure``, ``+test=latency``
    * - 3
      - Lookup H of module 7 issues in cycle 2 and adds module 7 to way 4 in B2, and lookup C of the same set issues in cycle 4. With the write-buffer insert in B3, C finds the update neither in the write buffer nor in the B2 forward, and way 4 loses module 7.
      - high
      - The insert moves to the end of B2 and parity to the drain path. An operation one cycle behind takes the B2 forward, and one two or more cycles behind finds the write buffer.
-     - the pipeline model with operations 1 to 4 cycles apart, ``+test=same_set`` (pending)
+     - the pipeline model with operations 1 to 4 cycles apart, ``+test=sameset``
    * - 4
      - With a four-entry write buffer, seven lookups to bank 0 back to back and a queued notice, the lookups stop when the buffer is full but the notice takes a slot ahead of the drain. The inserts in flight reach six.
      - high
      - A read of any kind issues only while the buffer has a free entry for it and for every operation in B1 and B2, otherwise the slot drains.
-     - the pipeline model, ``+test=one_bank`` with notices and an assertion that the buffer never overflows (pending)
+     - the pipeline model, ``+test=stride`` with notices, and the RTL's assertion that the buffer never overflows
    * - 5
      - In a full set with D = 7 the ways tie at 7, and a tie-break to the lowest way cycles the victims through ways 0 to 7 while ways 8 to 11 keep dead lines for thousands of allocations. A line allocated with D = 0 is dead at once, and a count that saturates at death can only shorten D.
      - high
      - D runs from 1 to 7. Ties go from a per-set victim pointer that moves past each victim. Training steps D down when a line dies early and up when it outlives its prediction.
-     - ``+test=workload``, with victims and dead and live counts compared with the reference model (pending)
+     - ``+test=workload`` and ``+test=sameset``, with victims and dead and live counts compared with the reference model
    * - 6
      - Every west-to-east wire of the top runs in the spine on M2, M4 or M6. With eight response buses driven to one merge at the east end, more than 700 wires cross one cut, against 655 usable M4 and M6 tracks in a 20 um spine.
      - high
      - Responses merge in two stages, one for each half, and the request bus is one broadcast bus. The worst cut then carries about 590 wires, which use 60% of the usable tracks of a 30 um spine, for a die of about 670 x 345 um.
-     - the top's global route without overflow, the floorplan check (pending)
+     - the floorplan check; the top's global route (pending: a trial route of the placed top had 11 edges over adjusted capacity and none short of tracks, see the spine record in runs/)
    * - 7
      - Every operation needs a read slot and a write slot of the single-port macros. With the bank taken from LA[7:5], a 16 KB stride keeps those bits fixed and sends every lookup to one bank, which serves half a lookup a clock.
      - high
      - The hashed bank index spreads strided streams over the banks. No fix for a stream confined to one bank, because that is the cost of single-port macros. It runs at half rate, held back by credits and never lost.
-     - ``+test=workload`` throughput figures, ``+test=one_bank`` for half rate without loss (pending)
+     - ``+test=workload`` throughput figures, ``+test=stride`` for half rate without loss
    * - 8
      - Way 3 of a set tracks line Y in module 9 and fails parity. If the register block clears it, a later lookup of Y from module 4 reports no module present and module 9 is never snooped.
      - high
      - No clear. A failed way stays failed, and present in every module, until the sweep of the next mesh reset. Parity errors are injected for test through INJECT.
-     - ``+test=parity`` with one, several and all ways of a set failed (pending)
+     - ``+test=parity`` with one, several and all ways of a set failed
    * - 9
      - With a 4 KB predictor region the slice holds two of its lines, in different banks. A line wrongly predicted dead is evicted, fetched and evicted again, and no other line in its bank trains the entry.
      - medium
      - The region is LA[41:12] (256 KB), which puts exactly 16 lines in every bank, with the up-down training of finding 5.
-     - ``+test=workload`` dead and live victim counts (pending)
+     - ``+test=workload`` dead and live victim counts
    * - 10
      - With every AHB-Lite input registered before any logic, ``HREADYOUT`` for a data phase cannot depend on its address phase. Either a read returns stale data or an idle transfer gets a wait state, which AHB-Lite forbids.
      - medium
      - The mesh link ports stay registered at their flops. The AHB-Lite slave decodes ``HSEL``, ``HTRANS`` and ``HREADY`` into its ``HREADYOUT`` and ``HRESP`` flops within the 1.25 ns input budget and drives every output from a flop.
-     - ``+test=ahb`` with idle, back-to-back and waited transfers under a protocol assertion, fclk timing at the port budgets (pending)
+     - ``+test=ahb`` with idle, back-to-back and waited transfers under a protocol checker; fclk timing at the port budgets on the placed top (routed timing pending)
    * - 11
      - The synchronizers release the port logic two or more cycles after ``mrst_n`` or ``frst_n`` rises. A credit or an AHB-Lite address phase in that window is lost.
      - medium
      - The interface note gives, for each port, the first edge after release at which it takes transfers and credits, and the ports ignore them before it.
-     - ``+test=resets`` with an access and a credit at the first allowed edge after each reset, alone and together (pending)
+     - ``+test=resets`` with an access and a credit at the first allowed edge after each reset, alone and together
    * - 12
      - Module 9 evicts line Y and fetches it again, and its lookup overtakes its notice in the router. The lookup sets presence bit 9, the late notice clears it, and module 9 holds Y untracked.
      - high
      - The mesh ordering rule of the interface note. A module sends a request for a line only after its earlier notice for that line was accepted, and the slice issues a notice before any lookup of its line that arrived in the same or a later cycle.
-     - the message model, ``+test=ordering`` (pending)
+     - the message model (a copy without the rule fails its presence invariant), ``+test=ordering``
    * - 13
      - The home agent withholds ``rsp_credit`` until its back-invalidations complete, and those wait on eviction notices. A lookup with no room on the response path blocks the bank pipeline, the notices behind it never issue, and the chip deadlocks.
      - high
      - Each bank takes a response credit for a lookup at B0. A lookup without one waits in its queue, and notices, which need none, issue past it.
-     - the message model, the pipeline model, ``+test=rsp_credit`` (pending)
+     - the pipeline model (notices keep issuing while ``rsp_credit`` is withheld), ``+test=backpressure``
    * - 14
      - With lookups always first, a continuous lookup stream to one bank holds its notices and entry reads. The waiting notices keep the slice's shared notice credits, so notices stop at every bank, and the entry read holds AHB-Lite in wait states.
      - high
      - A notice or entry read that has waited through four lookups takes the next read slot.
-     - ``+test=starvation``, the pipeline model (pending)
+     - ``+test=starve``, the pipeline model
    * - 15
      - A home agent grants its response credits right after reset, while the banks are sweeping. Counted only after the sweep, they are lost and the slice never sends a flit.
      - high
      - ``rsp_credit`` is counted from edge 3 after reset release, independently of the sweep.
-     - ``+test=resets`` with credits granted from edge 3 (pending)
+     - ``+test=resets`` and ``+test=ordering`` with credits granted from edge 3
    * - 16
      - 32 modules with buffers aligned to 4 MB present equal LA[15:0] at every offset. With the set from LA[15:8] and the bank from LA[13:5], the lines at one offset share one set of one bank and thrash its 12 ways. Strides of 1 MB and more stay in one bank.
      - medium
      - Both indices fold tag bits in, the set with LA[31:16] and the bank with every 3-bit group up to LA[41].
-     - ``+test=workload`` with 32 aligned buffers and a 1 MB stride (pending)
+     - ``+test=aligned`` with 32 buffers aligned to 4 MB and 1 MB and 4 MB strides (pending)
+   * - 17
+     - Module 9 holds Y shared, sends a read-exclusive for Y and then a notice for its old copy. The order rules let the lookup issue first, so the notice clears bit 9 of the new exclusive owner.
+     - high
+     - A second mesh rule in the interface note: a module sends no notice for a line while its own request for that line has no response.
+     - the message model, which holds both rules (``+test=ordering`` keeps them)
+   * - 18
+     - A mesh register read waits on the handshake when ``mrst_n`` falls, and its acknowledge has already crossed. The interface asked for ERROR, which no design can give, because the fabric side sees the mesh reset only through its synchronizer.
+     - medium
+     - The interface now asks for ERROR only for an access still waiting at the third fclk edge after the fall.
+     - ``+test=resets`` at every offset of a register transfer

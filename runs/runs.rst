@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold) unless the row says otherwise; "ideal" means before the clock tree. Overflow counts global-route gcell edges short of tracks. The commit is the one whose files produced the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+   * - bank first placement
+     - sf_bank
+     - placed
+     - +57.7 (ideal)
+     - 0
+     - +17.8 (ideal)
+     - not routed
+     - not run
+     - 152.82 x 152.82 um, 63.7%
+     - before 3805878, working tree
+   * - top spine at 30.24 um
+     - kythira_sf
+     - trial global route
+     - not timed
+     - 
+     - 
+     - 639
+     - not run
+     - 625.0 x 340.2 um
+     - working tree before 6c2aa6c
+   * - top placement
+     - kythira_sf
+     - placed
+     - mclk +67.5, fclk +505.7 (ideal)
+     - 0
+     - +35.4 (ideal)
+     - 11 edges over adjusted capacity in a trial route, none short of tracks
+     - not run
+     - 625.0 x 342.4 um
+     - 6c2aa6c, interim partition views
+   * - bank first route
+     - sf_bank
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 36 router violations
+     - 
+     - working tree before 390f930
+   * - bank routed, sign-off
+     - sf_bank
+     - GDS, whole sign-off run
+     - +43.7
+     - 0
+     - +7.6
+     - 0
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.6%
+     - 390f930 (RTL of d298626)
+
+Records
+-------
+
+* `bank_route.rst`: the partition from its first route to a clean sign-off layout.
+* `top_spine.rst`: the spine width.
+* `bench_resets.rst`: the reset run and the interface sentence it corrected.
+* `mutant_baseline.rst`: the mutant check's baseline failure, still open.
