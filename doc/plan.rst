@@ -870,8 +870,10 @@ The floorplan leaves room for that:
 Measured sizes
 --------------
 
-This table is filled from the first synthesis and the first placement.
-Until then the planned and estimated values above hold.
+The first synthesis of each level counted 30,748 cells at the partition (7,891 flops) and 11,833 at the top (5,378 registers).
+After placement the partition holds 37,235 standard cells and the top 17,544, so the slice has about 315,000 placed instances against the planned 330,000.
+WAYS is already at the top of its range and gives the partition its planned size, so we keep 12.
+The top comes out smaller than its estimate because its queues are shallow and its counters and register block are small, and we add no logic to reach a size.
 
 .. list-table::
    :header-rows: 1
@@ -881,25 +883,27 @@ Until then the planned and estimated values above hold.
      - Measured
    * - WAYS chosen
      - 12
-     - not yet measured
+     - 12
    * - instances, one partition
      - 37,000
-     - not yet measured
+     - 37,235 placed, 40,988 routed (clock tree and hold buffers)
    * - instances, top
      - 30,000
-     - not yet measured
+     - 17,544 placed
    * - flops, one partition
      - about 8,000
-     - not yet measured
+     - 7,905
    * - cell area per instance
      - 0.15 um2
-     - not yet measured
+     - 0.154 um2 (5,745 um2 over 37,235 cells, placed)
    * - partition outline
      - 153 x 153 um
-     - not yet measured
+     - 152.82 x 152.82 um
    * - die
      - 670 x 345 um
-     - not yet measured
+     - 625.0 x 342.4 um, spine 32.4 um, channels 2.70 um
    * - wires across the worst spine cut
      - 590
-     - not yet measured
+     - 847 (the entry-read buses and event bits join the request and response buses)
+
+The partition figures come from the placement and routing of commit 390f930 and the top's from the placement of commit 6c2aa6c.
