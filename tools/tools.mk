@@ -24,3 +24,10 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call prove_equal,JOB)
 prove_equal = $(EQUIV_TOOL) --config $(1)
+
+# A missing tool fails at once.
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
