@@ -17,6 +17,7 @@ help:
 	@echo "make bench         sign-off's lock, design, bench, coverage and mutant checks at both levels"
 	@echo "make place-LEVEL   synthesis, floorplan and placement of one level"
 	@echo "make model         the protocol models (outside CI)"
+	@echo "make signoff       every level to GDS and its whole sign-off run (outside CI)"
 
 # FUNCTION
 # Each level gets its own output folder, since a run empties the folder it writes.
@@ -49,6 +50,14 @@ slack-final-sf_bank: timing-sf_bank
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
+
+# SIGN-OFF
+# The whole sign-off of each level, partition first, one run at a time; outside CI.
+.PHONY: signoff
+signoff: gds-sf_bank views-sf_bank
+	signoff run signoff/sf_bank.toml --out build/signoff/sf_bank
+	$(MAKE) gds-kythira_sf
+	signoff run signoff/kythira_sf.toml --out build/signoff/kythira_sf
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank \
