@@ -237,6 +237,7 @@ module sf_bank_issue
   logic queue_entry;
   logic queue_notice;
   logic queue_read;
+  logic queue_predict;
   logic bypass_ready;
   logic issue_notice;
   logic issue_read;
@@ -254,6 +255,7 @@ module sf_bank_issue
   assign queue_entry = !queue_lookup && mt_pending && (mt_starved || !nq_head_starved);
   assign queue_notice = !queue_lookup && !queue_entry && !nq_empty;
   assign queue_read = open_slot && (lookup_ready || mt_pending || !nq_empty);
+  assign queue_predict = open_slot && (queue_lookup || !nq_empty);
   assign bypass_ready = open_slot && lq_empty && nq_empty && !mt_pending && credit;
 
   assign issue_bypass = bypass_ready && lk_in && !ev_in;
@@ -290,10 +292,13 @@ module sf_bank_issue
   assign tag_ce = !scan_en && (sweeping || queue_read || issue_bypass);
   assign tag_drain = !scan_en && !sweeping && !queue_read && !issue_bypass && wb_drain_ready;
   assign tag_we = !queue_read && !issue_bypass;
-  assign pred_queue = queue_read;
+
+  // An entry read leaves the predictor alone unless a notice is queued. With the notice queue
+  // empty its head slot may never have been written, and that line would address the tables.
+  assign pred_queue = queue_predict;
   assign pred_bypass = issue_bypass;
   assign pred_train = write_slot && train_pending;
-  assign pred_ce = !scan_en && (issue_read || sweeping || pred_train);
+  assign pred_ce = !scan_en && (queue_predict || issue_bypass || sweeping || pred_train);
 
   // OPERATION INTO B1
   always_ff @(posedge clk) begin

@@ -205,4 +205,16 @@ module sf_bank_predictor
 
   assign train_pending = train_valid;
 
+  // CHECKS
+  // An unknown address on an enabled table is reported here, where it starts, rather than as
+  // the unknown entries that the macro model leaves behind.
+  for (genvar t = 0; t < 2; t++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!$isunknown(ce) && !(ce && $isunknown({read, g_table[t].addr})))
+          else $error("predictor table %0d enabled with an unknown address", t);
+      end
+    end
+  end
+
 endmodule

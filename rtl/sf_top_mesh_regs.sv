@@ -189,19 +189,19 @@ module sf_top_mesh_regs (
     snapshot_carry <= read_carry;
   end
 
+  // The read data is kept through a mesh reset. The fabric side learns of the reset two fclk
+  // edges late and can still complete a read whose acknowledge crossed before it, so clearing
+  // the data here would hand that read zero with OKAY. It is only loaded together with an
+  // acknowledge, so it is never taken before its first load.
   sf_clock_gate u_gate_read (
     .clk       (clk),
-    .en        ((state == READ_SUM) | ~rst_n),
+    .en        ((state == READ_SUM) & rst_n),
     .scan_mode (scan_mode),
     .gclk      (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      hs_rdata <= '0;
-    end else begin
-      hs_rdata <= {snapshot[31:16] + 16'(snapshot_carry), snapshot[15:0]};
-    end
+    hs_rdata <= {snapshot[31:16] + 16'(snapshot_carry), snapshot[15:0]};
   end
 
   // ENTRY READ
