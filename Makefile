@@ -33,7 +33,8 @@ bench-kythira_sf:
 	signoff run signoff/kythira_sf.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf
 
 # PLACED SLACK
-# Negative slack fails unless signoff/pending lists it as LEVEL_placed_setup_slack or _hold_slack.
+# Negative slack fails unless signoff/pending lists it as LEVEL_STAGE_setup_slack or _hold_slack
+# (for example sf_bank_place_setup_slack or sf_bank_final_func_ss_hold_slack).
 .PHONY: slack-sf_bank slack-kythira_sf slack-final-sf_bank selftest
 slack-sf_bank: build/sf_bank/3_place.odb
 	tclsh scripts/check_slack.tcl build/sf_bank/reports/3_place.summary.rpt sf_bank
