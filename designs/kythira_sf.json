@@ -73,7 +73,8 @@
       "+test=parity",
       "+test=ahb",
       "+test=resets",
-      "+test=ordering +sram_init=ones"
+      "+test=ordering +sram_init=ones",
+      "+test=aligned"
     ]
   },
   "spec": "doc/interface.rst",

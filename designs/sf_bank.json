@@ -61,7 +61,8 @@
       "+test=parity",
       "+test=ahb",
       "+test=resets",
-      "+test=ordering +sram_init=ones"
+      "+test=ordering +sram_init=ones",
+      "+test=aligned"
     ],
     "instance": "dut.u_bank0"
   },

@@ -94,7 +94,7 @@ A cover marked pending does not exist yet.
      - 32 modules with buffers aligned to 4 MB present equal LA[15:0] at every offset. With the set from LA[15:8] and the bank from LA[13:5], the lines at one offset share one set of one bank and thrash its 12 ways. Strides of 1 MB and more stay in one bank.
      - medium
      - Both indices fold tag bits in, the set with LA[31:16] and the bank with every 3-bit group up to LA[41].
-     - ``+test=aligned`` with 32 buffers aligned to 4 MB and 1 MB and 4 MB strides (pending)
+     - ``+test=aligned`` with 32 buffers aligned to 4 MB and 1 MB and 4 MB strides
    * - 17
      - Module 9 holds Y shared, sends a read-exclusive for Y and then a notice for its old copy. The order rules let the lookup issue first, so the notice clears bit 9 of the new exclusive owner.
      - high

@@ -203,6 +203,7 @@ module kythira_sf_tb;
   int        request_credits_since_reset = 0;
   int        notice_credits_since_reset = 0;
   longint    responses_seen = 0;
+  longint    back_invalidations_seen = 0;
 
   // home agent
   int  grant_limit = 24;          // credits the home agent keeps outstanding
@@ -462,6 +463,7 @@ module kythira_sf_tb;
 
     responses_seen++;
     credits_in_slice--;
+    if (r.binv_valid) back_invalidations_seen++;
     if (r.zero != 6'd0) fail($sformatf("response %04h has bits [127:122] = %02h", r.txn, r.zero));
     if (!outstanding.exists(r.txn)) begin
       fail($sformatf("response with tag %04h matches no lookup in flight (lost, duplicated or invented)", r.txn));
@@ -1585,6 +1587,110 @@ module kythira_sf_tb;
     for (int i = 0; i < 8; i++) check_entry(random_below(BANKS), random_below(SETS), random_below(WAYS));
   endtask
 
+  // Buffers aligned to 4 MB: module m reads LA = (m << 16) | offset, all modules at one offset before the next.
+  // Offsets step by 32 lines because LA[4:0] picks the slice, so 128 lines of each buffer's first 256 KB land here.
+  task automatic aligned_buffers();
+    localparam int OFFSETS = 128;
+    logic [41:0] line[MODULES][OFFSETS];
+    int fill[int];
+    int plain_fill[int];
+    int expected = 0;
+    int plain_expected = 0;
+    int fullest = 0;
+    longint seen_before;
+    logic [31:0] binv_count;
+
+    for (int k = 0; k < OFFSETS; k++)
+      for (int m = 0; m < MODULES; m++) begin
+        logic [41:0] la = (42'(m) << 16) | (42'(k) << 5) | 42'(5'(random32()));
+        int key = bank_of(la) * SETS + set_of(la);
+        int plain_key = (la[7:5] ^ la[10:8] ^ la[13:11]) * SETS + la[15:8];
+        line[m][k] = la;
+        fill[key] = fill.exists(key) ? fill[key] + 1 : 1;
+        plain_fill[plain_key] = plain_fill.exists(plain_key) ? plain_fill[plain_key] + 1 : 1;
+      end
+    foreach (fill[key]) begin
+      if (fill[key] > WAYS) expected += fill[key] - WAYS;
+      if (fill[key] > fullest) fullest = fill[key];
+    end
+    foreach (plain_fill[key])
+      if (plain_fill[key] > WAYS) plain_expected += plain_fill[key] - WAYS;
+    note($sformatf("%0d lines over %0d sets, at most %0d in one set: %0d back-invalidations expected (%0d over %0d sets with plain indices)",
+                   MODULES * OFFSETS, fill.num(), fullest, expected, plain_expected, plain_fill.num()));
+
+    // first reads, all misses
+    seen_before = back_invalidations_seen;
+    for (int k = 0; k < OFFSETS; k++)
+      for (int m = 0; m < MODULES; m++) plan_lookup(line[m][k], m, 0);
+    wait_quiet();
+    if (back_invalidations_seen - seen_before != expected)
+      fail($sformatf("aligned buffers gave %0d back-invalidations, the model expects %0d", back_invalidations_seen - seen_before, expected));
+    read_counter(C_BINV, binv_count);
+    if (binv_count != expected)
+      fail($sformatf("back-invalidation counter reads %0d after the aligned buffers, expected %0d", binv_count, expected));
+
+    // the next module shares each line: every lookup must hit
+    seen_before = back_invalidations_seen;
+    for (int k = 0; k < OFFSETS; k++)
+      for (int m = 0; m < MODULES; m++) plan_lookup(line[m][k], (m + 1) % MODULES, 0);
+    wait_quiet();
+    if (back_invalidations_seen != seen_before)
+      fail($sformatf("%0d back-invalidations while modules shared lines already held", back_invalidations_seen - seen_before));
+    check_counters("after the aligned buffers");
+    check_set(bank_of(line[0][0]), set_of(line[0][0]));
+    check_set(bank_of(line[MODULES - 1][OFFSETS - 1]), set_of(line[MODULES - 1][OFFSETS - 1]));
+  endtask
+
+  // Lookups at a fixed stride, offered one per cycle. The rate is taken after the first credits are spent.
+  task automatic stride_stream(int stride_log2, string label);
+    localparam int LOOKUPS = 2048;
+    localparam int WARM_UP = 128;
+    logic [41:0] base;
+    bit banks_used[int];
+    longint start;
+    int waited = 0;
+    real rate;
+
+    base = {6'b100000 | 6'(random32()), 36'(random32())};
+    for (int i = 0; i < LOOKUPS; i++) begin
+      logic [41:0] la = base + (42'(i) << stride_log2);
+      banks_used[bank_of(la)] = 1;
+      plan_lookup(la, i % MODULES, 0);
+    end
+
+    start = lookups_sent;
+    while (lookups_sent - start < WARM_UP) begin
+      @(posedge mclk);
+      waited++;
+    end
+    start_window();
+    while (planned_lookups.size() > 0) begin
+      @(posedge mclk);
+      waited++;
+      if (waited > 4 * LOOKUPS) begin
+        fail($sformatf("%s stride: %0d lookups still unsent after %0d cycles", label, planned_lookups.size(), waited));
+        break;
+      end
+    end
+    measuring = 0;
+    wait_quiet();
+
+    rate = window_cycles == 0 ? 0.0 : real'(window_lookups) / real'(window_cycles);
+    note($sformatf("%s stride: %0d lookups in %0d cycles, %0.4f lookups per cycle, over %0d banks",
+                   label, window_lookups, window_cycles, rate, banks_used.num()));
+    if (rate < 0.9) fail($sformatf("%s stride sustained %0.4f lookups per cycle, below 0.9", label, rate));
+  endtask
+
+  task automatic test_aligned();
+    grant_limit = 31;
+    grant_permille = 1000;
+    wait_mesh(10);
+    aligned_buffers();
+    stride_stream(14, "1 MB");
+    stride_stream(16, "4 MB");
+    check_counters("after the stride streams");
+  endtask
+
   // The mesh ordering rule, and an SRAM start content that the sweep must hide.
   task automatic test_ordering();
     logic [41:0] line, other;
@@ -1710,6 +1816,7 @@ module kythira_sf_tb;
       "ahb":          test_ahb();
       "resets":       test_resets();
       "ordering":     test_ordering();
+      "aligned":      test_aligned();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
