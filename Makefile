@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include flow/stages.mk
 include flow/sf_bank.mk
 include flow/kythira_sf.mk
 include tools/equiv.mk

@@ -53,42 +53,10 @@ cts-sf_bank: $(SF_BANK_DIR)/4_cts.odb
 $(SF_BANK_DIR)/4_cts.odb: $(SF_BANK_DIR)/3_place.odb $(SF_BANK_LIB) flow/lib/cts.tcl flow/sf_bank/cts.tcl
 	$(SF_BANK_ENV) $(call pnr_step,flow/lib/cts.tcl,$(SF_BANK_DIR)/4_cts.log)
 
-# GLOBAL ROUTE
-.PHONY: grt-sf_bank
-grt-sf_bank: $(SF_BANK_DIR)/5_1_grt.odb
-$(SF_BANK_DIR)/5_1_grt.odb: $(SF_BANK_DIR)/4_cts.odb $(SF_BANK_LIB) flow/lib/global_route.tcl
-	$(SF_BANK_ENV) $(call pnr_step,flow/lib/global_route.tcl,$(SF_BANK_DIR)/5_1_grt.log)
-
-# DETAILED ROUTE
-.PHONY: route-sf_bank check-route-sf_bank
-route-sf_bank: $(SF_BANK_DIR)/5_2_route.odb
-$(SF_BANK_DIR)/5_2_route.odb: $(SF_BANK_DIR)/5_1_grt.odb $(SF_BANK_LIB) flow/lib/detail_route.tcl $(FLOW_ROUTE_HOOK)
-	$(SF_BANK_ENV) $(call pnr_step,flow/lib/detail_route.tcl,$(SF_BANK_DIR)/5_2_route.log)
-
-check-route-sf_bank: $(SF_BANK_DIR)/5_2_route.odb
-	tclsh flow/lib/check_route.tcl $(SF_BANK_DIR)/reports/5_2_route.drc.rpt
-
-# FILL, FINAL DATABASE AND PARASITICS
-.PHONY: final-sf_bank
-final-sf_bank: $(SF_BANK_DIR)/6_final.odb
-$(SF_BANK_DIR)/6_final.odb: $(SF_BANK_DIR)/5_2_route.odb $(SF_BANK_LIB) flow/lib/final.tcl
-	$(SF_BANK_ENV) $(call pnr_step,flow/lib/final.tcl,$(SF_BANK_DIR)/6_final.log)
-
-# EXTRACTED TIMING
-# One session for each mode and corner, with the scan inputs held in the
-# functional mode as sign-off holds them.
-SF_BANK_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(SF_BANK_DIR)/reports/6_final.$(mode).$(corner).summary.rpt))
+# ROUTING, FINAL DATABASE AND EXTRACTED TIMING
 SF_BANK_MODE_SDC_func := $(SF_BANK_SDC)
 SF_BANK_MODE_SDC_shift := constraints/sf_bank_shift.sdc
-
-.PHONY: timing-sf_bank
-timing-sf_bank: $(SF_BANK_TIMING)
-	@for report in $^; do echo "$$report"; sed 's/^/  /' $$report; done
-
-$(SF_BANK_DIR)/reports/6_final.%.summary.rpt: $(SF_BANK_DIR)/6_final.odb flow/lib/timing.tcl $(SF_BANK_SDC) constraints/sf_bank_shift.sdc
-	$(SF_BANK_ENV) SIGNOFF_MODE=$(basename $*) FLOW_SDC=$(SF_BANK_MODE_SDC_$(basename $*)) \
-	  FLOW_TIMING_MODE=$(basename $*) FLOW_TIMING_CORNER=$(shell echo $(subst .,,$(suffix $*)) | tr a-z A-Z) \
-	  $(call pnr_step,flow/lib/timing.tcl,$(SF_BANK_DIR)/timing_$*.log)
+$(eval $(call routing_stages,sf_bank,SF_BANK))
 
 # GDS
 # The platform ships no layout for the fakeram macros, so they stay empty

@@ -77,6 +77,25 @@ dict for {number inst} $banks {
     $inst setPlacementStatus LOCKED
 }
 
+# PIN ESCAPE
+# The partitions' pins stand one M5 track apart, and a via onto M6 at each
+# of them leaves no room for its neighbours. M6 is therefore kept off a strip
+# of the spine in front of every pin edge, so that each pin leaves on M5 and
+# the vias up to M6 spread out beyond it.
+set escape_layer [[ord::get_db_tech] findLayer M6]
+dict for {number inst} $banks {
+    set box [$inst getBBox]
+    set depth [expr {round($pin_escape_depth * $dbu)}]
+    if {$number < 4} {
+        set y0 [$box yMax]
+        set y1 [expr {$y0 + $depth}]
+    } else {
+        set y1 [$box yMin]
+        set y0 [expr {$y1 - $depth}]
+    }
+    odb::dbObstruction_create $block $escape_layer [$box xMin] $y0 [$box xMax] $y1
+}
+
 # ROWS
 # Only the spine keeps rows. Those left in the channels are too short for a tap.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $min_row_width

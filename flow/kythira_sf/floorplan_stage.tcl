@@ -4,8 +4,6 @@ source flow/$level/config.tcl
 
 # DESIGN
 read_platform $corner $macros
-read_lef $::env(FLOW_BANK_LEF)
-read_liberty $::env(FLOW_BANK_LIB)
 read_verilog $::env(FLOW_NETLIST)
 link_design $top
 read_constraints

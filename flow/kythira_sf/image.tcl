@@ -2,7 +2,6 @@ source flow/lib/common.tcl
 source flow/$level/config.tcl
 
 read_platform_lefs $macros
-read_lef $::env(FLOW_BANK_LEF)
 read_def $::env(FLOW_IMAGE_DEF)
 
 # Rails, straps and their vias would cover the cells at this scale.

@@ -5,7 +5,6 @@ source flow/$level/scan.tcl
 
 # DESIGN
 read_platform $corner $macros
-read_liberty $::env(FLOW_BANK_LIB)
 read_db $results/2_floorplan.odb
 read_constraints
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.

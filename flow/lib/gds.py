@@ -10,6 +10,8 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the kit's cells")
+parser.add_argument("--block", nargs="*", default=[], metavar="CELL=GDS",
+                    help="a hardened block's cell and its own layout")
 parser.add_argument("--empty", default="", help="pattern of cells that have no layout (black boxes)")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -43,6 +45,39 @@ for library in args.gds:
 merged = db.Layout()
 merged.dbu = design.dbu
 merged.create_cell(args.top).copy_tree(top)
+
+# HARDENED BLOCKS
+# A block's layout replaces its abstract. Kit cells that both layouts hold are
+# the same, so the block's copy overwrites the top's.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for entry in args.block:
+    name, _, path = entry.partition("=")
+    if merged.cell(name) is None:
+        sys.exit(f"gds: {args.def_file} places no cell {name}")
+    block = db.Layout()
+    block.read(path)
+    if [cell.name for cell in block.top_cells()] != [name]:
+        sys.exit(f"gds: {path} does not have {name} as its only top cell")
+    if abs(block.dbu - merged.dbu) > 1e-12:
+        sys.exit(f"gds: {path} has database unit {block.dbu}, the top {merged.dbu}")
+    merged.read(path, block_options)
+
+    # The block's pins are drawn on the pin purpose alone. They are copied to
+    # the drawing purpose, so that the top's wires end on metal.
+    cell = merged.cell(name)
+    copied = 0
+    for index in merged.layer_indexes():
+        info = merged.get_info(index)
+        if info.datatype != 251:
+            continue
+        drawing = merged.layer(info.layer, 0)
+        for shape in cell.shapes(index).each():
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                cell.shapes(drawing).insert(shape)
+                copied += 1
+    print(f"gds: {name} from {path}, {copied} pin shapes copied to drawing")
+
 empty_allowed = re.compile(args.empty) if args.empty else None
 missing = [cell.name for cell in merged.each_cell()
            if cell.is_empty() and not (empty_allowed and empty_allowed.fullmatch(cell.name))]

@@ -22,28 +22,13 @@ write_timing_model -library_name ${top}_$view_name $results/${top}_$view_name.li
 report_clock_latency > $results/reports/views_$view_name.latency.rpt
 
 # ABSTRACT
-# The corner does not change the outline, so the slow session writes it. The
-# abstract also blocks the threshold-voltage implants over the whole die, which
-# the top has no use for, so its obstructions are cut back to the metals.
+# The corner does not change the outline, so the slow session writes it.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/$top.full.lef
-  set source [open $results/$top.full.lef]
-  set abstract [open $results/$top.lef w]
-  set in_obs 0
-  set skip 0
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obs 1
-    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-      set in_obs 0
-      set skip 0
-    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {![regexp {^M[1-6]$} $layer]}]
-    }
-    if {!$skip} {
-      puts $abstract $line
-    }
-  }
-  close $source
-  close $abstract
+  source flow/lib/abstract.tcl
+  write_abstract_lef -bloat_occupied_layers $results/$top.occupied.lef
+  write_abstract_lef $results/$top.shapes.lef
+  set metals {M1 M2 M3 M4 M5 M6}
+  set spacing [[[ord::get_db_tech] findLayer $pin_layer] getSpacing]
+  compose_abstract $results/$top.occupied.lef $results/$top.shapes.lef $results/$top.lef \
+    $die_height [list $pin_layer] $pin_access_depth $spacing $metals
 }

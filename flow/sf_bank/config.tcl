@@ -11,6 +11,7 @@ set min_signal_layer M2
 set max_signal_layer M6
 set min_clock_layer M4
 set pin_layer M5
+set pin_access_depth 0.5               ;# um along the pin edge that the abstract takes from the routed shapes
 
 # OUTLINE
 # Sized for 63% utilization at the floorplan stage (cells after the scan

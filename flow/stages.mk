@@ -1,0 +1,40 @@
+# ROUTING STAGES
+# $(call routing_stages,LEVEL,PREFIX) gives one level its global and detailed
+# routing, route check, final database and extracted timing. PREFIX names the
+# level's variables: PREFIX_DIR, PREFIX_ENV, PREFIX_LIB and the constraints of
+# each mode, PREFIX_MODE_SDC_func and PREFIX_MODE_SDC_shift.
+define routing_stages
+.PHONY: grt-$(1) route-$(1) check-route-$(1) final-$(1) timing-$(1)
+
+# GLOBAL ROUTE
+grt-$(1): $$($(2)_DIR)/5_1_grt.odb
+$$($(2)_DIR)/5_1_grt.odb: $$($(2)_DIR)/4_cts.odb $$($(2)_LIB) flow/lib/global_route.tcl
+	$$($(2)_ENV) $$(call pnr_step,flow/lib/global_route.tcl,$$($(2)_DIR)/5_1_grt.log)
+
+# DETAILED ROUTE
+route-$(1): $$($(2)_DIR)/5_2_route.odb
+$$($(2)_DIR)/5_2_route.odb: $$($(2)_DIR)/5_1_grt.odb $$($(2)_LIB) flow/lib/detail_route.tcl $$(FLOW_ROUTE_HOOK)
+	$$($(2)_ENV) $$(call pnr_step,flow/lib/detail_route.tcl,$$($(2)_DIR)/5_2_route.log)
+
+check-route-$(1): $$($(2)_DIR)/5_2_route.odb
+	tclsh flow/lib/check_route.tcl $$($(2)_DIR)/reports/5_2_route.drc.rpt
+
+# FILL, FINAL DATABASE AND PARASITICS
+final-$(1): $$($(2)_DIR)/6_final.odb
+$$($(2)_DIR)/6_final.odb: $$($(2)_DIR)/5_2_route.odb $$($(2)_LIB) flow/lib/final.tcl
+	$$($(2)_ENV) $$(call pnr_step,flow/lib/final.tcl,$$($(2)_DIR)/6_final.log)
+
+# EXTRACTED TIMING
+# One session for each mode and corner, with the scan inputs held in each
+# mode as sign-off holds them, and hardened blocks timed by the view of that
+# corner.
+$(2)_TIMING := $$(foreach mode,func shift,$$(foreach corner,ss ff,$$($(2)_DIR)/reports/6_final.$$(mode).$$(corner).summary.rpt))
+
+timing-$(1): $$($(2)_TIMING)
+	@for report in $$^; do echo "$$$$report"; sed 's/^/  /' $$$$report; done
+
+$$($(2)_DIR)/reports/6_final.%.summary.rpt: $$($(2)_DIR)/6_final.odb flow/lib/timing.tcl $$($(2)_MODE_SDC_func) $$($(2)_MODE_SDC_shift)
+	$$($(2)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_SDC=$$($(2)_MODE_SDC_$$(basename $$*)) \
+	  FLOW_TIMING_MODE=$$(basename $$*) FLOW_TIMING_CORNER=$$(shell echo $$(subst .,,$$(suffix $$*)) | tr a-z A-Z) \
+	  $$(call pnr_step,flow/lib/timing.tcl,$$($(2)_DIR)/timing_$$*.log)
+endef
