@@ -19,7 +19,23 @@ module sf_reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin
-  assign rst_sync_n = scan_mode ? rst_n : held;
+  // Test mode takes the reset straight from the pin. The bypass is built
+  // from kit cells, because synthesis otherwise writes it with a consensus
+  // term that keeps the pin's path to every reset load alive in timing
+  // while scan_mode is held low.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (held),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
