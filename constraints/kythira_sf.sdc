@@ -70,6 +70,13 @@ if {$mode eq "shift"} {
     set east {390.0 390.0}
     set north {1250.0 1250.0}
 }
+# The flow repairs both modes at once, so its minimum input delays are those
+# of shift, where every port may change right after the edge.
+if {!$signoff} {
+    lset west 0 0.0
+    lset east 0 0.0
+    lset north 0 0.0
+}
 
 # Request and notice links, west
 budget input $mesh {*}$west [get_ports {req_valid req_flit[*] evn_valid evn_flit[*]}]
@@ -111,6 +118,10 @@ set_max_delay $mesh_period -ignore_clock_latency -from [get_clocks mclk] -to [ge
 set_max_delay $mesh_period -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks mclk]
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks mclk]
+# The mesh reset enters the fabric side only through that side's own
+# synchronizer, so it is bounded like any other fclk input, by one fabric
+# period, rather than by the handshake's mesh period.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports mrst_n] -to [get_clocks fclk]
 
 # TEST PORTS IN THE FLOW
 if {!$signoff} {
