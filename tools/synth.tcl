@@ -43,6 +43,8 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design $top
 # Clock gates stay as the RTL places them, an always-open one too.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+# So do the reset synchronizers' bypass cells, which timing must see whole.
+set_dont_touch [get_cells -hierarchical *u_bypass*]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort medium
