@@ -7,6 +7,9 @@ include flow/stages.mk
 include flow/sf_bank.mk
 include flow/kythira_sf.mk
 include tools/equiv.mk
+include tools/xreset.mk
+include scripts/scan.mk
+include scripts/checks.mk
 include model/model.mk
 
 LEVELS := sf_bank kythira_sf
@@ -52,6 +55,7 @@ slack-final-sf_bank: timing-sf_bank
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
+	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest
 
 # SIGN-OFF
 # The whole sign-off of each level, partition first, one run at a time; outside CI.
