@@ -5,8 +5,8 @@ EQUIV_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 
 # The last database that each level's flow writes in CI.
-EQUIV_SF_BANK_DB ?= $(SF_BANK_DIR)/3_place.odb
-EQUIV_KYTHIRA_SF_DB ?= $(KYTHIRA_SF_DIR)/3_place.odb
+EQUIV_SF_BANK_DB ?= $(SF_BANK_DIR)/6_final.odb
+EQUIV_KYTHIRA_SF_DB ?= $(KYTHIRA_SF_DIR)/6_final.odb
 
 equiv_empty :=
 equiv_comma := ,
