@@ -39,7 +39,7 @@ bench-kythira_sf:
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_STAGE_setup_slack or _hold_slack
 # (for example sf_bank_place_setup_slack or sf_bank_final_func_ss_hold_slack).
-.PHONY: slack-sf_bank slack-kythira_sf slack-final-sf_bank selftest
+.PHONY: slack-sf_bank slack-kythira_sf slack-final-sf_bank slack-final-kythira_sf selftest
 slack-sf_bank: build/sf_bank/3_place.odb
 	tclsh scripts/check_slack.tcl build/sf_bank/reports/3_place.summary.rpt sf_bank
 
@@ -50,6 +50,11 @@ slack-kythira_sf: build/kythira_sf/3_place.odb
 slack-final-sf_bank: timing-sf_bank
 	for report in build/sf_bank/reports/6_final.{func,shift}.{ss,ff}.summary.rpt; do \
 	  tclsh scripts/check_slack.tcl $$report sf_bank || exit 1; \
+	done
+
+slack-final-kythira_sf: timing-kythira_sf
+	for report in build/kythira_sf/reports/6_final.{func,shift}.{ss,ff}.summary.rpt; do \
+	  tclsh scripts/check_slack.tcl $$report kythira_sf || exit 1; \
 	done
 
 # The project's own checks must fail on a bad input.
@@ -66,10 +71,11 @@ signoff: gds-sf_bank views-sf_bank
 	signoff run signoff/kythira_sf.toml --out build/signoff/kythira_sf
 
 # LANDING
-CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank \
+CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
   place-sf_bank slack-sf_bank check-floorplan-sf_bank early-sf_bank \
-  route-sf_bank check-route-sf_bank slack-final-sf_bank gds-sf_bank views-sf_bank \
+  route-sf_bank check-route-sf_bank slack-final-sf_bank gds-sf_bank views-sf_bank scan-sf_bank vt-sf_bank \
   place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf \
+  route-kythira_sf check-route-kythira_sf slack-final-kythira_sf gds-kythira_sf scan-kythira_sf vt-kythira_sf \
   equiv-sf_bank equiv-kythira_sf
 
 ci:
