@@ -19,7 +19,7 @@ set spine_height 32.4                   ;# 120 rows
 set channel_limit 4.32                  ;# largest gap between partition columns
 set partition_halo 1.08                 ;# rows kept off each partition edge
 set min_row_width 14.0                  ;# shorter row pieces would get no tap
-set pin_escape_depth 0.4               ;# um of spine in front of the partition pins kept free of M6
+set pin_escape_depth 0.2               ;# um of spine in front of the partition pins kept free of M6
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -45,6 +45,7 @@ set die_m9 {width 1.6 pitch 21.6 offset 6.0}
 # merge. At 0.55 its queues packed tightly enough to overflow M2 and M4 at
 # global route.
 set place_density 0.40
+set merge_padding 2                     ;# sites each side of every response merge cell
 set port_register_depth 10.8           ;# spine length at each end that holds the link port flops
 
 # SCAN

@@ -72,3 +72,10 @@ set low [expr {$spine_low + $halo}]
 set high [expr {$spine_high - $halo}]
 fence_port_flops west_ports {req_* evn_*} [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]
 fence_port_flops east_ports {rsp_*} [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]
+
+# MERGE PADDING
+# Each half's response merge takes four banks' responses beside the north
+# row's pin edge. Packed at the spine's density it left gcell edges over the
+# adjusted capacity of the horizontal layers at global route, so its cells
+# get padding and spread along the spine.
+set_placement_padding -instances [get_cells u_half_*] -left $merge_padding -right $merge_padding
