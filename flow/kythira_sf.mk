@@ -7,11 +7,13 @@ KYTHIRA_SF_RTL ?= rtl/sf_pkg.sv rtl/sf_sync.sv rtl/sf_reset_sync.sv rtl/sf_clock
 KYTHIRA_SF_BANK_LEF ?= build/sf_bank/sf_bank.lef
 KYTHIRA_SF_BANK_LIB ?= build/sf_bank/sf_bank_slow.lib
 KYTHIRA_SF_BANK_FAST_LIB ?= build/sf_bank/sf_bank_fast.lib
+KYTHIRA_SF_BANK_TYPICAL_LIB ?= build/sf_bank/sf_bank_typical.lib
 KYTHIRA_SF_BANK_GDS ?= build/sf_bank/final.gds
 
 KYTHIRA_SF_ENV = FLOW_LEVEL=kythira_sf FLOW_RESULTS=$(KYTHIRA_SF_DIR) FLOW_SDC=$(KYTHIRA_SF_SDC) \
   FLOW_NETLIST=$(KYTHIRA_SF_DIR)/1_synth.v FLOW_BANK_LEF=$(KYTHIRA_SF_BANK_LEF) \
-  FLOW_BANK_LIB=$(KYTHIRA_SF_BANK_LIB) FLOW_BANK_FAST_LIB=$(KYTHIRA_SF_BANK_FAST_LIB)
+  FLOW_BANK_LIB=$(KYTHIRA_SF_BANK_LIB) FLOW_BANK_FAST_LIB=$(KYTHIRA_SF_BANK_FAST_LIB) \
+  FLOW_BANK_TYPICAL_LIB=$(KYTHIRA_SF_BANK_TYPICAL_LIB)
 KYTHIRA_SF_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/kythira_sf/config.tcl $(KYTHIRA_SF_SDC)
 KYTHIRA_SF_VIEWS := $(KYTHIRA_SF_BANK_LEF) $(KYTHIRA_SF_BANK_LIB) $(KYTHIRA_SF_BANK_FAST_LIB)
 
@@ -93,3 +95,7 @@ image-routed-kythira_sf: $(KYTHIRA_SF_DIR)/routed.png
 $(KYTHIRA_SF_DIR)/routed.png: $(KYTHIRA_SF_DIR)/6_final.odb flow/kythira_sf/image.tcl
 	$(KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(KYTHIRA_SF_DIR)/image_routed.log 2>&1
+
+# VIEWS FOR CHIP INTEGRATION
+KYTHIRA_SF_VIEW_STAGE ?= 6_final
+$(eval $(call view_stages,kythira_sf,KYTHIRA_SF))

@@ -81,27 +81,5 @@ $(SF_BANK_DIR)/routed.png: $(SF_BANK_DIR)/6_final.odb flow/lib/image.tcl
 	  openroad -exit -no_splash flow/lib/image.tcl > $(SF_BANK_DIR)/image_routed.log 2>&1
 
 # VIEWS FOR THE TOP
-# The views come from the routed database and its extracted parasitics, unless
-# SF_BANK_VIEW_STAGE names an earlier stage (4_cts gave the first ones). Their
-# SDC has no set_driving_cell, which the timing model would otherwise add to
-# every arc.
 SF_BANK_VIEW_STAGE ?= 6_final
-SF_BANK_VIEW_DEPS = $(SF_BANK_DIR)/$(SF_BANK_VIEW_STAGE).odb $(SF_BANK_DIR)/views.sdc \
-  flow/lib/common.tcl flow/lib/views.tcl flow/sf_bank/config.tcl
-SF_BANK_VIEW_ENV = $(SF_BANK_ENV) FLOW_SDC=$(SF_BANK_DIR)/views.sdc FLOW_VIEW_STAGE=$(SF_BANK_VIEW_STAGE)
-
-.PHONY: views-sf_bank
-views-sf_bank: $(SF_BANK_DIR)/sf_bank.lef $(SF_BANK_DIR)/sf_bank_slow.lib \
-  $(SF_BANK_DIR)/sf_bank_typical.lib $(SF_BANK_DIR)/sf_bank_fast.lib
-
-$(SF_BANK_DIR)/views.sdc: $(SF_BANK_SDC)
-	grep -v '^set_driving_cell' $< > $@
-
-$(SF_BANK_DIR)/sf_bank.lef $(SF_BANK_DIR)/sf_bank_slow.lib &: $(SF_BANK_VIEW_DEPS)
-	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=SS $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_slow.log)
-
-$(SF_BANK_DIR)/sf_bank_typical.lib: $(SF_BANK_VIEW_DEPS)
-	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=TT $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_typical.log)
-
-$(SF_BANK_DIR)/sf_bank_fast.lib: $(SF_BANK_VIEW_DEPS)
-	$(SF_BANK_VIEW_ENV) FLOW_VIEW_CORNER=FF $(call pnr_step,flow/lib/views.tcl,$(SF_BANK_DIR)/views_fast.log)
+$(eval $(call view_stages,sf_bank,SF_BANK))

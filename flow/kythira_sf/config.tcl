@@ -3,7 +3,8 @@ set corner SS
 set macros {}                           ;# the partitions come from their own flow, not the platform
 set partition_master sf_bank
 set block_lefs [list $::env(FLOW_BANK_LEF)]
-set block_libs [dict create SS [list $::env(FLOW_BANK_LIB)] FF [list $::env(FLOW_BANK_FAST_LIB)]]
+set block_libs [dict create SS [list $::env(FLOW_BANK_LIB)] FF [list $::env(FLOW_BANK_FAST_LIB)] \
+  TT [list $::env(FLOW_BANK_TYPICAL_LIB)]]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*}
 
 # LAYERS

@@ -51,7 +51,11 @@ proc overlaps {a b} {
 # with the routed shapes. Layers outside keep_layers are dropped, such as the
 # implants, which the top has no use for.
 proc compose_abstract {occupied shapes target height layers depth spacing keep_layers} {
-  lassign [read_lef_shapes $shapes] pins obstructions
+  set pins {}
+  set obstructions {}
+  if {[llength $layers]} {
+    lassign [read_lef_shapes $shapes] pins obstructions
+  }
   set edge [expr {$height - $depth}]
 
   set band {}
@@ -109,5 +113,7 @@ proc compose_abstract {occupied shapes target height layers depth spacing keep_l
   if {[dict size $band]} {
     error "abstract: no occupied obstruction on [dict keys $band] to replace"
   }
-  puts "abstract: pin edge opened to a depth of $depth um on $layers"
+  if {[llength $layers]} {
+    puts "abstract: pin edge opened to a depth of $depth um on $layers"
+  }
 }

@@ -22,13 +22,22 @@ write_timing_model -library_name ${top}_$view_name $results/${top}_$view_name.li
 report_clock_latency > $results/reports/views_$view_name.latency.rpt
 
 # ABSTRACT
-# The corner does not change the outline, so the slow session writes it.
+# The corner does not change the outline, so the slow session writes it. A
+# partition opens its pin edge to the level above; every level keeps only
+# its metals.
 if {$view_corner eq "SS"} {
   source flow/lib/abstract.tcl
   write_abstract_lef -bloat_occupied_layers $results/$top.occupied.lef
-  write_abstract_lef $results/$top.shapes.lef
-  set metals {M1 M2 M3 M4 M5 M6}
-  set spacing [[[ord::get_db_tech] findLayer $pin_layer] getSpacing]
-  compose_abstract $results/$top.occupied.lef $results/$top.shapes.lef $results/$top.lef \
-    $die_height [list $pin_layer] $pin_access_depth $spacing $metals
+  set metals [lmap layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    $layer getName
+  }]
+  if {[info exists pin_access_depth]} {
+    write_abstract_lef $results/$top.shapes.lef
+    set spacing [[[ord::get_db_tech] findLayer $pin_layer] getSpacing]
+    compose_abstract $results/$top.occupied.lef $results/$top.shapes.lef $results/$top.lef \
+      $die_height [list $pin_layer] $pin_access_depth $spacing $metals
+  } else {
+    compose_abstract $results/$top.occupied.lef "" $results/$top.lef 0 {} 0 0 $metals
+  }
 }
