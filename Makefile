@@ -22,6 +22,7 @@ help:
 	@echo "make place-LEVEL   synthesis, floorplan and placement of one level"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make signoff       every level to GDS and its whole sign-off run (outside CI)"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 
 # FUNCTION
 # Each level gets its own output folder, since a run empties the folder it writes.
@@ -60,15 +61,46 @@ slack-final-kythira_sf: timing-kythira_sf
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
-	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest
+	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest
 
 # SIGN-OFF
-# The whole sign-off of each level, partition first, one run at a time; outside CI.
+# Every level to GDS and its views, then the whole sign-off of each level,
+# partition first and one run at a time, then the project's own checks. Every
+# step runs, and the target fails if any of them failed; outside CI.
+SIGNOFF_OWN_CHECKS := scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum
+
 .PHONY: signoff
-signoff: gds-sf_bank views-sf_bank
-	signoff run signoff/sf_bank.toml --out build/signoff/sf_bank
-	$(MAKE) gds-kythira_sf
-	signoff run signoff/kythira_sf.toml --out build/signoff/kythira_sf
+signoff:
+	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
+	status=0; \
+	signoff run signoff/sf_bank.toml --out build/signoff/sf_bank || status=1; \
+	signoff run signoff/kythira_sf.toml --out build/signoff/kythira_sf || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# Each level's layout, abstract, timing views, routed netlist, parasitics and
+# constraints, gathered under build/handoff/LEVEL.
+.PHONY: handoff handoff-sf_bank handoff-kythira_sf
+handoff: handoff-sf_bank handoff-kythira_sf
+
+handoff-sf_bank: gds-sf_bank views-sf_bank
+	rm -rf build/handoff/sf_bank
+	mkdir -p build/handoff/sf_bank
+	cp build/sf_bank/final.gds build/handoff/sf_bank/sf_bank.gds
+	cp build/sf_bank/sf_bank.lef build/sf_bank/sf_bank_{slow,typical,fast}.lib build/handoff/sf_bank/
+	cp build/sf_bank/6_final.v build/handoff/sf_bank/sf_bank.v
+	cp build/sf_bank/6_final.spef build/handoff/sf_bank/sf_bank.spef
+	cp constraints/sf_bank.sdc constraints/sf_bank_shift.sdc build/handoff/sf_bank/
+
+handoff-kythira_sf: gds-kythira_sf views-kythira_sf
+	rm -rf build/handoff/kythira_sf
+	mkdir -p build/handoff/kythira_sf
+	cp build/kythira_sf/final.gds build/handoff/kythira_sf/kythira_sf.gds
+	cp build/kythira_sf/kythira_sf.lef build/kythira_sf/kythira_sf_{slow,typical,fast}.lib build/handoff/kythira_sf/
+	cp build/kythira_sf/6_final.v build/handoff/kythira_sf/kythira_sf.v
+	cp build/kythira_sf/6_final.spef build/handoff/kythira_sf/kythira_sf.spef
+	cp constraints/kythira_sf.sdc build/handoff/kythira_sf/
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
