@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/sf_bank.mk
 include flow/kythira_sf.mk
+include flow/flat.mk
 include tools/equiv.mk
 include tools/xreset.mk
 include scripts/scan.mk
@@ -61,13 +62,13 @@ slack-final-kythira_sf: timing-kythira_sf
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
-	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest
+	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, then the whole sign-off of each level,
 # partition first and one run at a time, then the project's own checks. Every
 # step runs, and the target fails if any of them failed; outside CI.
-SIGNOFF_OWN_CHECKS := scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum
+SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum
 
 .PHONY: signoff
 signoff:

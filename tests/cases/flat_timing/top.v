@@ -1,0 +1,20 @@
+module flat_case (clk,
+    d,
+    q);
+ input clk;
+ input d;
+ output q;
+
+ wire clk_buf;
+ wire middle;
+
+ BUFx4_ASAP7_75t_R clkbuf (.A(clk),
+    .Y(clk_buf));
+ flat_block u_bank0 (.clk(clk_buf),
+    .d(d),
+    .q(middle));
+ flat_block u_bank1 (.clk(clk_buf),
+    .d(middle),
+    .q(q));
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+endmodule
