@@ -24,6 +24,9 @@ global_connect
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
+# Setup repair would otherwise take some port buffers out again (ahb_hsel
+# lost its own and met logic straight from the pin).
+set_dont_touch [get_cells -filter "ref_name =~ BUF*" {input* output*}]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -33,11 +33,11 @@ if {$view_corner eq "SS"} {
     $layer getName
   }]
   if {[info exists pin_access_depth]} {
-    write_abstract_lef $results/$top.shapes.lef
-    set spacing [[[ord::get_db_tech] findLayer $pin_layer] getSpacing]
+    # Unbloated, so that neighbouring wires stay apart and each joins its own pin.
+    write_abstract_lef -bloat_factor 0 $results/$top.shapes.lef
     compose_abstract $results/$top.occupied.lef $results/$top.shapes.lef $results/$top.lef \
-      $die_height [list $pin_layer] $pin_access_depth $spacing $metals
+      $die_height [list $pin_layer] $pin_access_depth $metals
   } else {
-    compose_abstract $results/$top.occupied.lef "" $results/$top.lef 0 {} 0 0 $metals
+    compose_abstract $results/$top.occupied.lef "" $results/$top.lef 0 {} 0 $metals
   }
 }
