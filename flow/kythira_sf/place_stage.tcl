@@ -24,9 +24,25 @@ global_connect
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
-# Setup repair would otherwise take some port buffers out again (ahb_hsel
-# lost its own and met logic straight from the pin).
-set_dont_touch [get_cells -filter "ref_name =~ BUF*" {input* output*}]
+# Repair takes a port's buffer out again where that gains slack (ahb_hsel and
+# ahb_htrans[1] met logic straight from the pin), so each port's net and its
+# one buffer are held. Clock ports are left to the tree.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[lsearch -exact [lmap iterm $iterms {[$iterm getMTerm] getSigType}] CLOCK] >= 0} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "port [$bterm getName] meets [llength $iterms] pins without a buffer of its own"
+  }
+  $net setDoNotTouch 1
+  $inst setDoNotTouch 1
+  incr held
+}
+puts "place: $held port nets and their buffers held"
 estimate_parasitics -placement
 repair_design
 detailed_placement
