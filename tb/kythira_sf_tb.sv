@@ -198,6 +198,8 @@ module kythira_sf_tb;
   longint    lookups_sent = 0;
   longint    notices_sent = 0;
   longint    last_notice_cycle = -1000;
+  int        entry_reads_open = 0;
+  longint    last_entry_cycle = -1000;
   lookup_rec last_lookup;
   longint    notice_credits_back = 0;
   int        request_credits_since_reset = 0;
@@ -350,7 +352,8 @@ module kythira_sf_tb;
     lk.txn = 16'(free_txn());
     next_txn = (next_txn + 1) % 65536;
     lk.arrival = mcycle;
-    lk.uncontended = outstanding.size() == 0 && mcycle - last_notice_cycle > 16 && credits_in_slice > 0;
+    lk.uncontended = outstanding.size() == 0 && mcycle - last_notice_cycle > 16 && credits_in_slice > 0
+                     && entry_reads_open == 0 && mcycle - last_entry_cycle > 16;
     last_lookup = lk;
     req_valid <= 1'b1;
     req_flit <= {32'(random32()), lk.txn, lk.excl, lk.module_id, lk.la};
@@ -850,7 +853,11 @@ module kythira_sf_tb;
   task automatic read_entry(int bank, int set, int way, output logic [63:0] word, output bit failed);
     logic [31:0] low_word, high_word, status;
     bit error;
+    // the bank reads the entry during the command write, so lookups then are not uncontended
+    entry_reads_open++;
     reg_write(A_ENTRY_CMD, (32'(way) << 16) | (32'(set) << 4) | 32'(bank), error);
+    entry_reads_open--;
+    last_entry_cycle = mcycle;
     if (error) fail($sformatf("ENTRY_CMD for bank %0d set %02h way %0d answered ERROR", bank, set, way));
     reg_read(A_ENTRY_LO, low_word, error);
     reg_read(A_ENTRY_HI, high_word, error);
@@ -1005,7 +1012,7 @@ module kythira_sf_tb;
     check_set(bank, set);
   endtask
 
-  task automatic fill_and_victims(int bank, int set, int distance, int extra);
+  task automatic fill_and_victims(int bank, int set, int distance, int extra, bit check = 1);
     logic [41:0] line[$];
     longint start;
     wait_mesh(2);
@@ -1015,7 +1022,7 @@ module kythira_sf_tb;
       plan_lookup(line[i], i % MODULES, 0, start + i * distance);
     end
     wait_quiet(16);
-    check_set(bank, set);
+    if (check) check_set(bank, set);
   endtask
 
   task automatic test_same_set();
@@ -1053,7 +1060,79 @@ module kythira_sf_tb;
     end
 
     predictor_steps(bank, set_base + 32);
+
+    // every bank: victims past the pointer in a set below 128, and a notice that trains
+    for (int b = 0; b < BANKS; b++) begin
+      fill_and_victims(b, (set_base + 40 + 11 * b) % 128, 3, 6, 0);
+      notice_training(b, (set_base + 140 + 11 * b) % SETS);
+      renewed_victims(b, (set_base + 200 + 7 * b) % SETS);
+    end
     check_counters("after the same-set run");
+  endtask
+
+  // Victims of a full set whose counts were renewed by hits. The steps below assume a fresh
+  // predictor in the set's regions (D = 4, so a new or renewed line holds 3) and a pointer at 0.
+  task automatic renewed_victims(int bank, int set);
+    logic [41:0] line[WAYS];
+    logic [41:0] fresh[5];
+    longint start;
+    for (int i = 0; i < 5; i++) fresh[i] = line_at(bank, set, random_tag());
+
+    // ways 0 to 7 at 7, way 6 renewed to 3, then way 0 leaves for the first new line
+    for (int i = 0; i < WAYS; i++) begin
+      line[i] = line_at(bank, set, random_tag());
+      plan_lookup(line[i], i, 0);
+    end
+    wait_quiet(16);
+    plan_lookup(line[6], 20, 0);
+    wait_quiet(16);
+    plan_lookup(fresh[0], 21, 0);
+    wait_quiet(16);
+
+    // a hit on way 1 in the cycle before a miss: the miss must see way 1 renewed and take way 2
+    start = mcycle + 2;
+    plan_lookup(line[1], 22, 0, start);
+    plan_lookup(fresh[1], 23, 0, start + 1);
+    wait_quiet(16);
+
+    // way 6 fails in the aging write of the next victim, keeping a count of 6 in its word
+    arm_injection(bank, WAYS'(1) << 6);
+    wait_mesh(8);
+    plan_lookup(fresh[2], 24, 0);
+    wait_quiet(16);
+
+    // every clean line renewed to 3, so the victim is the way at the pointer, then the others
+    // age to 4 and the next victim comes from them, whatever count the failed word holds
+    for (int w = 0; w < WAYS; w++) begin
+      logic [41:0] held = w == 0 ? fresh[0] : w == 2 ? fresh[1] : w == 3 ? fresh[2] : line[w];
+      if (w != 6) plan_lookup(held, 25, 0);
+    end
+    wait_quiet(16);
+    plan_lookup(fresh[3], 26, 0);
+    wait_quiet(16);
+    plan_lookup(fresh[4], 27, 0);
+    wait_quiet(16);
+  endtask
+
+  // A notice that empties its way steps both entries of its region down, which shows in the
+  // count of the next line allocated from that region.
+  task automatic notice_training(int bank, int set);
+    logic [41:0] first, second;
+    int way;
+    first = line_at(bank, set, random_tag());
+    second = first;
+    second[11:8] = first[11:8] ^ 4'b0101;
+    second[7:5] = 3'b000;
+    second[7:5] = 3'(bank) ^ bank_of(second);
+    plan_lookup(first, 7, 0);
+    wait_quiet(32);
+    plan_notice(first, 7);
+    wait_quiet(32);
+    plan_lookup(second, 8, 0);
+    wait_quiet(32);
+    way = model.way_of(bank, set_of(second), tag_of(second));
+    if (way < 0) fail($sformatf("bench: line %011h has no single way in bank %0d", second, bank));
+    else check_entry(bank, set_of(second), way);
   endtask
 
   // Trains one region of the predictor and reads back the counts that it gives.
@@ -1205,6 +1284,53 @@ module kythira_sf_tb;
     check_set(bank, (full_set + 1) % SETS);
     check_set(bank, full_set);
     check_counters("after the stream");
+
+    for (int b = 0; b < BANKS; b++) begin
+      notices_in_stream(b);
+      entry_reads_in_traffic(b);
+    end
+    check_counters("after the streams of every bank");
+  endtask
+
+  // Notices into a stream of lookups to one bank, one at a time so that each uses the next
+  // notice queue slot. Each must issue after at most four lookups, so its credit is back soon.
+  task automatic notices_in_stream(int bank);
+    localparam int NOTICE_WAIT = 40;
+    int longest = 0;
+    build_pool(8, 16, bank);
+    lookup_permille = 1000;
+    wait_mesh(100);
+    for (int i = 0; i < 20; i++) begin
+      longint back_before = notice_credits_back;
+      longint sent;
+      plan_notice(line_at(bank, random_below(SETS), random_tag()), random_below(MODULES));
+      while (planned_notices.size() > 0) @(posedge mclk);
+      sent = mcycle;
+      while (notice_credits_back == back_before && mcycle - sent <= NOTICE_WAIT) @(posedge mclk);
+      if (notice_credits_back == back_before) begin
+        fail($sformatf("notice %0d to bank %0d waited %0d cycles behind a stream of lookups", i, bank, NOTICE_WAIT));
+        break;
+      end
+      if (mcycle - sent > longest) longest = int'(mcycle - sent);
+      wait_mesh(random_below(3));
+    end
+    note($sformatf("bank %0d: notices in a lookup stream took at most %0d cycles for their credit", bank, longest));
+    wait_quiet();
+  endtask
+
+  // ENTRY reads of quiet sets while single lookups reach the bank with its queues empty.
+  task automatic entry_reads_in_traffic(int bank);
+    bit busy[int];
+    build_pool(8, 16, bank);
+    foreach (pool[i]) busy[set_of(pool[i])] = 1;
+    lookup_permille = 300;
+    wait_mesh(50);
+    for (int i = 0; i < 8; i++) begin
+      int set = random_below(SETS);
+      while (busy.exists(set)) set = random_below(SETS);
+      check_entry(bank, set, random_below(WAYS));
+    end
+    wait_quiet();
   endtask
 
   task automatic test_parity();
@@ -1285,6 +1411,7 @@ module kythira_sf_tb;
     plan_notice(line_all[3], 3);
     wait_quiet(16);
     check_set(bank, set_all);
+    for (int b = 0; b < BANKS; b++) parity_in_bank(b, set_one + 40 + b);
     check_counters("after parity errors");
 
     // a mesh reset clears the failures
@@ -1297,6 +1424,31 @@ module kythira_sf_tb;
     wait_quiet(16);
     check_set(bank, set_all);
     check_counters("after the mesh reset");
+  endtask
+
+  // Way 5 fails under a hit, then an exclusive line is allocated into way 8 of the failed set.
+  // Its notice leaves it exclusive to every other module, and the failed line misses.
+  task automatic parity_in_bank(int bank, int set);
+    logic [41:0] line[$];
+    logic [41:0] fresh;
+    for (int i = 0; i < 8; i++) begin
+      line.push_back(line_at(bank, set, random_tag()));
+      plan_lookup(line[i], i + 1, 0);
+    end
+    wait_quiet(16);
+    arm_injection(bank, 12'b0000_0010_0000);
+    wait_mesh(8);
+    plan_lookup(line[5], 20, 0);
+    wait_quiet(16);
+    fresh = line_at(bank, set, random_tag());
+    plan_lookup(fresh, 21, 1);
+    wait_quiet(16);
+    plan_notice(fresh, 21);
+    wait_quiet(16);
+    plan_lookup(fresh, 22, 0);
+    plan_lookup(line[5], 23, 0);
+    wait_quiet(16);
+    check_set(bank, set);
   endtask
 
   task automatic test_ahb();
@@ -1478,6 +1630,19 @@ module kythira_sf_tb;
     end
   endtask
 
+  // The early lookup comes with a notice to its bank, so it queues and issues two cycles late.
+  // One of the offsets makes both responses reach the half's merge in the same cycle.
+  task automatic first_responses_together(int early_bank, int late_bank, int offset);
+    longint start;
+    mesh_reset();
+    wait_swept();
+    start = mcycle + 2;
+    plan_notice(line_at(early_bank, random_below(SETS), random_tag()), 30, start);
+    plan_lookup(line_at(early_bank, random_below(SETS), random_tag()), 1, 0, start);
+    plan_lookup(line_at(late_bank, random_below(SETS), random_tag()), 2, 0, start + offset);
+    wait_quiet(16);
+  endtask
+
   task automatic test_resets();
     ahb_request_t request;
     ahb_result_t result;
@@ -1584,6 +1749,13 @@ module kythira_sf_tb;
     end
     wait_quiet();
     check_counters("after resets during register transfers");
+
+    // the first responses after a mesh reset, from the first and last bank of each half at once
+    for (int offset = 1; offset <= 4; offset++) begin
+      first_responses_together(0, 5, offset);
+      first_responses_together(2, 7, offset);
+    end
+    check_counters("after the first responses of each half");
     for (int i = 0; i < 8; i++) check_entry(random_below(BANKS), random_below(SETS), random_below(WAYS));
   endtask
 
@@ -1691,6 +1863,30 @@ module kythira_sf_tb;
     check_counters("after the stride streams");
   endtask
 
+  // A lookup that arrives with the notice of its line, behind one or two queued lookups, must
+  // wait for that notice. The queue tail moves by two and three in turn, so after twenty rounds
+  // every lookup queue entry has held such a lookup.
+  task automatic hazard_at_every_entry(int bank);
+    logic [41:0] held[$];
+    for (int i = 0; i < 20; i++) begin
+      held.push_back(line_at(bank, random_below(SETS), random_tag()));
+      plan_lookup(held[i], i % 16, 0);
+    end
+    wait_quiet(16);
+    for (int i = 0; i < 20; i++) begin
+      longint start = mcycle + 2;
+      int ahead = 1 + i % 2;
+      // the first lookup ahead comes with another notice, so that it queues instead of issuing at once
+      for (int k = 0; k < ahead; k++) begin
+        plan_lookup(line_at(bank, random_below(SETS), random_tag()), 16 + k, 0, start + k);
+        if (k == 0) plan_notice(line_at(bank, random_below(SETS), random_tag()), 18, start);
+      end
+      plan_notice(held[i], i % 16, start + ahead);
+      plan_lookup(held[i], 20 + i % 8, 0, start + ahead);
+      wait_quiet(16);
+    end
+  endtask
+
   // The mesh ordering rule, and an SRAM start content that the sweep must hide.
   task automatic test_ordering();
     logic [41:0] line, other;
@@ -1771,6 +1967,8 @@ module kythira_sf_tb;
     grant_hold = 0;
     wait_quiet(16);
     check_set(4, 77);
+
+    for (int b = 0; b < BANKS; b++) hazard_at_every_entry(b);
 
     // a stream where each module evicts and re-requests its lines at once
     build_pool(3, 14);

@@ -970,6 +970,15 @@ package sf_ref_pkg;
     endfunction
 
     // HELPERS FOR THE TESTS
+    // The way that holds a tag in every view of the set, else -1.
+    function int way_of(int bank, int set, logic [25:0] tag);
+      set_model sm = set_at(bank, set);
+      int way = sm.views[0].find_clean(tag);
+      foreach (sm.views[i])
+        if (sm.views[i].find_clean(tag) != way) return -1;
+      return way;
+    endfunction
+
     function int open_views();
       int most = 1;
       foreach (sets[key]) begin
