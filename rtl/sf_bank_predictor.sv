@@ -50,7 +50,14 @@ module sf_bank_predictor
       stepped = (entry == 3'd0) ? entry : entry - 1'b1;
     end
     result = word;
-    result[4 * slot +: 4] = {1'b0, stepped};
+    // A constant select for each slot: the variable-base write becomes a
+    // negative-base part-select in synthesis output, which one simulator
+    // reads as base zero.
+    for (int s = 0; s < 8; s++) begin
+      if (slot == 3'(s)) begin
+        result[4 * s +: 4] = {1'b0, stepped};
+      end
+    end
     return result;
   endfunction
 
