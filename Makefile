@@ -68,14 +68,16 @@ selftest:
 # Every level to GDS and its views, then the whole sign-off of each level,
 # partition first and one run at a time, then the project's own checks. Every
 # step runs, and the target fails if any of them failed; outside CI.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the two runs.
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
 	status=0; \
-	signoff run signoff/sf_bank.toml --out build/signoff/sf_bank || status=1; \
-	signoff run signoff/kythira_sf.toml --out build/signoff/kythira_sf || status=1; \
+	signoff run signoff/sf_bank.toml $(SIGNOFF_ARGS) --out build/signoff/sf_bank || status=1; \
+	signoff run signoff/kythira_sf.toml $(SIGNOFF_ARGS) --out build/signoff/kythira_sf || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

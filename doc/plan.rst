@@ -907,3 +907,30 @@ The top comes out smaller than its estimate because its queues are shallow and i
      - 847 (the entry-read buses and event bits join the request and response buses)
 
 The partition figures come from the placement and routing of commit 390f930 and the top's from the placement of commit 6c2aa6c.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit be270ed.
+Its last two changes built the reset synchronizers' scan bypass from kit cells, so that timing sees it closed in the functional mode, and rewrote the predictor's training write with constant selects, which leaves the netlist unchanged.
+Both levels are routed to GDS from that RTL, and each has had a whole sign-off run (``runs/signoff_full.rst``).
+From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Placed cells
+   * - ``sf_bank``
+     - 152.82 x 152.82 um
+     - 23,354 um2 (9,129 um2 of macros, 66.2% utilization routed)
+     - 40,063 standard cells and 14 macros
+   * - ``kythira_sf``
+     - 625.00 x 342.36 um, spine 32.4 um, channels 2.70 um
+     - 213,974 um2 (eight partitions, 18,769 um2 of spine core)
+     - 27,246 standard cells and 8 partitions
+
+The slice therefore holds about 347,700 placed standard cells and 112 SRAM macros.
+The figures come from the sign-off runs of commits 6d82d64 (partition) and 5b47bba (top); the netlists of be270ed are the same.

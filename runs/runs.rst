@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold) unless the row says otherwise; "ideal" means before the clock tree. Overflow counts global-route gcell edges short of tracks. The commit is the one whose files produced the run.
+Each row is one run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold) unless the row says otherwise; "ideal" means before the clock tree; rows with a sign-off run give its slack. Overflow counts global-route gcell edges short of tracks, with the edges over the adjusted capacity in brackets. The commit is the one whose files produced the run.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,56 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass on 52 of 256 windows
      - 152.82 x 152.82 um, 66.6%
      - 390f930 (RTL of d298626)
+   * - top first route, abstract as written
+     - kythira_sf
+     - detailed route
+     -
+     -
+     -
+     -
+     - 10,972 router violations
+     - 625.0 x 342.4 um
+     - working tree before 0d91489
+   * - top routed, pin edge opened
+     - kythira_sf
+     - GDS, extracted timing
+     - +52.4
+     - 0
+     - +12.5
+     - 0 (21 edges over adjusted capacity)
+     - 0 router violations
+     - 625.0 x 342.4 um
+     - 7898173
+   * - bank routed, whole sign-off
+     - sf_bank
+     - GDS, whole sign-off run (OPEN: mutants)
+     - +48.7
+     - 0
+     - +12.6
+     - 0
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.2%
+     - 6d82d64
+   * - top routed, first whole sign-off
+     - kythira_sf
+     - GDS, whole sign-off run (FAIL: port buffer, 16 M5 end-of-line faults, a stale pending row)
+     - +78.1
+     - 0
+     - +14.8
+     - 0 (3 edges over adjusted capacity)
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 5b47bba
+   * - top routed, port nets held
+     - kythira_sf
+     - GDS, sign-off slack, electrical and routing
+     - +11.1
+     - 0
+     - +14.5
+     - 0 (1 edge over adjusted capacity)
+     - 0 router violations, sign-off routing pass
+     - 625.0 x 342.4 um
+     - 9cd8b90
 
 Records
 -------
@@ -73,4 +123,7 @@ Records
 * `bank_route.rst`: the partition from its first route to a clean sign-off layout.
 * `top_spine.rst`: the spine width.
 * `bench_resets.rst`: the reset run and the interface sentence it corrected.
-* `mutant_baseline.rst`: the mutant check's baseline failure, still open.
+* `mutant_baseline.rst`: the mutant check's baseline failure and its cause.
+* `top_route.rst`: the top from its first route to a clean layout, with the reset bypass and shift hold fixes.
+* `signoff_full.rst`: the whole sign-off runs of both levels.
+* `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

@@ -1,0 +1,36 @@
+name,figure,value
+kythira_sf,bench_dead_victims,124
+kythira_sf,bench_latency_cycles,8
+kythira_sf,bench_live_victims,0
+kythira_sf,bench_lookups_per_cycle,1
+kythira_sf,bench_notices_per_cycle,1
+kythira_sf,cell_area_um2,3909.51
+kythira_sf,core_area_um2,18769.2
+kythira_sf,die_area_um2,213974
+kythira_sf,excepted_endpoints,503
+kythira_sf,exceptions,7
+kythira_sf,hold_slack_ns,0.014769
+kythira_sf,max_delays_ns,13.3695
+kythira_sf,period_ns,0.8695
+kythira_sf,power_mw,641.217
+kythira_sf,setup_slack_ns,0.078144
+kythira_sf,synth_cells,12313
+kythira_sf,timed_endpoints,24346
+kythira_sf,wire_length_um,477760
+sf_bank,bench_dead_victims,124
+sf_bank,bench_latency_cycles,8
+sf_bank,bench_live_victims,0
+sf_bank,bench_lookups_per_cycle,1
+sf_bank,bench_notices_per_cycle,1
+sf_bank,cell_area_um2,6235.44
+sf_bank,core_area_um2,23354
+sf_bank,die_area_um2,23354
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,2
+sf_bank,hold_slack_ns,0.012645
+sf_bank,period_ns,0.8695
+sf_bank,power_mw,79.4538
+sf_bank,setup_slack_ns,0.048681
+sf_bank,synth_cells,30889
+sf_bank,timed_endpoints,34034
+sf_bank,wire_length_um,358811
