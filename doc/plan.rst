@@ -930,7 +930,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
    * - ``kythira_sf``
      - 625.00 x 342.36 um, spine 32.4 um, channels 2.70 um
      - 213,974 um2 (eight partitions, 18,769 um2 of spine core)
-     - 27,246 standard cells and 8 partitions
+     - 27,104 standard cells and 8 partitions
 
-The slice therefore holds about 347,700 placed standard cells and 112 SRAM macros.
-The figures come from the sign-off runs of commits 6d82d64 (partition) and 5b47bba (top); the netlists of be270ed are the same.
+The slice therefore holds about 347,600 placed standard cells and 112 SRAM macros.
+The areas come from the sign-off runs of commits 6d82d64 (partition) and 5b47bba (top), and the cell counts from the layouts of be270ed, whose partition netlist is the same as that of 6d82d64.
