@@ -44,7 +44,7 @@ A cover marked pending does not exist yet.
      - Every west-to-east wire of the top runs in the spine on M2, M4 or M6. With eight response buses driven to one merge at the east end, more than 700 wires cross one cut, against 655 usable M4 and M6 tracks in a 20 um spine.
      - high
      - Responses merge in two stages, one for each half, and the request bus is one broadcast bus. The worst cut then carries about 590 wires, which use 60% of the usable tracks of a 30 um spine, for a die of about 670 x 345 um.
-     - the floorplan check; the top's global route (pending: a trial route of the placed top had 11 edges over adjusted capacity and none short of tracks, see the spine record in runs/)
+     - the floorplan check; the top's global route, with no gcell edge short of tracks and one over the adjusted capacity, and its detailed route with no router violation (top route record in runs/)
    * - 7
      - Every operation needs a read slot and a write slot of the single-port macros. With the bank taken from LA[7:5], a 16 KB stride keeps those bits fixed and sends every lookup to one bank, which serves half a lookup a clock.
      - high
@@ -64,7 +64,7 @@ A cover marked pending does not exist yet.
      - With every AHB-Lite input registered before any logic, ``HREADYOUT`` for a data phase cannot depend on its address phase. Either a read returns stale data or an idle transfer gets a wait state, which AHB-Lite forbids.
      - medium
      - The mesh link ports stay registered at their flops. The AHB-Lite slave decodes ``HSEL``, ``HTRANS`` and ``HREADY`` into its ``HREADYOUT`` and ``HRESP`` flops within the 1.25 ns input budget and drives every output from a flop.
-     - ``+test=ahb`` with idle, back-to-back and waited transfers under a protocol checker; fclk timing at the port budgets on the placed top (routed timing pending)
+     - ``+test=ahb`` with idle, back-to-back and waited transfers under a protocol checker; fclk timing at the port budgets in sign-off's slack check of the routed top
    * - 11
      - The synchronizers release the port logic two or more cycles after ``mrst_n`` or ``frst_n`` rises. A credit or an AHB-Lite address phase in that window is lost.
      - medium
