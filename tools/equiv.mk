@@ -56,3 +56,14 @@ equiv-fault-sf_bank: $(EQUIV_SF_BANK_DB) $(SF_BANK_RTL) tools/equiv/netlist.tcl 
 equiv-fault-kythira_sf: $(EQUIV_KYTHIRA_SF_DB) $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/fault.tcl
 	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/fault_kythira_sf,$(EQUIV_KYTHIRA_SF_DB),$(KYTHIRA_SF_RTL), \
 	  $(EQUIV_CELL_LIBS),--blackbox sf_bank,tools/equiv/fault.tcl,1)
+
+# ECO NETLISTS
+# The late kit update's ECO must leave each level equal to the frozen RTL.
+.PHONY: equiv-eco-sf_bank equiv-eco-kythira_sf
+equiv-eco-sf_bank: $(ECO_SF_BANK_DIR)/7_eco.odb $(SF_BANK_RTL) tools/equiv/netlist.tcl tools/equiv/sf_bank.job
+	$(call equiv_prove,sf_bank,$(EQUIV_DIR)/eco_sf_bank,$(ECO_SF_BANK_DIR)/7_eco.odb,$(SF_BANK_RTL), \
+	  $(EQUIV_CELL_LIBS) $(SF_BANK_MACRO_LIBS),,,0)
+
+equiv-eco-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
+	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/eco_kythira_sf,$(ECO_KYTHIRA_SF_DIR)/7_eco.odb,$(KYTHIRA_SF_RTL), \
+	  $(EQUIV_CELL_LIBS),--blackbox sf_bank,,0)

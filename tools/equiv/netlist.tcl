@@ -17,6 +17,11 @@ foreach port $::env(EQUIV_REMOVE_PORTS) {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name eq $port || [string first "$port\[" $name] == 0} {
+      # Placement holds every port net against repair; the copy may drop it.
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       odb::dbBTerm_destroy $bterm
       incr removed
     }
