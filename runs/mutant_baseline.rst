@@ -90,12 +90,46 @@ Results
      - passes
      - 27 (2 proved equivalent)
      - 18
+   * - top, training and pointer cases
+     - passes
+     - 27
+     - 20
+   * - partition, training and pointer cases
+     - passes
+     - 27 (2 proved equivalent)
+     - 19
 
-With the predictor mutated as well, the partition passes both bars and the top falls one short of 26, so ``kythira_sf:mutants`` stands in ``signoff/pending``.
-The new survivor is the predictor's training register held full (``take`` stuck at 1 in bank 2), which drops a training that arrives outside a write slot.
+With the predictor mutated as well, the partition passed both bars and the top fell one short of 26.
+The new survivor was the predictor's training register held full (``take`` stuck at 1 in bank 2), which drops a training that arrives outside a write slot.
 Before the rewrite the top's survivors were a victim compare and a forwarded count that only matter when every line of a full set holds a count of 2 or less (which needs a predictor region trained up for each line), the pointer compare of one set of 256 in bank 2 (it shows only with victims in set 7e and then in set fe), and a clock gate's test pin, which the testbench holds low.
 The partition's survivors are the start value of one notice slot's pass count (the notice then issues after two lookups, which the interface allows), a count compare of way 0 that shows only at a count of 2, and a ready term that is probably equivalent.
 Its control survivors are the pointer compare of one set and the dead-hit term of way 7.
+
+Training and pointer cases
+--------------------------
+
+We added two cases for the survivors in bank 2:
+
+* ``+test=sameset``: in each bank, a notice that empties its way while ten lookups of the bank follow one per cycle, at four offsets into the burst.
+  At offsets 0 and 2 the training reaches B3 in a read slot with the training register empty, so the design holds it for a later write slot, and the next line allocated from the region must hold count 5 (read back through ENTRY).
+  With ``take`` held at 1 the training is dropped and the line holds 3.
+* ``+test=latency``: twelve misses and one victim in every set of every bank, in increasing set order.
+  Ways 0 to 7 then hold count 7, so the victim is the way at the set's pointer, and a pointer write that also lands in a higher set shows when that set gives up way 1 instead of way 0.
+
+The reference model already predicts both exactly, since each training stands alone between two idle periods and every set keeps its own pointer, so only the testbench changed.
+Both mutants are now caught:
+
+::
+
+    13  test=sameset  entry read: bank 2 set 53 way 0 reads 800000803be1695e failed 0,
+                      expected 800000805be1695e (count 5..5) failed 0
+    24  test=latency  lookup 67ba (module 14, line 3e00f533b20, shared, bank 2 set fe, west cycle 30357)
+                      ... back-invalidation 1e9a681d9a0 presence 00000008: way 1 is not a possible victim (candidates: 0)
+
+The top now catches 27 of 30 over all modules and 20 of 20 in the control logic, so the ``kythira_sf:mutants`` row left ``signoff/pending``.
+Its survivors are the victim compare in bank 3 and the forwarded count in bank 5, which both need every line of a full set at a count of 2 or less, and the clock gate's test pin.
+The partition still catches 27, with the same three survivors as before, and its control count rises to 19, since the pointer compare of one set is now caught and only the dead-hit term of way 7 survives.
+Measured as CPU time in the simulator's own reports, the 11 runs now take 17.2 s together on the RTL and 27.4 s on Yosys's reading, against 10.9 s and 17.4 s in the previous mutant check, and the longest, ``+test=sameset``, takes 5.6 s.
 
 The partition's baseline was not rerun before the fix; its pending row gave the same failure as the top's.
 The mutant check was run with ``--only mutants`` at both levels, and ``bench`` and ``coverage`` at the top after the last testbench change (lines 99.7%, branches 99.1%).

@@ -980,6 +980,21 @@ module kythira_sf_tb;
     check_uncontended = 0;
     $display("FIGURE latency_cycles %0d", latency_max);
     check_counters("after the latency run");
+    victims_in_every_set();
+    check_counters("after victims in every set");
+  endtask
+
+  // Twelve misses and one victim in every set of every bank, sets in increasing order and the
+  // banks interleaved. Ways 0 to 7 then hold count 7, so the victim shows the set's pointer,
+  // and a pointer write that also lands in a higher set moves that set's victim off way 0.
+  task automatic victims_in_every_set();
+    for (int set = 0; set < SETS; set++) begin
+      for (int i = 0; i <= WAYS; i++) begin
+        for (int b = 0; b < BANKS; b++) plan_lookup(line_at(b, set, random_tag()), (i + b) % MODULES, 0);
+      end
+      wait_answers();
+    end
+    wait_quiet();
   endtask
 
   // Lookups and notices of one set at a fixed distance in cycles.
@@ -1061,10 +1076,11 @@ module kythira_sf_tb;
 
     predictor_steps(bank, set_base + 32);
 
-    // every bank: victims past the pointer in a set below 128, and a notice that trains
+    // every bank: victims past the pointer in a set below 128, and notices that train
     for (int b = 0; b < BANKS; b++) begin
       fill_and_victims(b, (set_base + 40 + 11 * b) % 128, 3, 6, 0);
       notice_training(b, (set_base + 140 + 11 * b) % SETS);
+      notice_training_in_stream(b, (set_base + 64 + 11 * b) % SETS);
       renewed_victims(b, (set_base + 200 + 7 * b) % SETS);
     end
     check_counters("after the same-set run");
@@ -1133,6 +1149,38 @@ module kythira_sf_tb;
     way = model.way_of(bank, set_of(second), tag_of(second));
     if (way < 0) fail($sformatf("bench: line %011h has no single way in bank %0d", second, bank));
     else check_entry(bank, set_of(second), way);
+  endtask
+
+  // A notice that empties its way while later lookups of its bank hold the following slots,
+  // so its training is taken in a read slot and written in a later write slot. The notice is
+  // placed at each offset into the burst, one region at a time, because the write buffer
+  // decides which of the slots after it are reads.
+  task automatic notice_training_in_stream(int bank, int set);
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [41:0] first, second;
+      longint start;
+      int way;
+      first = line_at(bank, (set + 16 * offset) % SETS, random_tag());
+      second = first;
+      second[11:8] = first[11:8] ^ 4'b0101;
+      second[7:5] = 3'b000;
+      second[7:5] = 3'(bank) ^ bank_of(second);
+      plan_lookup(first, 7, 0);
+      wait_quiet(32);
+
+      start = mcycle + 2;
+      for (int i = 0; i < 10; i++) begin
+        plan_lookup(line_at(bank, (set + 16 * offset + 1 + i) % SETS, random_tag()), 10 + i, 0, start + i);
+      end
+      plan_notice(first, 7, start + offset);
+      wait_quiet(32);
+
+      plan_lookup(second, 8, 0);
+      wait_quiet(32);
+      way = model.way_of(bank, set_of(second), tag_of(second));
+      if (way < 0) fail($sformatf("bench: line %011h has no single way in bank %0d", second, bank));
+      else check_entry(bank, set_of(second), way);
+    end
   endtask
 
   // Trains one region of the predictor and reads back the counts that it gives.
