@@ -7,6 +7,8 @@ include flow/stages.mk
 include flow/sf_bank.mk
 include flow/kythira_sf.mk
 include flow/flat.mk
+include scripts/kit_update.mk
+include flow/eco.mk
 include tools/equiv.mk
 include tools/xreset.mk
 include scripts/scan.mk
@@ -62,22 +64,26 @@ slack-final-kythira_sf: timing-kythira_sf
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
-	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest
+	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest banned-selftest
 
 # SIGN-OFF
-# Every level to GDS and its views, then the whole sign-off of each level,
-# partition first and one run at a time, then the project's own checks. Every
-# step runs, and the target fails if any of them failed; outside CI.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the two runs.
+# Every level to GDS and its views, the late kit update's ECO of each level,
+# then the whole sign-off of each frozen level and each ECO, partition first
+# and one run at a time, then the project's own checks. Every step runs, and
+# the target fails if any of them failed; outside CI.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum
+SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
+  kit-update-check banned-sf_bank banned-kythira_sf
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
+	$(MAKE) eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf
 	status=0; \
-	signoff run signoff/sf_bank.toml $(SIGNOFF_ARGS) --out build/signoff/sf_bank || status=1; \
-	signoff run signoff/kythira_sf.toml $(SIGNOFF_ARGS) --out build/signoff/kythira_sf || status=1; \
+	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
+	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -111,7 +117,10 @@ CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
   route-sf_bank check-route-sf_bank slack-final-sf_bank gds-sf_bank views-sf_bank scan-sf_bank vt-sf_bank \
   place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf \
   route-kythira_sf check-route-kythira_sf slack-final-kythira_sf gds-kythira_sf scan-kythira_sf vt-kythira_sf \
-  equiv-sf_bank equiv-kythira_sf
+  equiv-sf_bank equiv-kythira_sf \
+  kit-update-check eco-sf_bank eco-check-route-sf_bank eco-timing-sf_bank banned-sf_bank eco-views-sf_bank \
+  eco-kythira_sf eco-check-route-kythira_sf eco-timing-kythira_sf banned-kythira_sf \
+  equiv-eco-sf_bank equiv-eco-kythira_sf
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh

@@ -4,11 +4,15 @@ source flow/$level/config.tcl
 # One mode and one corner a session, on extracted parasitics.
 set mode $::env(FLOW_TIMING_MODE)
 set timing_corner $::env(FLOW_TIMING_CORNER)
+set stage 6_final
+if {[info exists ::env(FLOW_TIMING_STAGE)]} {
+  set stage $::env(FLOW_TIMING_STAGE)
+}
 set ::clock_tree_built 1
-load_stage 6_final $timing_corner
-read_spef $results/6_final.spef
+load_stage $stage $timing_corner
+read_spef $results/$stage.spef
 
-set name 6_final.$mode.[string tolower $timing_corner]
+set name $stage.$mode.[string tolower $timing_corner]
 set dir $results/reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $dir/$name.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $dir/$name.hold.rpt

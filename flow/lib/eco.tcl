@@ -1,0 +1,75 @@
+source flow/lib/common.tcl
+source flow/$level/config.tcl
+
+# The frozen routed database, read with the updated kit: its Liberty lacks the
+# banned cells and its RC figures carry the higher wire capacitance.
+set ::clock_tree_built 1
+read_platform $cts_corners $macros
+read_db $::env(FLOW_FROZEN_DB)
+read_constraints
+set_layer_limits
+file mkdir $results/reports
+
+# A router may bring a repair of its own for the routed layout, which
+# defines after_detailed_route.
+if {[info exists ::env(FLOW_ROUTE_HOOK)] && $::env(FLOW_ROUTE_HOOK) ne ""} {
+  source $::env(FLOW_ROUTE_HOOK)
+}
+
+# BANNED CELLS
+# Each banned SLVT cell becomes its LVT twin, which has the same footprint and
+# pins, so no wire moves. LVT is unrestricted.
+set banned {}
+set handle [open $::env(FLOW_BANNED_CELLS)]
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match "#*" $name]} {
+    lappend banned $name
+  }
+}
+close $handle
+if {![llength $banned]} {
+  error "eco: no banned cells listed in $::env(FLOW_BANNED_CELLS)"
+}
+set_dont_use [concat $dont_use $banned]
+
+set db [ord::get_db]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned} continue
+  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
+    error "eco: banned cell $master has no LVT twin by name"
+  }
+  set twin_master [$db findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    error "eco: no master $twin for [$inst getName]"
+  }
+  $inst swapMaster $twin_master
+  incr swapped
+}
+puts "eco: $swapped banned instances swapped to their LVT twins"
+
+# REPAIR ON THE NEW RC
+# Fillers come out so that repair can place buffers, and go back at the end.
+remove_fillers
+if {[llength [info procs after_detailed_route]]} {
+  after_detailed_route
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DATABASE
+save_stage 7_eco
+write_verilog $results/7_eco.v
+file copy -force $results/7_eco.def $results/final.def
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_eco.spef
+set summary [open $results/reports/7_eco.summary.rpt w]
+puts $summary [report_design_area_summary]
+close $summary
