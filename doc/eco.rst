@@ -1,0 +1,60 @@
+Late kit update ECO
+===================
+
+After the frozen design first routed, the kit was updated: the minimum-drive SLVT inverters and the four-input SLVT AOI and OAI cells are banned, and wire capacitance rises by 10% on M1 to M5 and by 6% on M6 and M7.
+We close the update by ECO on the frozen routed database of each level, with outlines, pins and macro placement unchanged, and the RTL and the frozen flow as they stand.
+
+The updated kit
+---------------
+
+``make kit-update`` (``scripts/kit_update.py``) writes the updated platform as a copy outside the checkout, which every later step takes as its platform.
+Files that the update does not touch are links to the installed kit.
+
+- Banned cells are picked from each SLVT cell's Liberty function: an inverter of drive x1 or less, and an AOI or OAI over separate input groups with four inputs in all.
+  That gives 16 cells: INVxp33, INVxp67 and INVx1, AOI211 (2), AOI22 (3), AOI31 (2), OAI211 (1), OAI22 (3) and OAI31 (2).
+  They are set ``dont_use`` in the Liberty files of every corner, so neither synthesis nor repair can pick them, and their views are taken out of the cell LEF, so nothing can place them.
+- Capacitance is scaled by layer in ``setRC.tcl``, which placement, the clock tree and repair use for estimates, and in the extraction rules, which give the routed parasitics.
+  The coupling and fringe columns of every table of M1 to M7 are scaled; resistance is not changed.
+
+``make kit-update-check`` reads the copy again and fails on a banned cell that is still usable, a figure not scaled by its factor, a missing file, or any other difference from the installed kit.
+The manifest next to the copy lists every banned cell and every scaled figure before and after.
+
+What the ECO does
+-----------------
+
+``make eco-LEVEL`` (``flow/lib/eco.tcl``) reads the level's frozen routed database with the updated kit and then:
+
+1. Swaps each banned instance for the LVT cell of the same function and drive.
+   The two have the same footprint and pins, so no wire moves, and LVT is not restricted.
+2. Removes the fillers and repairs setup and hold on parasitics extracted with the new rules, routing again only the nets that the repair changed.
+3. Puts the fillers back and writes the ECO database, netlist, parasitics and GDS.
+
+The partition goes first, and its ECO timing views time the top's ECO.
+The partition's abstract is the frozen one, since the outline and pins do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned instances swapped
+     - Other changes
+     - Changed share of cells
+   * - ``sf_bank``
+     - 338 (315 INVx1, 19 OAI22x1, 4 AOI22x1)
+     - none; setup held at +10.4 ps on the new RC
+     - 0.84% of 40,063
+   * - ``kythira_sf``
+     - 88 (79 INVx1, 9 OAI22x1)
+     - 50 cells resized (23 of them to another threshold voltage), 66 hold buffers
+     - about 0.75% of 27,104
+
+The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps and one round of repair recovered it.
+Figures and sign-off results are in the ECO run record (``runs/eco.rst``).
+
+Sign-off of the ECO
+-------------------
+
+``signoff/sf_bank_eco.toml`` and ``signoff/kythira_sf_eco.toml`` share every setting of the frozen configurations except the platform: they read the updated kit's LEF, Liberty and extraction rules, and their ``[frozen]`` table compares the ECO layout with the frozen one (logic, pins, pin order and outline).
+A goal bounds the changed cells to a tenth.
+The banned cells' own LEF is read as well, only so that the frozen layout can be read; ``make banned-LEVEL`` holds each ECO layout free of them.
+``make signoff`` runs both ECO sign-offs after the frozen ones.
