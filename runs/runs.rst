@@ -126,4 +126,5 @@ Records
 * `mutant_baseline.rst`: the mutant check's baseline failure and its cause.
 * `top_route.rst`: the top from its first route to a clean layout, with the reset bypass and shift hold fixes.
 * `signoff_full.rst`: the whole sign-off runs of both levels.
+* `eco.rst`: the late kit update's ECO of both levels and its sign-off.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

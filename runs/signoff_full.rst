@@ -60,3 +60,46 @@ The first whole run on the top (layout of commit 5b47bba, 31 minutes) failed thr
 - The top's mutant check passed, so its pending row was removed.
 
 DRC ran on 441 of the top's 2,205 windows and passed; LVS traced the top's metal to the partitions' pins and did not look inside them.
+
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a fresh clone of commit 574020a, with an empty home folder, in 74 minutes.
+It rebuilt both levels to GDS, ran both whole sign-off runs and then the project's own checks, and renewed ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS sf_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF OPEN kythira_sf (not signed off): 27 passed; open: mutants
+    SCAN PASS: 104 chains, longest 753 flops, 817 mclk and 166 fclk cycles shifted
+    PASS VDD: partition 0.549% + top 1.967% = 2.516% (limit 3%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank``
+     - ``kythira_sf``
+   * - setup slack (func, SS)
+     - +0.049 ns
+     - +0.011 ns
+   * - hold slack (FF)
+     - +0.013 ns
+     - +0.015 ns
+   * - static IR drop (VDD)
+     - 0.55% of 1%
+     - 1.97% of 2%
+   * - clock skew
+     - 34.6 ps
+     - 20.8 ps
+   * - power
+     - 79.5 mW
+     - 641 mW, the eight partitions included
+   * - DRC
+     - 0 on the drawn windows
+     - 0 on the drawn windows
+
+The top's mutant check caught 25 of 30 in that run, one short; the tests added in commit 4917852 raise it to 27 of 30 (``mutant_baseline.rst``), which a later whole run has still to show.
+The flat timing, scan shift, four-state reset, SLVT and two-level IR checks all passed in the same run.
+The top's IR drop of 1.97% leaves little of its 2% share, so a denser supply grid at the top is the first thing to look at if the drop grows.

@@ -1,0 +1,89 @@
+Late kit update ECO
+===================
+
+The ECO took the frozen routed databases of the layouts of be270ed (``make eco-LEVEL``, commit 5564cea) to the updated kit; ``doc/eco.rst`` describes the steps.
+
+Partition
+---------
+
+The ECO swapped 338 banned instances (315 INVx1, 19 OAI22x1, 4 AOI22x1, all SLVT) for their LVT twins.
+On the new RC, setup still held, so the routed repair made no change:
+
+::
+
+    eco: 338 banned instances swapped to their LVT twins
+    [INFO RCX-0910] Routed: setup slack 10.376, total 0.000, hold slack 13.250, pins at or over limits 0.
+
+Top
+---
+
+The ECO swapped 88 banned instances (79 INVx1, 9 OAI22x1).
+On the new RC the west response merge missed setup by 12 ps, and one round of repair recovered it with 50 resized cells and 66 hold buffers:
+
+::
+
+    eco: 88 banned instances swapped to their LVT twins
+    [INFO RCX-0910] Routed: setup slack -12.204, total -82.496, hold slack 14.997, pins at or over limits 0.
+    [INFO RSZ-0051] Resized 29 instances: 4 up, 0 up match, 2 down, 23 VT
+    [INFO RSZ-0132] Resized 21 instances.
+    [INFO RSZ-0032] Inserted 66 hold buffers.
+    [INFO RCX-0911] Round 1 kept: setup slack 5.986, total 0.000, hold slack 14.997, pins at or over limits 0.
+
+Results
+-------
+
+Extracted timing from the flow, one mode and corner a session on the updated kit, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - func setup SS
+     - func hold FF
+     - shift hold FF
+     - Router violations
+   * - ``sf_bank``
+     - frozen, old kit
+     - +34.3
+     - +13.2
+     - +13.2
+     - 0
+   * - ``sf_bank``
+     - ECO, new kit
+     - +10.4
+     - +13.3
+     - +13.3
+     - 0
+   * - ``kythira_sf``
+     - frozen, old kit
+     - +7.9
+     - +14.9
+     - +14.9
+     - 0
+   * - ``kythira_sf``
+     - ECO, new kit
+     - +6.1
+     - +15.0
+     - +15.0
+     - 0
+
+No banned cell remains at either level (``make banned-LEVEL``), and the proofs of both ECO netlists against the frozen RTL pass (``make equiv-eco-LEVEL``).
+
+Sign-off
+--------
+
+The partition's whole ECO sign-off run (``signoff/sf_bank_eco.toml``, 28 minutes) passed 28 checks and failed one:
+
+::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        1 of 1 items passed
+    FAIL  corners      16 of 17 items passed
+            fail shadowed/FF: 24 cells of the layout are defined twice in Liberty: OR2x2_ASAP7_75t_R, ...
+    SIGNOFF FAIL sf_bank_eco (not signed off): 28 passed; failed: corners
+
+Its figures: setup +0.026 ns, hold +0.013 ns, IR drop 0.56%, 338 cells resized and none added, removed or moved, so 0.84% of the 40,063 cells changed; DRC and LVS passed.
+The corner fault was the configuration's own: a pattern for the FF cell views also took a later SIMPLE view that the platform carries.
+Each corner now names the views that the flow reads (commit 167db07).
