@@ -64,6 +64,10 @@ set clock_max_skew 30
 # still keeps 12 ps on extracted parasitics.
 set hold_margin 6                      ;# ps
 set routed_hold_margin 12
+# ECO on the updated kit. Sign-off's extraction read the west merge's path to
+# the east stage 15 ps slower than the routed repair's own, so the ECO keeps
+# setup margin on top of it.
+set eco_setup_margin 20                ;# ps
 
 # GLOBAL ROUTE
 # Capacity held back on each layer for the detailed router. The spine's rows

@@ -51,6 +51,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "eco: $swapped banned instances swapped to their LVT twins"
 
 # REPAIR ON THE NEW RC
+if {[info exists eco_setup_margin]} {
+  set ::routed_setup_margin $eco_setup_margin
+}
 # Fillers come out so that repair can place buffers, and go back at the end.
 remove_fillers
 if {[llength [info procs after_detailed_route]]} {
