@@ -26,6 +26,7 @@ help:
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make signoff       every level to GDS and its whole sign-off run (outside CI)"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
+	@echo "make handoff-eco   the same for the ECO of each level on the updated kit"
 
 # FUNCTION
 # Each level gets its own output folder, since a run empties the folder it writes.
@@ -110,6 +111,28 @@ handoff-kythira_sf: gds-kythira_sf views-kythira_sf
 	cp build/kythira_sf/6_final.v build/handoff/kythira_sf/kythira_sf.v
 	cp build/kythira_sf/6_final.spef build/handoff/kythira_sf/kythira_sf.spef
 	cp constraints/kythira_sf.sdc build/handoff/kythira_sf/
+
+# The ECO on the updated kit, under build/handoff/LEVEL_eco.
+.PHONY: handoff-eco handoff-eco-sf_bank handoff-eco-kythira_sf
+handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
+
+handoff-eco-sf_bank: eco-gds-sf_bank eco-views-sf_bank
+	rm -rf build/handoff/sf_bank_eco
+	mkdir -p build/handoff/sf_bank_eco
+	cp build/eco/sf_bank/final.gds build/handoff/sf_bank_eco/sf_bank.gds
+	cp build/eco/sf_bank/sf_bank.lef build/eco/sf_bank/sf_bank_{slow,typical,fast}.lib build/handoff/sf_bank_eco/
+	cp build/eco/sf_bank/7_eco.v build/handoff/sf_bank_eco/sf_bank.v
+	cp build/eco/sf_bank/7_eco.spef build/handoff/sf_bank_eco/sf_bank.spef
+	cp constraints/sf_bank.sdc constraints/sf_bank_shift.sdc build/handoff/sf_bank_eco/
+
+handoff-eco-kythira_sf: eco-gds-kythira_sf eco-views-kythira_sf
+	rm -rf build/handoff/kythira_sf_eco
+	mkdir -p build/handoff/kythira_sf_eco
+	cp build/eco/kythira_sf/final.gds build/handoff/kythira_sf_eco/kythira_sf.gds
+	cp build/eco/kythira_sf/kythira_sf.lef build/eco/kythira_sf/kythira_sf_{slow,typical,fast}.lib build/handoff/kythira_sf_eco/
+	cp build/eco/kythira_sf/7_eco.v build/handoff/kythira_sf_eco/kythira_sf.v
+	cp build/eco/kythira_sf/7_eco.spef build/handoff/kythira_sf_eco/kythira_sf.spef
+	cp constraints/kythira_sf.sdc build/handoff/kythira_sf_eco/
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \

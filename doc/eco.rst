@@ -45,10 +45,11 @@ The partition's abstract is the frozen one, since the outline and pins do not ch
      - 0.84% of 40,063
    * - ``kythira_sf``
      - 88 (79 INVx1, 9 OAI22x1)
-     - 50 cells resized (23 of them to another threshold voltage), 66 hold buffers
-     - about 0.75% of 27,104
+     - 79 cells resized (38 of them to another threshold voltage), 68 hold buffers
+     - about 0.87% of 27,104
 
-The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps and one round of repair recovered it.
+The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps.
+Sign-off's extraction reads that path about 15 ps slower than the routed repair's own, so the top's ECO asks the repair for 20 ps of setup margin, which one round of repair gave.
 Figures and sign-off results are in the ECO run record (``runs/eco.rst``).
 
 Sign-off of the ECO

@@ -18,16 +18,25 @@ Top
 ---
 
 The ECO swapped 88 banned instances (79 INVx1, 9 OAI22x1).
-On the new RC the west response merge missed setup by 12 ps, and one round of repair recovered it with 50 resized cells and 66 hold buffers:
+On the new RC the west response merge missed setup by 12 ps.
+A first ECO (commit 5564cea) repaired to zero margin, +6.0 ps by the repair's own extraction, and sign-off's slack check then read one endpoint short:
+
+::
+
+    fail setup/func/SS: -0.00865 ns (at least 0), u_half_west.out_data[73]$_DFF_P_/QN to u_east_stage.rsp_flit[54]$_DFF_P_/D; 1 of 11904 endpoints miss
+
+The top's ECO now asks the repair for 20 ps of setup margin (commit 790fcbc), and one round gave it:
 
 ::
 
     eco: 88 banned instances swapped to their LVT twins
     [INFO RCX-0910] Routed: setup slack -12.204, total -82.496, hold slack 14.997, pins at or over limits 0.
-    [INFO RSZ-0051] Resized 29 instances: 4 up, 0 up match, 2 down, 23 VT
-    [INFO RSZ-0132] Resized 21 instances.
-    [INFO RSZ-0032] Inserted 66 hold buffers.
-    [INFO RCX-0911] Round 1 kept: setup slack 5.986, total 0.000, hold slack 14.997, pins at or over limits 0.
+    [INFO RSZ-0051] Resized 57 instances: 9 up, 0 up match, 10 down, 38 VT
+    [INFO RSZ-0132] Resized 22 instances.
+    [INFO RSZ-0032] Inserted 68 hold buffers.
+    [INFO RCX-0911] Round 1 kept: setup slack 20.555, total 0.000, hold slack 14.997, pins at or over limits 0.
+
+Sign-off's slack check then passed (48 of 48 items, ``--only slack``).
 
 Results
 -------
@@ -63,7 +72,7 @@ Extracted timing from the flow, one mode and corner a session on the updated kit
      - 0
    * - ``kythira_sf``
      - ECO, new kit
-     - +6.1
+     - +20.6
      - +15.0
      - +15.0
      - 0
