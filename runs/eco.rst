@@ -95,4 +95,4 @@ The partition's whole ECO sign-off run (``signoff/sf_bank_eco.toml``, 28 minutes
 
 Its figures: setup +0.026 ns, hold +0.013 ns, IR drop 0.56%, 338 cells resized and none added, removed or moved, so 0.84% of the 40,063 cells changed; DRC and LVS passed.
 The corner fault was the configuration's own: a pattern for the FF cell views also took a later SIMPLE view that the platform carries.
-Each corner now names the views that the flow reads (commit 167db07).
+Each corner now names the views that the flow reads (commit 167db07), and the corner check then passed alone (17 of 17 items); the whole run was not repeated.
