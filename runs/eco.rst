@@ -96,3 +96,18 @@ The partition's whole ECO sign-off run (``signoff/sf_bank_eco.toml``, 28 minutes
 Its figures: setup +0.026 ns, hold +0.013 ns, IR drop 0.56%, 338 cells resized and none added, removed or moved, so 0.84% of the 40,063 cells changed; DRC and LVS passed.
 The corner fault was the configuration's own: a pattern for the FF cell views also took a later SIMPLE view that the platform carries.
 Each corner now names the views that the flow reads (commit 167db07), and the corner check then passed alone (17 of 17 items); the whole run was not repeated.
+
+The top's whole ECO sign-off run (``signoff/kythira_sf_eco.toml``, commit 790fcbc, 40 minutes) passed 29 checks and failed one:
+
+::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       0 of 1 items passed
+            fail sf_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL kythira_sf_eco (not signed off): 29 passed; failed: levels
+
+Its figures: setup +0.019 ns, hold +0.015 ns, IR drop 0.50%, 68 cells added, 166 resized, 10 moved and none removed, 0.86% of 27,172 cells; the mutant check caught 27 of 30.
+The levels fault is one of order: the partition's ECO GDS was written again after the partition's own ECO run (which had failed on its corner setting), so no whole partition ECO run has judged that GDS. A whole ``sf_bank_eco`` run and then a whole ``kythira_sf_eco`` run, as ``make signoff`` orders them, is the next step; neither was started again in this session.

@@ -4,19 +4,38 @@ kythira_sf,bench_latency_cycles,8
 kythira_sf,bench_live_victims,0
 kythira_sf,bench_lookups_per_cycle,1
 kythira_sf,bench_notices_per_cycle,1
-kythira_sf,cell_area_um2,3909.51
+kythira_sf,cell_area_um2,3940.03
 kythira_sf,core_area_um2,18769.2
 kythira_sf,die_area_um2,213974
 kythira_sf,excepted_endpoints,503
 kythira_sf,exceptions,7
-kythira_sf,hold_slack_ns,0.014769
+kythira_sf,hold_slack_ns,0.014486
 kythira_sf,max_delays_ns,13.3695
 kythira_sf,period_ns,0.8695
-kythira_sf,power_mw,641.217
-kythira_sf,setup_slack_ns,0.078144
+kythira_sf,power_mw,640.95
+kythira_sf,setup_slack_ns,0.011075
 kythira_sf,synth_cells,12313
 kythira_sf,timed_endpoints,24346
-kythira_sf,wire_length_um,477760
+kythira_sf,wire_length_um,479227
+kythira_sf_eco,bench_dead_victims,124
+kythira_sf_eco,bench_latency_cycles,8
+kythira_sf_eco,bench_live_victims,0
+kythira_sf_eco,bench_lookups_per_cycle,1
+kythira_sf_eco,bench_notices_per_cycle,1
+kythira_sf_eco,cell_area_um2,3945.87
+kythira_sf_eco,core_area_um2,18769.2
+kythira_sf_eco,die_area_um2,213974
+kythira_sf_eco,eco_changed_share,0.00861181
+kythira_sf_eco,excepted_endpoints,503
+kythira_sf_eco,exceptions,7
+kythira_sf_eco,hold_slack_ns,0.014577
+kythira_sf_eco,max_delays_ns,13.3695
+kythira_sf_eco,period_ns,0.8695
+kythira_sf_eco,power_mw,5.45164
+kythira_sf_eco,setup_slack_ns,0.019473
+kythira_sf_eco,synth_cells,12313
+kythira_sf_eco,timed_endpoints,24346
+kythira_sf_eco,wire_length_um,479291
 sf_bank,bench_dead_victims,124
 sf_bank,bench_latency_cycles,8
 sf_bank,bench_live_victims,0
@@ -34,3 +53,21 @@ sf_bank,setup_slack_ns,0.048681
 sf_bank,synth_cells,30889
 sf_bank,timed_endpoints,34034
 sf_bank,wire_length_um,358811
+sf_bank_eco,bench_dead_victims,124
+sf_bank_eco,bench_latency_cycles,8
+sf_bank_eco,bench_live_victims,0
+sf_bank_eco,bench_lookups_per_cycle,1
+sf_bank_eco,bench_notices_per_cycle,1
+sf_bank_eco,cell_area_um2,6235.44
+sf_bank_eco,core_area_um2,23354
+sf_bank_eco,die_area_um2,23354
+sf_bank_eco,eco_changed_share,0.00843671
+sf_bank_eco,excepted_endpoints,0
+sf_bank_eco,exceptions,2
+sf_bank_eco,hold_slack_ns,0.012662
+sf_bank_eco,period_ns,0.8695
+sf_bank_eco,power_mw,79.5577
+sf_bank_eco,setup_slack_ns,0.025701
+sf_bank_eco,synth_cells,30889
+sf_bank_eco,timed_endpoints,34034
+sf_bank_eco,wire_length_um,358811
