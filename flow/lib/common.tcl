@@ -85,6 +85,27 @@ proc save_stage {name} {
   write_def $::results/$name.def
 }
 
+# The last stage of a routed layout: fillers, the database, netlist and DEF,
+# then the extracted parasitics. The database is written before extraction,
+# which drops the router's patches.
+proc finish_stage {name} {
+  global results platform
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+
+  save_stage $name
+  write_verilog $results/$name.v
+  file copy -force $results/$name.def $results/final.def
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  file mkdir $results/reports
+  set summary [open $results/reports/$name.summary.rpt w]
+  puts $summary [report_design_area_summary]
+  close $summary
+}
+
 # Routed stages pass "" once extracted parasitics are loaded.
 proc report_stage {name {parasitics -placement}} {
   set dir $::results/reports

@@ -61,18 +61,4 @@ if {[llength [info procs after_detailed_route]]} {
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# DATABASE
-save_stage 7_eco
-write_verilog $results/7_eco.v
-file copy -force $results/7_eco.def $results/final.def
-
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/7_eco.spef
-set summary [open $results/reports/7_eco.summary.rpt w]
-puts $summary [report_design_area_summary]
-close $summary
+finish_stage 7_eco
