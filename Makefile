@@ -90,49 +90,33 @@ signoff:
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, timing views, routed netlist, parasitics and
-# constraints, gathered under build/handoff/LEVEL.
-.PHONY: handoff handoff-sf_bank handoff-kythira_sf
+# constraints, gathered under build/handoff/LEVEL, and those of its ECO on the
+# updated kit under build/handoff/LEVEL_eco.
+# $(call handoff_level,TARGET,LEVEL,FOLDER,STAGE,DESTINATION,SDC FILES,PREREQUISITES)
+define handoff_level
+.PHONY: $(1)
+$(1): $(7)
+	rm -rf build/handoff/$(5)
+	mkdir -p build/handoff/$(5)
+	cp $(3)/final.gds build/handoff/$(5)/$(2).gds
+	cp $(3)/$(2).lef $(3)/$(2)_slow.lib $(3)/$(2)_typical.lib $(3)/$(2)_fast.lib build/handoff/$(5)/
+	cp $(3)/$(4).v build/handoff/$(5)/$(2).v
+	cp $(3)/$(4).spef build/handoff/$(5)/$(2).spef
+	cp $(6) build/handoff/$(5)/
+endef
+
+.PHONY: handoff handoff-eco
 handoff: handoff-sf_bank handoff-kythira_sf
-
-handoff-sf_bank: gds-sf_bank views-sf_bank
-	rm -rf build/handoff/sf_bank
-	mkdir -p build/handoff/sf_bank
-	cp build/sf_bank/final.gds build/handoff/sf_bank/sf_bank.gds
-	cp build/sf_bank/sf_bank.lef build/sf_bank/sf_bank_{slow,typical,fast}.lib build/handoff/sf_bank/
-	cp build/sf_bank/6_final.v build/handoff/sf_bank/sf_bank.v
-	cp build/sf_bank/6_final.spef build/handoff/sf_bank/sf_bank.spef
-	cp constraints/sf_bank.sdc constraints/sf_bank_shift.sdc build/handoff/sf_bank/
-
-handoff-kythira_sf: gds-kythira_sf views-kythira_sf
-	rm -rf build/handoff/kythira_sf
-	mkdir -p build/handoff/kythira_sf
-	cp build/kythira_sf/final.gds build/handoff/kythira_sf/kythira_sf.gds
-	cp build/kythira_sf/kythira_sf.lef build/kythira_sf/kythira_sf_{slow,typical,fast}.lib build/handoff/kythira_sf/
-	cp build/kythira_sf/6_final.v build/handoff/kythira_sf/kythira_sf.v
-	cp build/kythira_sf/6_final.spef build/handoff/kythira_sf/kythira_sf.spef
-	cp constraints/kythira_sf.sdc build/handoff/kythira_sf/
-
-# The ECO on the updated kit, under build/handoff/LEVEL_eco.
-.PHONY: handoff-eco handoff-eco-sf_bank handoff-eco-kythira_sf
 handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
 
-handoff-eco-sf_bank: eco-gds-sf_bank eco-views-sf_bank
-	rm -rf build/handoff/sf_bank_eco
-	mkdir -p build/handoff/sf_bank_eco
-	cp build/eco/sf_bank/final.gds build/handoff/sf_bank_eco/sf_bank.gds
-	cp build/eco/sf_bank/sf_bank.lef build/eco/sf_bank/sf_bank_{slow,typical,fast}.lib build/handoff/sf_bank_eco/
-	cp build/eco/sf_bank/7_eco.v build/handoff/sf_bank_eco/sf_bank.v
-	cp build/eco/sf_bank/7_eco.spef build/handoff/sf_bank_eco/sf_bank.spef
-	cp constraints/sf_bank.sdc constraints/sf_bank_shift.sdc build/handoff/sf_bank_eco/
-
-handoff-eco-kythira_sf: eco-gds-kythira_sf eco-views-kythira_sf
-	rm -rf build/handoff/kythira_sf_eco
-	mkdir -p build/handoff/kythira_sf_eco
-	cp build/eco/kythira_sf/final.gds build/handoff/kythira_sf_eco/kythira_sf.gds
-	cp build/eco/kythira_sf/kythira_sf.lef build/eco/kythira_sf/kythira_sf_{slow,typical,fast}.lib build/handoff/kythira_sf_eco/
-	cp build/eco/kythira_sf/7_eco.v build/handoff/kythira_sf_eco/kythira_sf.v
-	cp build/eco/kythira_sf/7_eco.spef build/handoff/kythira_sf_eco/kythira_sf.spef
-	cp constraints/kythira_sf.sdc build/handoff/kythira_sf_eco/
+$(eval $(call handoff_level,handoff-sf_bank,sf_bank,$(SF_BANK_DIR),6_final,sf_bank, \
+  $(SF_BANK_MODE_SDC_func) $(SF_BANK_MODE_SDC_shift),gds-sf_bank views-sf_bank))
+$(eval $(call handoff_level,handoff-kythira_sf,kythira_sf,$(KYTHIRA_SF_DIR),6_final,kythira_sf, \
+  $(KYTHIRA_SF_SDC),gds-kythira_sf views-kythira_sf))
+$(eval $(call handoff_level,handoff-eco-sf_bank,sf_bank,$(ECO_SF_BANK_DIR),7_eco,sf_bank_eco, \
+  $(SF_BANK_MODE_SDC_func) $(SF_BANK_MODE_SDC_shift),eco-gds-sf_bank eco-views-sf_bank))
+$(eval $(call handoff_level,handoff-eco-kythira_sf,kythira_sf,$(ECO_KYTHIRA_SF_DIR),7_eco,kythira_sf_eco, \
+  $(KYTHIRA_SF_SDC),eco-gds-kythira_sf eco-views-kythira_sf))
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
