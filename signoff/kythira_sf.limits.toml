@@ -73,3 +73,7 @@ min = 0.99
 [[goal]]                              # west request to east response, without contention
 figure = "bench_latency_cycles"
 max = 10
+
+[[goal]]                              # outline at RTL freeze: 625.0 x 342.4 um, eight partitions about the spine
+figure = "die_area_um2"
+max = 214000

@@ -23,3 +23,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.075]
+
+[[goal]]                              # outline at RTL freeze: 152.82 um square, 63% starting utilization
+figure = "die_area_um2"
+max = 23360
