@@ -12,6 +12,7 @@ name = "sf_bank"
 lef = "$bank/sf_bank.lef"
 gds = "$bank/final.gds"
 lib = { slow = "$bank/sf_bank_slow.lib", typical = "$bank/sf_bank_typical.lib", fast = "$bank/sf_bank_fast.lib" }
+report = "$bank_report"
 
 [[macro]]
 name = "fakeram_256x64"

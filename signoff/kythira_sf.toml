@@ -3,6 +3,7 @@ design = "designs/kythira_sf.json"
 
 [vars]
 bank = "build/sf_bank"
+bank_report = "build/signoff/sf_bank/report.json"
 
 [files]
 synth = "build/kythira_sf/1_synth.v"

@@ -5,6 +5,9 @@ design = "designs/kythira_sf.json"
 # own flow rebuilds the start; the ECO stage writes its results apart.
 [vars]
 bank = "build/eco/sf_bank"
+# The partition's own ECO run carries its power and judges its ECO GDS; by
+# name alone the top would find the frozen partition's run.
+bank_report = "build/signoff/sf_bank_eco/report.json"
 results = "build/eco/kythira_sf"
 frozen = "build/kythira_sf"
 updated = "build/kit_update/asap7"
