@@ -5,6 +5,7 @@
 # are checked, not built, so that a missing one fails here instead of
 # starting a flow run.
 FLAT_DIR ?= build/flat
+FLAT_LEVEL ?= kythira_sf
 FLAT_TOP_NETLIST ?= build/kythira_sf/6_final.v
 FLAT_TOP_SPEF ?= build/kythira_sf/6_final.spef
 FLAT_PARTITION_NETLIST ?= build/sf_bank/6_final.v
@@ -28,17 +29,17 @@ flat-inputs:
 	done
 
 # Negative slack fails unless signoff/pending lists it, for example as
-# kythira_sf_flat_func_ss_hold_slack.
+# kythira_sf_flat_func_ss_hold_slack (kythira_sf_eco_flat_... for the ECO).
 flat-timing: flat-inputs $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/flat.$(session).summary.rpt)
 	@status=0; for report in $(filter %.rpt,$^); do \
 	  echo "$$report"; sed 's/^/  /' $$report; \
-	  tclsh scripts/check_slack.tcl $$report kythira_sf || status=1; \
+	  tclsh scripts/check_slack.tcl $$report $(FLAT_LEVEL) || status=1; \
 	done; exit $$status
 
 define flat_session
 flat-timing-$(1): flat-inputs $(FLAT_DIR)/flat.$(1).summary.rpt
 	@sed 's/^/  /' $(FLAT_DIR)/flat.$(1).summary.rpt
-	tclsh scripts/check_slack.tcl $(FLAT_DIR)/flat.$(1).summary.rpt kythira_sf
+	tclsh scripts/check_slack.tcl $(FLAT_DIR)/flat.$(1).summary.rpt $(FLAT_LEVEL)
 endef
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(session))))
 
@@ -48,6 +49,15 @@ $(FLAT_DIR)/flat.%.summary.rpt: $(wildcard $(FLAT_INPUTS)) flow/lib/flat_timing.
 	  $(call pnr_step,flow/lib/flat_timing.tcl,$(FLAT_DIR)/flat.$*.log) \
 	  || { tail -n 20 $(FLAT_DIR)/flat.$*.log; exit 1; }
 	@grep -E '^(worst|tns|session|parasitics)' $(FLAT_DIR)/flat.$*.log
+
+# The ECO pair on the updated kit: its Liberty, and the parasitics that the
+# ECO extracted with the new RC rules.
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=kythira_sf_eco FLAT_DIR=build/flat_eco \
+	  PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) \
+	  FLAT_TOP_NETLIST=$(ECO_KYTHIRA_SF_DIR)/7_eco.v FLAT_TOP_SPEF=$(ECO_KYTHIRA_SF_DIR)/7_eco.spef \
+	  FLAT_PARTITION_NETLIST=$(ECO_SF_BANK_DIR)/7_eco.v FLAT_PARTITION_SPEF=$(ECO_SF_BANK_DIR)/7_eco.spef
 
 # SELF-TEST
 # A small top with two copies of one block. The whole case must pass, and

@@ -35,3 +35,48 @@ ir-selftest:
 	@report=$$(tclsh scripts/check_ir_sum.tcl tests/cases/ir_partition.report.json \
 	  tests/cases/ir_top_high.report.json $(IR_LIMIT_PCT)); status=$$?; \
 	  echo "$$report"; test $$status -ne 0 && echo "$$report" | grep -q '^FAIL VDD'
+
+# MACRO PLACEMENT
+# The ECO keeps every hardened partition and SRAM where the frozen layout put
+# it, with the same orientation.
+MACROS_sf_bank := 14
+MACROS_kythira_sf := 8
+
+.PHONY: macros-sf_bank macros-kythira_sf macros-selftest
+macros-sf_bank:
+	tclsh scripts/check_macros.tcl $(SF_BANK_DIR)/6_final.def $(ECO_SF_BANK_DIR)/final.def sf_bank $(MACROS_sf_bank)
+
+macros-kythira_sf:
+	tclsh scripts/check_macros.tcl $(KYTHIRA_SF_DIR)/6_final.def $(ECO_KYTHIRA_SF_DIR)/final.def kythira_sf $(MACROS_kythira_sf)
+
+# One partition moved by one site must fail on that partition.
+MACROS_SELFTEST_DIR ?= build/macros_selftest
+macros-selftest:
+	rm -rf $(MACROS_SELFTEST_DIR)
+	mkdir -p $(MACROS_SELFTEST_DIR)
+	tclsh scripts/check_macros.tcl tests/cases/macros_frozen.def tests/cases/macros_frozen.def macro_case 3
+	sed 's/u_bank1 sf_bank + FIXED ( 158976 2160 )/u_bank1 sf_bank + FIXED ( 159192 2160 )/' \
+	  tests/cases/macros_frozen.def > $(MACROS_SELFTEST_DIR)/macros_moved.def
+	! tclsh scripts/check_macros.tcl tests/cases/macros_frozen.def $(MACROS_SELFTEST_DIR)/macros_moved.def \
+	  macro_case 3 > $(MACROS_SELFTEST_DIR)/moved.log
+	grep -q '^FAIL macro_case: 1 of 3 macros differ' $(MACROS_SELFTEST_DIR)/moved.log
+	grep -q 'u_bank1 sf_bank FIXED 158976 2160 FN became sf_bank FIXED 159192 2160 FN' $(MACROS_SELFTEST_DIR)/moved.log
+
+# ECO PAIR
+# The same checks on the ECO layouts, netlists and sign-off runs.
+.PHONY: vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco scan-eco-sf_bank scan-eco-kythira_sf
+vt-eco-sf_bank:
+	tclsh scripts/check_vt.tcl $(ECO_SF_BANK_DIR)/final.def sf_bank_eco $(VT_SLVT_LIMIT)
+
+vt-eco-kythira_sf:
+	tclsh scripts/check_vt.tcl $(ECO_KYTHIRA_SF_DIR)/final.def kythira_sf_eco $(VT_SLVT_LIMIT)
+
+ir-sum-eco:
+	tclsh scripts/check_ir_sum.tcl build/signoff/sf_bank_eco/report.json build/signoff/kythira_sf_eco/report.json $(IR_LIMIT_PCT)
+
+scan-eco-sf_bank:
+	$(MAKE) --no-print-directory scan-sf_bank SCAN_DIR=build/scan_eco SCAN_NETLIST_sf_bank=$(ECO_SF_BANK_DIR)/7_eco.v
+
+scan-eco-kythira_sf:
+	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_eco \
+	  SCAN_NETLIST_sf_bank=$(ECO_SF_BANK_DIR)/7_eco.v SCAN_NETLIST_kythira_sf=$(ECO_KYTHIRA_SF_DIR)/7_eco.v
