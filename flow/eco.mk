@@ -28,12 +28,14 @@ eco-sf_bank: $(ECO_SF_BANK_DIR)/7_eco.odb
 $(ECO_SF_BANK_DIR)/7_eco.odb: $(SF_BANK_DIR)/6_final.odb $(ECO_DEPS) flow/sf_bank/config.tcl $(SF_BANK_SDC)
 	mkdir -p $(ECO_SF_BANK_DIR)
 	$(ECO_SF_BANK_ENV) FLOW_FROZEN_DB=$< $(call pnr_step,flow/lib/eco.tcl,$(ECO_SF_BANK_DIR)/7_eco.log)
+	$(call record_inputs,$@,$(ECO_SF_BANK_ENV) FLOW_FROZEN_DB=$<)
 
 eco-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb
 $(ECO_KYTHIRA_SF_DIR)/7_eco.odb: $(KYTHIRA_SF_DIR)/6_final.odb $(ECO_DEPS) flow/kythira_sf/config.tcl $(KYTHIRA_SF_SDC) \
     $(ECO_SF_BANK_DIR)/sf_bank_slow.lib $(ECO_SF_BANK_DIR)/sf_bank_fast.lib $(ECO_SF_BANK_DIR)/sf_bank_typical.lib
 	mkdir -p $(ECO_KYTHIRA_SF_DIR)
 	$(ECO_KYTHIRA_SF_ENV) FLOW_FROZEN_DB=$< $(call pnr_step,flow/lib/eco.tcl,$(ECO_KYTHIRA_SF_DIR)/7_eco.log)
+	$(call record_inputs,$@,$(ECO_KYTHIRA_SF_ENV) FLOW_FROZEN_DB=$<)
 
 # VIEWS
 $(eval $(call view_stages,sf_bank,ECO_SF_BANK,eco-views-sf_bank))
@@ -53,6 +55,7 @@ $$($(2)_DIR)/reports/7_eco.%.summary.rpt: $$($(2)_DIR)/7_eco.odb flow/lib/timing
 	$$($(2)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_SDC=$$($(4)_MODE_SDC_$$(basename $$*)) FLOW_TIMING_STAGE=7_eco \
 	  FLOW_TIMING_MODE=$$(basename $$*) FLOW_TIMING_CORNER=$$(shell echo $$(subst .,,$$(suffix $$*)) | tr a-z A-Z) \
 	  $$(call pnr_step,flow/lib/timing.tcl,$$($(2)_DIR)/timing_$$*.log)
+	$$(call record_inputs,$$@,$$($(2)_ENV) FLOW_SDC=$$($(4)_MODE_SDC_$$(basename $$*)))
 
 eco-check-route-$(1): $$($(2)_DIR)/7_eco.odb
 	tclsh flow/lib/check_route.tcl $$($(2)_DIR)/reports/5_2_route.drc.rpt
@@ -68,6 +71,7 @@ $(ECO_SF_BANK_DIR)/final.gds: $(ECO_SF_BANK_DIR)/7_eco.odb flow/lib/gds.py
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SF_BANK_GDS_LEFS) --gds $(SF_BANK_GDS_CELLS) \
 	  --empty 'fakeram.*' --out $@ > $(ECO_SF_BANK_DIR)/gds.log 2>&1 || { cat $(ECO_SF_BANK_DIR)/gds.log; exit 1; }
 	tail -n 1 $(ECO_SF_BANK_DIR)/gds.log
+	$(call record_inputs,$@,$(SF_BANK_GDS_LEFS) $(SF_BANK_GDS_CELLS))
 
 eco-gds-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/final.gds
 $(ECO_KYTHIRA_SF_DIR)/final.gds: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(ECO_SF_BANK_DIR)/final.gds flow/lib/gds.py
@@ -76,6 +80,7 @@ $(ECO_KYTHIRA_SF_DIR)/final.gds: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(ECO_SF_BANK_D
 	  --block sf_bank=$(ECO_SF_BANK_DIR)/final.gds --empty 'fakeram.*' --out $@ > $(ECO_KYTHIRA_SF_DIR)/gds.log 2>&1 \
 	  || { cat $(ECO_KYTHIRA_SF_DIR)/gds.log; exit 1; }
 	tail -n 2 $(ECO_KYTHIRA_SF_DIR)/gds.log
+	$(call record_inputs,$@,$(KYTHIRA_SF_GDS_LEFS) $(KYTHIRA_SF_GDS_CELLS))
 
 # BANNED CELLS
 # No cell that the update bans may remain in an ECO layout.

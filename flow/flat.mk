@@ -49,6 +49,7 @@ $(FLAT_DIR)/flat.%.summary.rpt: $(wildcard $(FLAT_INPUTS)) flow/lib/flat_timing.
 	  $(call pnr_step,flow/lib/flat_timing.tcl,$(FLAT_DIR)/flat.$*.log) \
 	  || { tail -n 20 $(FLAT_DIR)/flat.$*.log; exit 1; }
 	@grep -E '^(worst|tns|session|parasitics)' $(FLAT_DIR)/flat.$*.log
+	$(call record_inputs,$@,$(FLAT_ENV))
 
 # The ECO pair on the updated kit: its Liberty, and the parasitics that the
 # ECO extracted with the new RC rules.

@@ -22,13 +22,15 @@ KYTHIRA_SF_VIEWS := $(KYTHIRA_SF_BANK_LEF) $(KYTHIRA_SF_BANK_LIB) $(KYTHIRA_SF_B
 
 # SYNTHESIS
 # The partitions are black boxes timed by their Liberty view.
+KYTHIRA_SF_SYNTH_ENV = SYNTH_TOP=kythira_sf SYNTH_FILES="$(KYTHIRA_SF_RTL)" SYNTH_SDC=$(KYTHIRA_SF_SDC) \
+  SYNTH_DIR=$(KYTHIRA_SF_DIR)/synth SYNTH_MACRO_LIBS="$(KYTHIRA_SF_BANK_LIB)" SYNTH_BLACKBOXES=sf_bank
+
 synth-kythira_sf: $(KYTHIRA_SF_DIR)/1_synth.v
 $(KYTHIRA_SF_DIR)/1_synth.v: $(KYTHIRA_SF_RTL) $(KYTHIRA_SF_SDC) $(KYTHIRA_SF_BANK_LIB) tools/synth.tcl
 	mkdir -p $(KYTHIRA_SF_DIR)/synth
-	SYNTH_TOP=kythira_sf SYNTH_FILES="$(KYTHIRA_SF_RTL)" SYNTH_SDC=$(KYTHIRA_SF_SDC) \
-	  SYNTH_DIR=$(KYTHIRA_SF_DIR)/synth SYNTH_MACRO_LIBS="$(KYTHIRA_SF_BANK_LIB)" SYNTH_BLACKBOXES=sf_bank \
-	  $(call synthesize,$(KYTHIRA_SF_DIR)/synth/synth.log)
+	$(KYTHIRA_SF_SYNTH_ENV) $(call synthesize,$(KYTHIRA_SF_DIR)/synth/synth.log)
 	cp $(KYTHIRA_SF_DIR)/synth/kythira_sf.v $@
+	$(call record_inputs,$@,$(KYTHIRA_SF_SYNTH_ENV))
 
 # FLOORPLAN
 floorplan-kythira_sf: $(KYTHIRA_SF_DIR)/2_floorplan.odb
@@ -36,17 +38,20 @@ $(KYTHIRA_SF_DIR)/2_floorplan.odb: $(KYTHIRA_SF_DIR)/1_synth.v $(KYTHIRA_SF_VIEW
     flow/kythira_sf/floorplan_stage.tcl flow/kythira_sf/floorplan.tcl flow/kythira_sf/pins.tcl \
     flow/kythira_sf/pdn.tcl
 	$(KYTHIRA_SF_ENV) $(call pnr_step,flow/kythira_sf/floorplan_stage.tcl,$(KYTHIRA_SF_DIR)/2_floorplan.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_ENV))
 
 # PLACEMENT
 place-kythira_sf: $(KYTHIRA_SF_DIR)/3_place.odb
 $(KYTHIRA_SF_DIR)/3_place.odb: $(KYTHIRA_SF_DIR)/2_floorplan.odb $(KYTHIRA_SF_LIB) \
     flow/kythira_sf/place_stage.tcl flow/kythira_sf/place.tcl flow/kythira_sf/scan.tcl
 	$(KYTHIRA_SF_ENV) $(call pnr_step,flow/kythira_sf/place_stage.tcl,$(KYTHIRA_SF_DIR)/3_place.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_ENV))
 
 image-kythira_sf: $(KYTHIRA_SF_DIR)/placed.png
 $(KYTHIRA_SF_DIR)/placed.png: $(KYTHIRA_SF_DIR)/3_place.odb flow/kythira_sf/image.tcl
 	$(KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_DIR)/3_place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(KYTHIRA_SF_DIR)/image.log 2>&1
+	$(call record_inputs,$@,$(KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_DIR)/3_place.def)
 
 # CHECKS
 check-floorplan-kythira_sf: $(KYTHIRA_SF_DIR)/3_place.odb
@@ -66,6 +71,7 @@ cts-kythira_sf: $(KYTHIRA_SF_DIR)/4_cts.odb
 $(KYTHIRA_SF_DIR)/4_cts.odb: $(KYTHIRA_SF_DIR)/3_place.odb $(KYTHIRA_SF_LIB) flow/lib/cts.tcl flow/kythira_sf/cts.tcl
 	$(KYTHIRA_SF_ENV) $(call pnr_step,flow/lib/cts.tcl,$(KYTHIRA_SF_DIR)/4_cts.log)
 	$(KYTHIRA_SF_ENV) $(call pnr_step,flow/kythira_sf/clock_report.tcl,$(KYTHIRA_SF_DIR)/4_cts.clock_report.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_ENV))
 
 # ROUTING, FINAL DATABASE AND EXTRACTED TIMING
 # Both modes share one set of constraints, which reads the mode.
@@ -89,12 +95,14 @@ $(KYTHIRA_SF_DIR)/final.gds: $(KYTHIRA_SF_DIR)/6_final.odb $(KYTHIRA_SF_BANK_GDS
 	  --block sf_bank=$(KYTHIRA_SF_BANK_GDS) --empty 'fakeram.*' --out $@ > $(KYTHIRA_SF_DIR)/gds.log 2>&1 \
 	  || { cat $(KYTHIRA_SF_DIR)/gds.log; exit 1; }
 	tail -n 2 $(KYTHIRA_SF_DIR)/gds.log
+	$(call record_inputs,$@,$(KYTHIRA_SF_GDS_LEFS) $(KYTHIRA_SF_GDS_CELLS))
 
 .PHONY: image-routed-kythira_sf
 image-routed-kythira_sf: $(KYTHIRA_SF_DIR)/routed.png
 $(KYTHIRA_SF_DIR)/routed.png: $(KYTHIRA_SF_DIR)/6_final.odb flow/kythira_sf/image.tcl
 	$(KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(KYTHIRA_SF_DIR)/image_routed.log 2>&1
+	$(call record_inputs,$@,$(KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_DIR)/final.def)
 
 # VIEWS FOR CHIP INTEGRATION
 KYTHIRA_SF_VIEW_STAGE ?= 6_final

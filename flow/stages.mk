@@ -1,3 +1,18 @@
+# CONTENT STAMPS
+# $(call record_inputs,TARGETS,SETTINGS) ends every stage recipe. It records the
+# hash of each target and prerequisite, and the stage's settings, in
+# FIRST_TARGET.inputs. A new checkout dates every source file anew, so make
+# restamp dates each result whose record still holds just after its inputs,
+# and a result whose input has changed just before that input. The thread
+# count is not among the settings, so a result is reused whatever count built it.
+record_inputs = @python3 scripts/restamp.py record --targets $(1) \
+  --settings='$(subst ','\'',$(strip PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) $(2)))' \
+  --inputs $^
+
+.PHONY: restamp
+restamp:
+	python3 scripts/restamp.py build
+
 # ROUTING STAGES
 # $(call routing_stages,LEVEL,PREFIX) gives one level its global and detailed
 # routing, route check, final database and extracted timing. PREFIX names the
@@ -10,11 +25,13 @@ define routing_stages
 grt-$(1): $$($(2)_DIR)/5_1_grt.odb
 $$($(2)_DIR)/5_1_grt.odb: $$($(2)_DIR)/4_cts.odb $$($(2)_LIB) flow/lib/global_route.tcl
 	$$($(2)_ENV) $$(call pnr_step,flow/lib/global_route.tcl,$$($(2)_DIR)/5_1_grt.log)
+	$$(call record_inputs,$$@,$$($(2)_ENV))
 
 # DETAILED ROUTE
 route-$(1): $$($(2)_DIR)/5_2_route.odb
 $$($(2)_DIR)/5_2_route.odb: $$($(2)_DIR)/5_1_grt.odb $$($(2)_LIB) flow/lib/detail_route.tcl $$(FLOW_ROUTE_HOOK)
 	$$($(2)_ENV) $$(call pnr_step,flow/lib/detail_route.tcl,$$($(2)_DIR)/5_2_route.log)
+	$$(call record_inputs,$$@,$$($(2)_ENV))
 
 check-route-$(1): $$($(2)_DIR)/5_2_route.odb
 	tclsh flow/lib/check_route.tcl $$($(2)_DIR)/reports/5_2_route.drc.rpt
@@ -23,6 +40,7 @@ check-route-$(1): $$($(2)_DIR)/5_2_route.odb
 final-$(1): $$($(2)_DIR)/6_final.odb
 $$($(2)_DIR)/6_final.odb: $$($(2)_DIR)/5_2_route.odb $$($(2)_LIB) flow/lib/final.tcl
 	$$($(2)_ENV) $$(call pnr_step,flow/lib/final.tcl,$$($(2)_DIR)/6_final.log)
+	$$(call record_inputs,$$@,$$($(2)_ENV))
 
 # EXTRACTED TIMING
 # One session for each mode and corner, with the scan inputs held in each
@@ -37,6 +55,7 @@ $$($(2)_DIR)/reports/6_final.%.summary.rpt: $$($(2)_DIR)/6_final.odb flow/lib/ti
 	$$($(2)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_SDC=$$($(2)_MODE_SDC_$$(basename $$*)) \
 	  FLOW_TIMING_MODE=$$(basename $$*) FLOW_TIMING_CORNER=$$(shell echo $$(subst .,,$$(suffix $$*)) | tr a-z A-Z) \
 	  $$(call pnr_step,flow/lib/timing.tcl,$$($(2)_DIR)/timing_$$*.log)
+	$$(call record_inputs,$$@,$$($(2)_ENV) FLOW_SDC=$$($(2)_MODE_SDC_$$(basename $$*)))
 endef
 
 # VIEWS
@@ -56,13 +75,17 @@ $(or $(3),views-$(1)): $$($(2)_DIR)/$(1).lef $$($(2)_DIR)/$(1)_slow.lib $$($(2)_
 
 $$($(2)_DIR)/views.sdc: $$($(2)_SDC)
 	grep -v '^set_driving_cell' $$< > $$@
+	$$(call record_inputs,$$@)
 
 $$($(2)_DIR)/$(1).lef $$($(2)_DIR)/$(1)_slow.lib &: $$($(2)_VIEW_DEPS)
 	$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=SS $$(call pnr_step,flow/lib/views.tcl,$$($(2)_DIR)/views_slow.log)
+	$$(call record_inputs,$$($(2)_DIR)/$(1).lef $$($(2)_DIR)/$(1)_slow.lib,$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=SS)
 
 $$($(2)_DIR)/$(1)_typical.lib: $$($(2)_VIEW_DEPS)
 	$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=TT $$(call pnr_step,flow/lib/views.tcl,$$($(2)_DIR)/views_typical.log)
+	$$(call record_inputs,$$@,$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=TT)
 
 $$($(2)_DIR)/$(1)_fast.lib: $$($(2)_VIEW_DEPS)
 	$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=FF $$(call pnr_step,flow/lib/views.tcl,$$($(2)_DIR)/views_fast.log)
+	$$(call record_inputs,$$@,$$($(2)_VIEW_ENV) FLOW_VIEW_CORNER=FF)
 endef

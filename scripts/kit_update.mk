@@ -14,6 +14,7 @@ kit-update: $(KIT_UPDATE_DIR)/manifest.txt
 
 $(KIT_UPDATE_DIR)/manifest.txt: scripts/kit_update.py
 	python3 scripts/kit_update.py $(KIT_SOURCE) $(KIT_UPDATE_DIR)
+	$(call record_inputs,$@,KIT_SOURCE=$(KIT_SOURCE))
 
 kit-update-check: kit-update
 	python3 scripts/check_kit_update.py $(KIT_SOURCE) $(KIT_UPDATE_DIR)
