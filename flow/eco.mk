@@ -42,7 +42,8 @@ $(eval $(call view_stages,sf_bank,ECO_SF_BANK,eco-views-sf_bank))
 $(eval $(call view_stages,kythira_sf,ECO_KYTHIRA_SF,eco-views-kythira_sf))
 
 # EXTRACTED TIMING AND ROUTE CHECK
-# One session for each mode and corner, on the updated kit.
+# One session for each mode and corner, on the updated kit and sign-off's
+# parasitics.
 define eco_timing
 .PHONY: eco-timing-$(1) eco-check-route-$(1)
 $(2)_TIMING := $$(foreach mode,func shift,$$(foreach corner,ss ff,$$($(2)_DIR)/reports/7_eco.$$(mode).$$(corner).summary.rpt))
@@ -51,7 +52,12 @@ eco-timing-$(1): $$($(2)_TIMING)
 	@status=0; for report in $$^; do echo "$$$$report"; sed 's/^/  /' $$$$report; \
 	  tclsh scripts/check_slack.tcl $$$$report $(1) || status=1; done; exit $$$$status
 
-$$($(2)_DIR)/reports/7_eco.%.summary.rpt: $$($(2)_DIR)/7_eco.odb flow/lib/timing.tcl $(3)
+$$($(2)_DIR)/7_eco.rcx.spef: $$($(2)_DIR)/7_eco.odb flow/lib/common.tcl flow/lib/extract.tcl flow/$(1)/config.tcl
+	$$($(2)_ENV) FLOW_TIMING_STAGE=7_eco openroad -exit -no_splash -threads 1 flow/lib/extract.tcl \
+	  > $$($(2)_DIR)/7_eco.rcx.log 2>&1 || { tail -n 20 $$($(2)_DIR)/7_eco.rcx.log; exit 1; }
+	$$(call record_inputs,$$@,$$($(2)_ENV))
+
+$$($(2)_DIR)/reports/7_eco.%.summary.rpt: $$($(2)_DIR)/7_eco.odb $$($(2)_DIR)/7_eco.rcx.spef flow/lib/timing.tcl $(3)
 	$$($(2)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_SDC=$$($(4)_MODE_SDC_$$(basename $$*)) FLOW_TIMING_STAGE=7_eco \
 	  FLOW_TIMING_MODE=$$(basename $$*) FLOW_TIMING_CORNER=$$(shell echo $$(subst .,,$$(suffix $$*)) | tr a-z A-Z) \
 	  $$(call pnr_step,flow/lib/timing.tcl,$$($(2)_DIR)/timing_$$*.log)

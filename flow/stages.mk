@@ -42,16 +42,23 @@ $$($(2)_DIR)/6_final.odb: $$($(2)_DIR)/5_2_route.odb $$($(2)_LIB) flow/lib/final
 	$$($(2)_ENV) $$(call pnr_step,flow/lib/final.tcl,$$($(2)_DIR)/6_final.log)
 	$$(call record_inputs,$$@,$$($(2)_ENV))
 
+# SIGN-OFF PARASITICS
+# Made from the DEF by the open extractor, as sign-off makes them.
+$$($(2)_DIR)/6_final.rcx.spef: $$($(2)_DIR)/6_final.odb $$($(2)_LIB) flow/lib/extract.tcl
+	$$($(2)_ENV) FLOW_TIMING_STAGE=6_final openroad -exit -no_splash -threads 1 flow/lib/extract.tcl \
+	  > $$($(2)_DIR)/6_final.rcx.log 2>&1 || { tail -n 20 $$($(2)_DIR)/6_final.rcx.log; exit 1; }
+	$$(call record_inputs,$$@,$$($(2)_ENV))
+
 # EXTRACTED TIMING
-# One session for each mode and corner, with the scan inputs held in each
-# mode as sign-off holds them, and hardened blocks timed by the view of that
-# corner.
+# One session for each mode and corner, on sign-off's parasitics, with the
+# scan inputs held in each mode as sign-off holds them, and hardened blocks
+# timed by the view of that corner.
 $(2)_TIMING := $$(foreach mode,func shift,$$(foreach corner,ss ff,$$($(2)_DIR)/reports/6_final.$$(mode).$$(corner).summary.rpt))
 
 timing-$(1): $$($(2)_TIMING)
 	@for report in $$^; do echo "$$$$report"; sed 's/^/  /' $$$$report; done
 
-$$($(2)_DIR)/reports/6_final.%.summary.rpt: $$($(2)_DIR)/6_final.odb flow/lib/timing.tcl $$($(2)_MODE_SDC_func) $$($(2)_MODE_SDC_shift)
+$$($(2)_DIR)/reports/6_final.%.summary.rpt: $$($(2)_DIR)/6_final.odb $$($(2)_DIR)/6_final.rcx.spef flow/lib/timing.tcl $$($(2)_MODE_SDC_func) $$($(2)_MODE_SDC_shift)
 	$$($(2)_ENV) SIGNOFF_MODE=$$(basename $$*) FLOW_SDC=$$($(2)_MODE_SDC_$$(basename $$*)) \
 	  FLOW_TIMING_MODE=$$(basename $$*) FLOW_TIMING_CORNER=$$(shell echo $$(subst .,,$$(suffix $$*)) | tr a-z A-Z) \
 	  $$(call pnr_step,flow/lib/timing.tcl,$$($(2)_DIR)/timing_$$*.log)

@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_TIMING_STAGE)]} {
 }
 set ::clock_tree_built 1
 load_stage $stage $timing_corner
-read_spef $results/$stage.spef
+read_spef $results/$stage.rcx.spef
 
 set name $stage.$mode.[string tolower $timing_corner]
 set dir $results/reports
