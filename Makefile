@@ -9,6 +9,7 @@ include flow/kythira_sf.mk
 include flow/flat.mk
 include scripts/kit_update.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tools/equiv.mk
 include tools/xreset.mk
 include scripts/scan.mk
@@ -27,6 +28,7 @@ help:
 	@echo "make signoff       every level to GDS and its whole sign-off run (outside CI)"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make handoff-eco   the same for the ECO of each level on the updated kit"
+	@echo "make restamp       date unchanged results in build/ after a new checkout"
 
 # FUNCTION
 # Each level gets its own output folder, since a run empties the folder it writes.
@@ -65,22 +67,28 @@ slack-final-kythira_sf: timing-kythira_sf
 # The project's own checks must fail on a bad input.
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
-	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest banned-selftest
+	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
+	  banned-selftest macros-selftest resolved-sdc-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level,
 # then the whole sign-off of each frozen level and each ECO, partition first
-# and one run at a time, then the project's own checks. Every step runs, and
-# the target fails if any of them failed; outside CI.
+# and one run at a time, then the project's own checks on the frozen levels
+# and on the ECO pair. Every step runs, and the target fails if any of them
+# failed; outside CI. The four-state reset run is on the RTL, which the ECO
+# leaves as it is, so one run serves both.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
-  kit-update-check banned-sf_bank banned-kythira_sf
+  kit-update-check banned-sf_bank banned-kythira_sf macros-sf_bank macros-kythira_sf \
+  flat-timing-eco scan-eco-sf_bank scan-eco-kythira_sf vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco \
+  model-check model-check-selftest
 
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory restamp
 	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
-	$(MAKE) eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf
+	$(MAKE) eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf eco-mode-views-kythira_sf
 	status=0; \
 	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
@@ -109,14 +117,23 @@ endef
 handoff: handoff-sf_bank handoff-kythira_sf
 handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
 
+# The constraints handed off are those of each mode, resolved on the level's
+# routed database, and the top adds a timing model of each mode.
+TOP_MODE_VIEWS = $(foreach mode,func shift,$(foreach view,slow typical fast,$(1)/kythira_sf_$(mode)_$(view).lib))
+
 $(eval $(call handoff_level,handoff-sf_bank,sf_bank,$(SF_BANK_DIR),6_final,sf_bank, \
-  $(SF_BANK_MODE_SDC_func) $(SF_BANK_MODE_SDC_shift),gds-sf_bank views-sf_bank))
+  $(SF_BANK_DIR)/sf_bank.func.sdc $(SF_BANK_DIR)/sf_bank.shift.sdc, \
+  gds-sf_bank views-sf_bank resolved-sdc-sf_bank))
 $(eval $(call handoff_level,handoff-kythira_sf,kythira_sf,$(KYTHIRA_SF_DIR),6_final,kythira_sf, \
-  $(KYTHIRA_SF_SDC),gds-kythira_sf views-kythira_sf))
+  $(KYTHIRA_SF_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_DIR)/kythira_sf.shift.sdc $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_DIR)), \
+  gds-kythira_sf views-kythira_sf resolved-sdc-kythira_sf mode-views-kythira_sf))
 $(eval $(call handoff_level,handoff-eco-sf_bank,sf_bank,$(ECO_SF_BANK_DIR),7_eco,sf_bank_eco, \
-  $(SF_BANK_MODE_SDC_func) $(SF_BANK_MODE_SDC_shift),eco-gds-sf_bank eco-views-sf_bank))
+  $(ECO_SF_BANK_DIR)/sf_bank.func.sdc $(ECO_SF_BANK_DIR)/sf_bank.shift.sdc, \
+  eco-gds-sf_bank eco-views-sf_bank eco-resolved-sdc-sf_bank))
 $(eval $(call handoff_level,handoff-eco-kythira_sf,kythira_sf,$(ECO_KYTHIRA_SF_DIR),7_eco,kythira_sf_eco, \
-  $(KYTHIRA_SF_SDC),eco-gds-kythira_sf eco-views-kythira_sf))
+  $(ECO_KYTHIRA_SF_DIR)/kythira_sf.func.sdc $(ECO_KYTHIRA_SF_DIR)/kythira_sf.shift.sdc \
+  $(call TOP_MODE_VIEWS,$(ECO_KYTHIRA_SF_DIR)), \
+  eco-gds-kythira_sf eco-views-kythira_sf eco-resolved-sdc-kythira_sf eco-mode-views-kythira_sf))
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
@@ -130,4 +147,5 @@ CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
   equiv-eco-sf_bank equiv-eco-kythira_sf
 
 ci:
+	$(MAKE) --no-print-directory restamp
 	CI_STEPS="$(CI_STEPS)" scripts/ci.sh

@@ -18,14 +18,23 @@ if {[file exists $results/$stage.spef]} {
 # TIMING VIEW
 set view_names {SS slow TT typical FF fast}
 set view_name [dict get $view_names $view_corner]
-write_timing_model -library_name ${top}_$view_name $results/${top}_$view_name.lib
-report_clock_latency > $results/reports/views_$view_name.latency.rpt
+set library ${top}_$view_name
+set latency_report $results/reports/views_$view_name.latency.rpt
+# A view of one sign-off mode is named by FLOW_VIEW_NAME and written beside
+# the flow's own views, whose abstract it leaves alone.
+set mode_view [info exists ::env(FLOW_VIEW_NAME)]
+if {$mode_view} {
+  set library $::env(FLOW_VIEW_NAME)
+  set latency_report $results/reports/$library.latency.rpt
+}
+write_timing_model -library_name $library $results/$library.lib
+report_clock_latency > $latency_report
 
 # ABSTRACT
 # The corner does not change the outline, so the slow session writes it. A
 # partition opens its pin edge to the level above; every level keeps only
 # its metals.
-if {$view_corner eq "SS"} {
+if {$view_corner eq "SS" && !$mode_view} {
   source flow/lib/abstract.tcl
   write_abstract_lef -bloat_occupied_layers $results/$top.occupied.lef
   set metals [lmap layer [[ord::get_db_tech] getLayers] {
