@@ -7,12 +7,8 @@ Partition
 ---------
 
 The ECO swapped 338 banned instances (315 INVx1, 19 OAI22x1, 4 AOI22x1, all SLVT) for their LVT twins.
-On the new RC, setup still held, so the routed repair made no change:
-
-::
-
-    eco: 338 banned instances swapped to their LVT twins
-    [INFO RCX-0910] Routed: setup slack 10.376, total 0.000, hold slack 13.250, pins at or over limits 0.
+On the new RC, setup still held, so the routed repair made no change.
+The repair's own reading was setup +10.4 ps and hold +13.3 ps (``tools/logs/eco.txt``).
 
 Top
 ---
@@ -25,16 +21,7 @@ A first ECO (commit 5564cea) repaired to zero margin, +6.0 ps by the repair's ow
 
     fail setup/func/SS: -0.00865 ns (at least 0), u_half_west.out_data[73]$_DFF_P_/QN to u_east_stage.rsp_flit[54]$_DFF_P_/D; 1 of 11904 endpoints miss
 
-The top's ECO now asks the repair for 20 ps of setup margin (commit 790fcbc), and one round gave it:
-
-::
-
-    eco: 88 banned instances swapped to their LVT twins
-    [INFO RCX-0910] Routed: setup slack -12.204, total -82.496, hold slack 14.997, pins at or over limits 0.
-    [INFO RSZ-0051] Resized 57 instances: 9 up, 0 up match, 10 down, 38 VT
-    [INFO RSZ-0132] Resized 22 instances.
-    [INFO RSZ-0032] Inserted 68 hold buffers.
-    [INFO RCX-0911] Round 1 kept: setup slack 20.555, total 0.000, hold slack 14.997, pins at or over limits 0.
+The top's ECO now asks the repair for 20 ps of setup margin (commit 790fcbc), and one round gave it, from -12.2 ps (total -82.5 ps) before repair to +20.6 ps after one round, with 57 cells resized (38 to another threshold voltage), 22 more resized and 68 hold buffers added (``tools/logs/eco.txt``).
 
 Sign-off's slack check then passed (48 of 48 items, ``--only slack``).
 
