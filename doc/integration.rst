@@ -1,0 +1,264 @@
+Kythira-SF integration notes
+============================
+
+Kythira-SF is placed on the chip as one hard block, ``kythira_sf``, at every home slice.
+It contains the eight ``sf_bank`` partitions and the spine between them, and the chip sees only its abstract, timing views, netlist, parasitics, constraints and GDS.
+We hand over the ECO layout on the updated kit, and ``make handoff-eco`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF and SDC under ``build/handoff/kythira_sf_eco``.
+
+The block is not signed off yet.
+The top's ECO sign-off run of commit 790fcbc passed 29 of 30 checks, and the one left waits for a whole partition ECO run on the current partition GDS (run record Late kit update ECO, section Sign-off).
+
+Layout figures below are read from ``build/eco/kythira_sf/`` (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``) at commit e365d9c.
+The top's ECO of commit 790fcbc wrote them, and we call them the ECO views.
+
+Outline and placement
+---------------------
+
+The abstract is a block macro of 624.996 x 342.36 um (213,974 um2) with its origin at the south-west corner.
+The ECO kept the frozen outline, pins and partition placement, so the frozen and ECO abstracts are identical, and the ECO sign-off's frozen check passed.
+The abstract declares no symmetry, and we expect the block placed unrotated, with the west edge toward the mesh router and the east edge toward the home agent, because the link budgets assume those neighbours.
+
+The partitions stand in two rows of four, the south row at y = 2.16 um and the north row mirrored at y = 187.38 um, with the 32.4 um spine of the top's logic between them.
+The link pins sit at the ends of the spine, and their port flops are fenced into the first 10.8 um of the core at each end.
+
+Pins
+----
+
+Every pin shape lies on the outline.
+The west and east pins are 0.084 x 0.024 um on M4 at a pitch of 0.096 um (two tracks).
+The north and south pins are 0.032 x 0.069 um on M7, at least 0.128 um apart.
+On the west edge the request link lies below the notice link, each in bit order.
+
+=====  =====  ==================================================  ==================
+Edge   Layer  Ports                                               Span (um)
+=====  =====  ==================================================  ==================
+west   M4     ``req_valid``, ``req_flit[95:0]``, ``req_credit``   y 167.66 to 176.98
+west   M4     ``evn_valid``, ``evn_flit[63:0]``, ``evn_credit``   y 177.07 to 183.31
+east   M4     ``rsp_credit``, ``rsp_valid``, ``rsp_flit[127:0]``  y 163.63 to 176.02
+north  M7     the 86 AHB-Lite ports (``ahb_*``)                   x 308.03 to 318.91
+south  M7     clocks, resets, ``scan_en`` and ``scan_mode``       x 293.18 to 312.03
+south  M7     ``scan_in`` and ``scan_out`` [103:96]               x 293.31 to 333.12
+south  M7     chains of banks 0 and 4 ([11:0] and [59:48])        x 23.49 to 136.26
+south  M7     chains of banks 1 and 5                             x 179.01 to 291.78
+south  M7     chains of banks 2 and 6                             x 334.53 to 447.30
+south  M7     chains of banks 3 and 7                             x 490.05 to 602.82
+=====  =====  ==================================================  ==================
+
+The block has 594 signal pins besides the two supply pins.
+They stand on the kit's tracks with the origin at (0, 0), so the chip must place the origin where the M4 pins stay on its M4 tracks and the M7 pins on its M7 tracks.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block routes signals on M2 to M7 and its clocks on M4 to M7.
+Each partition blocks M1 to M6, M7 runs north to south over the partitions, and M8 and M9 carry the grid.
+The abstract therefore obstructs every metal from M1 to M9 over the whole outline.
+The chip can route across the block only on Pad, the kit's layer above M9, which the abstract leaves open.
+Chip wires reach the west and east pins on M4 and the north and south pins on M7 from outside the outline, so the chip must keep those layers free of its own blockages in front of the pin spans.
+
+The block needs no placement halo from the chip.
+Its partitions and cells stand at least 2.16 um (8 rows) inside the outline, more than the 1.0 um keep-out that our floorplan check holds around each partition inside the block.
+The keep-outs inside the block (a halo of 1.08 um of rows about each partition, and a strip 0.2 um deep free of M6 in front of each partition's pin edge) ask nothing of the chip.
+
+Supply
+------
+
+The supply pins are M9 straps, 1.6 um wide at a pitch of 21.6 um a net, running the height of the block from y = 2.151 to 340.209 um, with VDD and VSS alternating 10.8 um apart.
+
+===  =======  ===============================  ===========================
+Net  M9 pins  Centres (um)                     M8 straps inside (not pins)
+===  =======  ===============================  ===========================
+VDD  28       x = 18.96 + 21.6 k, k = 0 to 27  15, at y = 16.96 + 21.6 k
+VSS  29       x = 8.16 + 21.6 k, k = 0 to 28   16, at y = 6.16 + 21.6 k
+===  =======  ===============================  ===========================
+
+The M8 straps are also 1.6 um wide at 21.6 um a net, and join the M9 straps through via arrays inside the block.
+The chip connects at the M9 pin shapes, either with M9 straps of its own laid exactly over them at the same width and centres, or through V9 from Pad.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% a rail, and the drops of the partition and the top add.
+The plan shares it as 1% to the partition and 2% to the top (section Power grid and IR drop).
+Sign-off computes each level's drop with ideal supplies at that level's own pins, the M9 straps for the top, so the chip's drop down to the M9 pins comes on top of these figures.
+
+===============  =========  ============  ============================================
+Layout and rail  Partition  Top           Run
+===============  =========  ============  ============================================
+frozen, VDD      0.549%     1.967%        clean run of 574020a (together 2.516%)
+frozen, VSS      0.50%      not recorded  clean run of 574020a
+ECO              0.56%      not standing  partition ECO of 5564cea, top ECO of 790fcbc
+===============  =========  ============  ============================================
+
+The frozen figures are from the run record Whole sign-off runs and the ECO figures from the run record Late kit update ECO, whose top run recorded 0.50%.
+The sign-off figures of that top run give its power as 5.45 mW against 641 mW in the frozen run, so the partitions' current was left out and its drop does not stand.
+
+Figures from the closing sign-off run: top drop ___ % (VDD) and ___ % (VSS) on the ECO layout, partition and top together ___ % (VDD), power ___ mW.
+
+The top's frozen drop of 1.97% leaves little of its 2% share.
+The frozen block drew 641 mW with the workload's activity, the eight partitions included, and the analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
+
+Clocks
+------
+
+==========  ========  ====================  =====  ====  ==========================================
+Clock       Port      Period                Setup  Hold  Insertion delay, SS / TT / FF (ns)
+==========  ========  ====================  =====  ====  ==========================================
+mesh        ``mclk``  0.8695 ns (1.15 GHz)  26 ps  8 ps  0.43 to 0.48 / 0.33 to 0.38 / 0.28 to 0.32
+fabric      ``fclk``  2.5 ns (400 MHz)      75 ps  8 ps  0.14 to 0.21 / 0.11 to 0.16 / 0.09 to 0.13
+scan shift  both      10 ns (100 MHz)       75 ps  8 ps
+==========  ========  ====================  =====  ====  ==========================================
+
+Setup and hold are the clock uncertainties of the constraints, which also derate cells and wires by 5%.
+The insertion delays are the block's own clock trees from the pin to the registers, as the ECO views state them, and the chip's clock tree must balance them.
+The top's clock skew was 20.8 ps in the clean run of 574020a.
+
+``fclk`` is asynchronous to ``mclk``, and the chip must time no path between them.
+Inside the block every crossing is either a level through a two-flop synchronizer or a bus that the register handshake holds stable while its request or acknowledge crosses (plan, section Clocks and modes).
+The constraints bound the data path of each crossing at one mesh period (869.5 ps) in both directions, with no hold check, and bound ``mrst_n`` into the fabric side at one fabric period.
+No port pair crosses, because the link ports are on ``mclk`` and the AHB-Lite ports on ``fclk``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain.
+Registers reset synchronously, so the clock of a domain must run while its reset is low.
+Edge 1 is the first rising edge at which the domain's synchronizer samples its reset high.
+
+==========  ======================  ================================================================
+Reset       Minimum low time        Alone, it clears
+==========  ======================  ================================================================
+``mrst_n``  4 mclk cycles (3.5 ns)  every mesh queue, pipeline, counter, INJECT and credit count
+``frst_n``  4 fclk cycles (10 ns)   the AHB-Lite slave, SCRATCH and the fabric side of the handshake
+==========  ======================  ================================================================
+
+After a mesh reset the banks sweep all 256 sets before they take traffic.
+Flits and notices in flight are lost, and ``rsp_valid``, ``req_credit`` and ``evn_credit`` are low from the first mclk edge after ``mrst_n`` falls.
+STATUS[0] reads 0 and mesh registers answer ERROR from at most 3 fclk cycles after the fall until the fabric side has seen the sweep end.
+A mesh register access still waiting at the third fclk edge after the fall ends with ERROR.
+
+A fabric reset leaves mesh traffic and mesh registers untouched.
+While it lasts, ``ahb_hreadyout`` is high with OKAY and address phases are ignored.
+A mesh register write in progress when ``frst_n`` falls may or may not take effect, and a read in progress is abandoned.
+With both resets together each domain behaves as it does alone.
+
+Each reset pin reaches its synchronizers over 154 um of M7 inside the block, from the south edge to the spine, with no buffer of the block on the way.
+The router warns that switching neighbours (the ``fclk`` wire beside them) could move these wires by up to 0.70 of the supply ahead of the synchronizers' clear pins (run record Reset inputs and crosstalk at the top).
+The chip must drive ``mrst_n`` and ``frst_n`` from a buffer placed beside their pins, of BUFx4 strength or more, and keep them steady while the block runs.
+
+==============================  =====================================================================
+Port                            First use after the release of its reset
+==============================  =====================================================================
+``rsp_credit``                  counted when high at mclk edge 3 or later, independently of the sweep
+``req_credit``, ``evn_credit``  16 of each, one a cycle, the first no later than mclk edge 272
+``req_valid``, ``evn_valid``    from the cycle after the first credit of the link
+AHB-Lite address phase          taken when sampled at fclk edge 3 or later
+mesh registers                  once STATUS[0] reads 1, after the sweep
+==============================  =====================================================================
+
+These rules are those of the interface note, section Clocks, resets and test.
+
+Links and credits
+-----------------
+
+==============  =================================================  =================================================================
+Link            Credits                                            Returned
+==============  =================================================  =================================================================
+request, west   16, sent to the router after the sweep             one for each flit that leaves the east edge
+notice, west    16, sent to the router after the sweep             one for each notice issued in its bank, at most four cycles later
+response, east  granted by the home agent, at most 31 outstanding  used one a flit
+==============  =================================================  =================================================================
+
+Every flit sent with a credit is accepted, and there is no back-pressure on ``req_valid`` or ``evn_valid``.
+Without contention a request on the west pins in cycle c gives its response on the east pins in cycle c + 8 exactly (interface note, section Latency).
+The router's credit turnaround is not ours to measure.
+We assumed at most 4 cycles, and 16 request credits sustain one lookup a clock with a turnaround of up to 6 (plan, section Request credits).
+The notice loop takes at most 10 cycles under the same assumption.
+
+The slice cannot tell a stale message from a current one, so the mesh and the modules must keep two rules (interface note, section Order):
+
+* A module sends a request for a line only after its earlier notice for that line was accepted on the notice link.
+* A module sends no notice for a line while its own request for that line has no response.
+
+Responses of one bank leave in issue order, and a back-invalidation always travels in the flit of the lookup that chose its victim.
+
+Scan
+----
+
+The block has full scan, and every chain stays in one clock domain (plan, section Scan).
+``scan_out[n]`` ends the chain that ``scan_in[n]`` starts.
+
+============================  =====  ========  ========
+Chains (bits of ``scan_in``)  Clock  Flops     Output
+============================  =====  ========  ========
+[12b+10:12b] of bank b        mclk   659 each  inverted
+[12b+11] of bank b            mclk   660       true
+[96]                          mclk   752       true
+[102:97]                      mclk   753 each  inverted
+[103]                         fclk   102       true
+============================  =====  ========  ========
+
+The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the ECO netlists of both levels at e365d9c hold the same chains.
+The clean run of 574020a shifted all 104 chains, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
+
+The test ports are used as follows:
+
+* ``scan_mode`` is held high for the whole test. It opens every clock gate and bypasses the reset synchronizers, so ``mrst_n`` and ``frst_n`` act straight from their pins.
+* ``scan_en`` is high while the chains shift, and each domain takes it against its own clock. The SRAM chip enables are held off while it is high, so shifting never writes the arrays.
+* Capture cycles may write the SRAMs, so a mesh reset must follow any scan test.
+* Both are held low in functional operation, and sign-off times the functional mode with both at 0.
+
+Timing views and port budgets
+-----------------------------
+
+======================  ======  =============  ===================  ===================
+View                    Corner  Conditions     mclk minimum period  fclk minimum period
+======================  ======  =============  ===================  ===================
+``kythira_sf_slow``     SS      0.63 V, 100 C  848.9 ps             797.3 ps
+``kythira_sf_typical``  TT      0.70 V, 25 C   639.6 ps             560.7 ps
+``kythira_sf_fast``     FF      0.77 V, 0 C    551.8 ps             429.6 ps
+======================  ======  =============  ===================  ===================
+
+Each view was written in a session of its own from the routed ECO database and its SPEF, on the updated kit, with the partitions' ECO views inside.
+With several corners loaded, every view would take the slow corner's clock-to-output and hide hold misses at the chip.
+The SRAMs have a typical timing view only, derated by 10% (twice the cells' 5%), so the slow and fast figures are estimates.
+The kit has one set of extraction rules, which the ECO sign-off uses at every corner.
+The top's ECO sign-off run of 790fcbc read setup slack +0.019 ns and hold slack +0.015 ns, with the partitions timed by their own views.
+
+These views are written in the flow's own mode, with functional clocks and no driving cell, and the top is timed over the partitions' views of the same kind.
+They carry hold arcs and no setup arcs for ``mrst_n``, ``frst_n``, ``scan_en`` and ``scan_mode``, because the flow's constraints leave the setup of these ports to the shift mode.
+For the chip we therefore also hand over one model of each sign-off mode and corner, ``kythira_sf_func_{slow,typical,fast}`` and ``kythira_sf_shift_{slow,typical,fast}``, written with ``SIGNOFF_MODE`` set, which carry the resets' recovery arcs.
+The chip should time its functional mode with the ``func`` models and its shift mode with the ``shift`` models.
+``make model-check`` times the routed ECO top flat, with every partition copy as its own netlist and parasitics, and as its model, with the same constraints in each mode at SS and FF, and compares the times at every port.
+Model and flat timing agree within 9.1 ps for every port group (west links, east link, AHB-Lite, resets and scan), against a limit of 10 ps; the model shows each port as a lumped pin capacitance, which accounts for most of that.
+The model sessions leave out exceptions given with ``-through`` or ``-to``, among them the maximum delay from ``mrst_n`` into ``fclk``, so paths under them are modelled tighter than they are.
+
+The block was closed against these budgets, counted from the mean arrival of the clock at its registers.
+
+=======================================================  =====  ============  ============
+Ports                                                    Clock  Input delay   Output delay
+=======================================================  =====  ============  ============
+``req_*``, ``evn_*`` (west)                              mclk   350 ps        350 ps
+``rsp_*`` (east)                                         mclk   390 ps        390 ps
+``ahb_*`` (north)                                        fclk   1.25 ns       1.25 ns
+``mrst_n``, ``scan_en``, ``scan_mode``, chains 0 to 102  mclk   25% (217 ps)  25% (217 ps)
+``frst_n``, chain 103                                    fclk   25% (625 ps)  25% (625 ps)
+every port in shift                                      shift  25% (2.5 ns)  25% (2.5 ns)
+=======================================================  =====  ============  ============
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
+In the functional mode sign-off takes each link budget as both the latest and the earliest arrival.
+Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the ECO run of 790fcbc.
+The hand-off SDC files (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``) were read on each level's routed database and written back by the timer, so every budget is a number and they need no other file.
+Their budgets keep ``-reference_pin`` on the block's own register clock pins, so they serve with the block's netlist, not with the Liberty model.
+
+Known limits
+------------
+
+* A stream confined to one bank runs at half rate, because every operation takes one read and one write slot of the single-port macros. It is held back by credits and never lost.
+* A way that fails parity stays failed, and reported as present in every module, until the sweep of the next mesh reset.
+* The AHB-Lite slave serves word transfers only. Byte, halfword and unaligned transfers get the ERROR response.
+* The SRAMs have no layout in the kit, so the GDS holds them as empty cells and DRC and LVS take them as black boxes. The top's LVS traces its metal to the partition pins and does not look inside.
+* DRC ran on a drawn share of the windows, 441 of 2,205 on the top and 52 of 256 on the partition.
+* Flat timing (+8.5 ps setup, +13.2 ps hold in the clean run of 574020a) and the scan shift simulation ran on the frozen layout. The ECO layout is timed only with the partitions' views.
+* The partition's ECO sign-off failed one corner setting, which was corrected and then passed alone. The whole partition ECO run on its current GDS is still to come, and the top's ECO run waits on it.
