@@ -116,6 +116,66 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, sign-off routing pass
      - 625.0 x 342.4 um
      - 9cd8b90
+   * - partition ECO, whole sign-off run
+     - sf_bank_eco
+     - GDS, whole sign-off run (PASS, 30 checks)
+     - +25.7
+     - 0
+     - +12.7
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um
+     - e365d9c
+   * - top ECO, partition power counted
+     - kythira_sf_eco
+     - GDS, whole sign-off run (FAIL: a pending row that no longer failed, and the record of the old power)
+     - +19.5
+     - 0
+     - +14.6
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 8700659
+   * - closing run, partition
+     - sf_bank
+     - GDS, clean-clone ``make signoff`` (PASS)
+     - +48.7
+     - 0
+     - +12.6
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.2%
+     - 2d9bb6d
+   * - closing run, top
+     - kythira_sf
+     - GDS, clean-clone ``make signoff`` (PASS)
+     - +11.1
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 2d9bb6d
+   * - closing run, partition ECO
+     - sf_bank_eco
+     - GDS, clean-clone ``make signoff`` (PASS)
+     - +25.7
+     - 0
+     - +12.7
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.2%
+     - 2d9bb6d
+   * - closing run, top ECO
+     - kythira_sf_eco
+     - GDS, clean-clone ``make signoff`` (PASS)
+     - +19.5
+     - 0
+     - +14.6
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 2d9bb6d
 
 Records
 -------
@@ -127,4 +187,7 @@ Records
 * `top_route.rst`: the top from its first route to a clean layout, with the reset bypass and shift hold fixes.
 * `signoff_full.rst`: the whole sign-off runs of both levels.
 * `eco.rst`: the late kit update's ECO of both levels and its sign-off.
+* `closing.rst`: the six findings settled before the closing run, with their runs.
+* `extraction_correlation.rst`: why sign-off read the top's merge path slower than the flow, and the flow's timing on sign-off's parasitics.
+* `crosstalk.rst`: the reset inputs' crosstalk warning and three attempts at it.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

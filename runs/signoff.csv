@@ -31,7 +31,7 @@ kythira_sf_eco,exceptions,7
 kythira_sf_eco,hold_slack_ns,0.014577
 kythira_sf_eco,max_delays_ns,13.3695
 kythira_sf_eco,period_ns,0.8695
-kythira_sf_eco,power_mw,5.45164
+kythira_sf_eco,power_mw,641.913
 kythira_sf_eco,setup_slack_ns,0.019473
 kythira_sf_eco,synth_cells,12313
 kythira_sf_eco,timed_endpoints,24346

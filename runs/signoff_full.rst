@@ -103,3 +103,113 @@ It rebuilt both levels to GDS, ran both whole sign-off runs and then the project
 The top's mutant check caught 25 of 30 in that run, one short; the tests added in commit 4917852 raise it to 27 of 30 (``mutant_baseline.rst``), which a later whole run has still to show.
 The flat timing, scan shift, four-state reset, SLVT and two-level IR checks all passed in the same run.
 The top's IR drop of 1.97% leaves little of its 2% share, so a denser supply grid at the top is the first thing to look at if the drop grows.
+
+Closing run, every level and both ECOs
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a fresh clone of commit 2d9bb6d, with an empty home folder, in 103 minutes.
+It rebuilt both levels to GDS, took the updated kit and the ECO of both levels, ran the four whole sign-off runs one at a time, and then the project's own checks on the frozen levels and on the ECO pair.
+The make target ended with exit 0, and the run renewed ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS sf_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kythira_sf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sf_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kythira_sf_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a clone outside the project's own checkout; it passed in the project's own checkout at the same limits (whole ECO runs of both levels just before).
+``record`` is not applicable in a run that writes the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank``
+     - ``kythira_sf``
+     - ``sf_bank_eco``
+     - ``kythira_sf_eco``
+   * - setup slack (func, SS)
+     - +0.049 ns
+     - +0.011 ns
+     - +0.026 ns
+     - +0.019 ns
+   * - hold slack (FF)
+     - +0.013 ns
+     - +0.014 ns
+     - +0.013 ns
+     - +0.015 ns
+   * - clock skew, clock slew
+     - 34.6 ps, 31.3 ps
+     - 20.8 ps, 32.4 ps
+     - 35.6 ps, 33.0 ps
+     - 18.9 ps, 33.1 ps
+   * - static IR drop (VDD)
+     - 0.55% of 1%
+     - 1.97% of 2%
+     - 0.56% of 1%
+     - 1.97% of 2%
+   * - power
+     - 79.5 mW
+     - 641 mW
+     - 79.6 mW
+     - 642 mW
+   * - mutants caught (control set)
+     - 90% (95%)
+     - 90% (100%)
+     - 90% (95%)
+     - 90% (100%)
+   * - changed share of cells
+     - 
+     - 
+     - 0.84% (338 resized)
+     - 0.86% (68 added, 166 resized, 10 moved)
+   * - DRC
+     - 0 on 52 windows
+     - 0 on 441 windows
+     - 0 on 52 windows
+     - 0 on 441 windows
+
+The top's power counts each partition with its own run's figure (79.45 mW frozen, 79.56 mW ECO).
+Three mutants of the drawn 30 survive at each level, and the tests have not been improved for them since:
+
+- partition: a constant bit of the notice queue's pass flag (``sf_bank_notice_queue.sv`` line 78), a constant of a way's count compare (``sf_bank_way.sv`` line 79), and the lookup queue's ready term with ``!write`` stuck at 1 (``sf_bank_lookup_queue.sv`` line 106); one control mutant, the dead-hit term of the update (``sf_bank_update.sv`` line 370), survives too;
+- top: a victim-choice input in bank 3 (``sf_bank_victim.sv`` line 23), a clock gate's ``scan_mode`` pin stuck at 0 in bank 7 (``sf_clock_gate.sv`` line 9), and the forward's count bit in a way of bank 5 stuck at 1 (``sf_bank_way.sv`` line 90).
+
+The project's own checks in the same run, each on the frozen levels and on the ECO pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Frozen
+     - ECO
+   * - flat timing, func SS setup and FF hold
+     - +8.5 ps, +13.2 ps
+     - +10.4 ps, +13.3 ps
+   * - flat timing, shift hold (FF)
+     - +13.2 ps
+     - +13.3 ps
+   * - scan shift
+     - 104 chains, longest 753 flops
+     - 104 chains, longest 753 flops
+   * - SLVT share
+     - 5.7% and 7.3%
+     - 4.9% and 7.0%
+   * - IR drop of both levels (VDD, VSS)
+     - 2.52%, 2.44% of 3%
+     - 2.53%, 2.45% of 3%
+   * - four-state reset (RTL, serves both)
+     - 16 runs pass
+     - 
+   * - kit update, banned cells
+     - 
+     - pass, no banned cell at either level
+   * - macro placement
+     - 
+     - 8 partitions and 14 SRAMs unchanged
+   * - timing model against flat timing
+     - 
+     - within 9.1 ps of 10 ps at every port group
+
+This run signs the design off.
