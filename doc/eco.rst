@@ -49,7 +49,8 @@ The partition's abstract is the frozen one, since the outline and pins do not ch
      - about 0.87% of 27,104
 
 The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps.
-Sign-off's extraction reads that path about 15 ps slower than the routed repair's own, so the top's ECO asks the repair for 20 ps of setup margin, which one round of repair gave.
+Sign-off's extraction reads that path about 15 ps slower than the routed repair's own, because it puts a straight run's coupling on the run's far end, so the top's ECO asks the repair for 20 ps of setup margin, which one round of repair gave.
+The flow's timing reports read parasitics made the way sign-off makes them, so the ECO's slack check sees what sign-off sees (``runs/extraction_correlation.rst``).
 Figures and sign-off results are in the ECO run record (``runs/eco.rst``).
 
 Sign-off of the ECO
@@ -59,3 +60,37 @@ Sign-off of the ECO
 A goal bounds the changed cells to a tenth.
 The banned cells' own LEF is read as well, only so that the frozen layout can be read; ``make banned-LEVEL`` holds each ECO layout free of them.
 ``make signoff`` runs both ECO sign-offs after the frozen ones.
+``make macros-LEVEL`` compares the partitions' and SRAMs' locations and orientations between the frozen and the ECO layout, which the ``[frozen]`` table does not.
+
+Results
+-------
+
+The closing run (clean-clone ``make signoff`` of 2d9bb6d, ``runs/signoff_full.rst``) gave SIGNOFF PASS for both ECO configurations on the updated kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank_eco``
+     - ``kythira_sf_eco``
+   * - setup slack (func, SS), hold slack (FF)
+     - +25.7 ps, +12.7 ps
+     - +19.5 ps, +14.6 ps
+   * - cells changed
+     - 338 resized (0.84%)
+     - 68 added, 166 resized, 10 moved (0.86%)
+   * - banned cells left
+     - 0
+     - 0
+   * - static IR drop (VDD), power
+     - 0.56%, 79.6 mW
+     - 1.97%, 641.9 mW with the partitions
+   * - flat timing of the ECO pair
+     - 
+     - +10.4 ps setup, +13.3 ps hold
+   * - outline, pins, macros
+     - unchanged
+     - unchanged
+
+The partitions' drop and the top's add to 2.53% of the 3% a rail.
+In the same run ``make kit-update`` banned 16 cells and scaled 9 figures of ``setRC.tcl`` and 2,005 rows of the extraction rules, and ``make kit-update-check`` passed.
