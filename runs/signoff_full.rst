@@ -213,3 +213,32 @@ The project's own checks in the same run, each on the frozen levels and on the E
      - within 9.1 ps of 10 ps at every port group
 
 This run signs the design off.
+
+DRC coverage
+------------
+
+Sign-off's DRC runs the deck on a drawn share of each die's 10 um windows, a fifth of them, and ``--seed`` draws others.
+On the ECO GDS of each level, which ships, we ran the drc check alone with further seeds (``signoff run signoff/LEVEL_eco.toml --only drc --seed N``), in the project's own checkout, on layouts whose DEFs are byte for byte those of the closing run (the GDS files compare equal in content, and differ only in their header dates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows a draw
+     - Distinct windows
+     - Result
+   * - ``sf_bank_eco``
+     - default, seeds 2, 3, 4 and 5
+     - 52 of 256
+     - about 114
+     - pass in every draw, no judged marker
+   * - ``kythira_sf_eco``
+     - default, seed 2
+     - 441 of 2,205
+     - about 688
+     - pass in both draws, no judged marker
+
+The distinct windows were counted from the window files of the draws, by the position of the shapes clipped to each; a few windows of one draw fell together in that count, so the figures are approximate.
+Every draw found only markers of the rules that stock blocks break too, which sign-off does not judge (24,757 to 26,374 in a partition draw, about 241,000 in a top draw).
+So far no draw has found a fault, so there was nothing to find again by its seed.
