@@ -5,11 +5,9 @@ Kythira-SF is placed on the chip as one hard block, ``kythira_sf``, at every hom
 It contains the eight ``sf_bank`` partitions and the spine between them, and the chip sees only its abstract, timing views, netlist, parasitics, constraints and GDS.
 We hand over the ECO layout on the updated kit, and ``make handoff-eco`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF and SDC under ``build/handoff/kythira_sf_eco``.
 
-The block is not signed off yet.
-The top's ECO sign-off run of commit 790fcbc passed 29 of 30 checks, and the one left waits for a whole partition ECO run on the current partition GDS (run record Late kit update ECO, section Sign-off).
+The block is signed off: one clean-clone ``make signoff`` of commit 2d9bb6d gave SIGNOFF PASS for both levels, frozen and ECO, with every check of our own passing (run record Whole sign-off runs, section Closing run).
 
-Layout figures below are read from ``build/eco/kythira_sf/`` (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``) at commit e365d9c.
-The top's ECO of commit 790fcbc wrote them, and we call them the ECO views.
+Layout figures below are read from the ECO layout and views (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``), which the closing run of 2d9bb6d rebuilt byte for byte, and we call them the ECO views.
 
 Outline and placement
 ---------------------
@@ -82,21 +80,18 @@ The specification allows a static drop of 3% a rail, and the drops of the partit
 The plan shares it as 1% to the partition and 2% to the top (section Power grid and IR drop).
 Sign-off computes each level's drop with ideal supplies at that level's own pins, the M9 straps for the top, so the chip's drop down to the M9 pins comes on top of these figures.
 
-===============  =========  ============  ============================================
-Layout and rail  Partition  Top           Run
-===============  =========  ============  ============================================
-frozen, VDD      0.549%     1.967%        clean run of 574020a (together 2.516%)
-frozen, VSS      0.50%      not recorded  clean run of 574020a
-ECO              0.56%      not standing  partition ECO of 5564cea, top ECO of 790fcbc
-===============  =========  ============  ============================================
+===============  =========  ======  =========
+Layout and rail  Partition  Top     Together
+===============  =========  ======  =========
+frozen, VDD      0.549%     1.967%  2.516%
+frozen, VSS      0.502%     1.935%  2.437%
+ECO, VDD         0.561%     1.970%  2.531%
+ECO, VSS         0.513%     1.937%  2.451%
+===============  =========  ======  =========
 
-The frozen figures are from the run record Whole sign-off runs and the ECO figures from the run record Late kit update ECO, whose top run recorded 0.50%.
-The sign-off figures of that top run give its power as 5.45 mW against 641 mW in the frozen run, so the partitions' current was left out and its drop does not stand.
-
-Figures from the closing sign-off run: top drop ___ % (VDD) and ___ % (VSS) on the ECO layout, partition and top together ___ % (VDD), power ___ mW.
-
-The top's frozen drop of 1.97% leaves little of its 2% share.
-The frozen block drew 641 mW with the workload's activity, the eight partitions included, and the analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
+The figures are those of the closing run of 2d9bb6d (``make ir-sum`` and ``make ir-sum-eco`` on its sign-off runs).
+The top's drop of 1.97% leaves little of its 2% share.
+The ECO block drew 641.9 mW with the workload's activity, each partition counted at 79.56 mW, and the analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
 
 Clocks
 ------
@@ -111,7 +106,7 @@ scan shift  both      10 ns (100 MHz)       75 ps  8 ps
 
 Setup and hold are the clock uncertainties of the constraints, which also derate cells and wires by 5%.
 The insertion delays are the block's own clock trees from the pin to the registers, as the ECO views state them, and the chip's clock tree must balance them.
-The top's clock skew was 20.8 ps in the clean run of 574020a.
+The top's clock skew was 18.9 ps on the ECO layout (20.8 ps frozen) in the closing run.
 
 ``fclk`` is asynchronous to ``mclk``, and the chip must time no path between them.
 Inside the block every crossing is either a level through a two-flop synchronizer or a bus that the register handshake holds stable while its request or acknowledge crosses (plan, section Clocks and modes).
@@ -198,8 +193,7 @@ Chains (bits of ``scan_in``)  Clock  Flops     Output
 [103]                         fclk   102       true
 ============================  =====  ========  ========
 
-The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the ECO netlists of both levels at e365d9c hold the same chains.
-The clean run of 574020a shifted all 104 chains, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
+The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the closing run shifted all 104 chains of both the frozen and the ECO netlists, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
 
 The test ports are used as follows:
 
@@ -223,7 +217,7 @@ Each view was written in a session of its own from the routed ECO database and i
 With several corners loaded, every view would take the slow corner's clock-to-output and hide hold misses at the chip.
 The SRAMs have a typical timing view only, derated by 10% (twice the cells' 5%), so the slow and fast figures are estimates.
 The kit has one set of extraction rules, which the ECO sign-off uses at every corner.
-The top's ECO sign-off run of 790fcbc read setup slack +0.019 ns and hold slack +0.015 ns, with the partitions timed by their own views.
+The top's ECO sign-off in the closing run read setup slack +0.019 ns and hold slack +0.015 ns, with the partitions timed by their own views; flat timing of the ECO pair read +10.4 ps and +13.3 ps.
 
 These views are written in the flow's own mode, with functional clocks and no driving cell, and the top is timed over the partitions' views of the same kind.
 They carry hold arcs and no setup arcs for ``mrst_n``, ``frst_n``, ``scan_en`` and ``scan_mode``, because the flow's constraints leave the setup of these ports to the shift mode.
@@ -248,7 +242,7 @@ every port in shift                                      shift  25% (2.5 ns)  25
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
 In the functional mode sign-off takes each link budget as both the latest and the earliest arrival.
-Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the ECO run of 790fcbc.
+Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the closing run.
 The hand-off SDC files (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``) were read on each level's routed database and written back by the timer, so every budget is a number and they need no other file.
 Their budgets keep ``-reference_pin`` on the block's own register clock pins, so they serve with the block's netlist, not with the Liberty model.
 
@@ -259,6 +253,5 @@ Known limits
 * A way that fails parity stays failed, and reported as present in every module, until the sweep of the next mesh reset.
 * The AHB-Lite slave serves word transfers only. Byte, halfword and unaligned transfers get the ERROR response.
 * The SRAMs have no layout in the kit, so the GDS holds them as empty cells and DRC and LVS take them as black boxes. The top's LVS traces its metal to the partition pins and does not look inside.
-* DRC ran on a drawn share of the windows, 441 of 2,205 on the top and 52 of 256 on the partition.
-* Flat timing (+8.5 ps setup, +13.2 ps hold in the clean run of 574020a) and the scan shift simulation ran on the frozen layout. The ECO layout is timed only with the partitions' views.
-* The partition's ECO sign-off failed one corner setting, which was corrected and then passed alone. The whole partition ECO run on its current GDS is still to come, and the top's ECO run waits on it.
+* DRC ran on drawn shares of the windows: on the ECO layouts, about 688 of the top's 2,205 windows in two draws and about 114 of the partition's 256 in five, all passing (run record Whole sign-off runs, section DRC coverage).
+* The reset inputs' wires may be moved by switching neighbours, as the section Resets says; the fix needs rows or pins moved at the south edge in a later layout.
