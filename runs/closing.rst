@@ -76,3 +76,50 @@ Each stage now records the hash of its inputs, targets and settings beside its r
 On the partition's synthesis to clock tree, a fresh clone over the kept results rebuilt nothing, touching files rebuilt nothing, and a changed density setting rebuilt the floorplan, placement and clock tree only.
 The clean-clone closing run had no records and rebuilt everything, as before.
 The thread count is not among the settings, and the tools' own versions are not recorded.
+
+Hand-off
+--------
+
+After the closing run, ``make handoff handoff-eco`` in the same clone (34 s) wrote the frozen and the ECO views of both levels under ``build/handoff``: GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, and the resolved SDC of each mode, with the top's timing model of each mode and corner.
+Each resolved SDC was read back and checked for its clocks and for any file or environment read (``kythira_sf.func.sdc`` 1,430 commands, ``kythira_sf.shift.sdc`` 1,814, each partition file 988).
+
+``make model-check`` in the closing run compared the ECO top's model of each mode with flat timing of the routed ECO, at SS and FF, largest difference per port group (model minus flat, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Input setup
+     - Input hold
+     - Output, latest
+     - Output, earliest
+   * - west (``req_*``, ``evn_*``)
+     - +4.86
+     - +5.79
+     - +6.59
+     - +4.64
+   * - east (``rsp_*``)
+     - +4.83
+     - +5.75
+     - +6.58
+     - +4.90
+   * - AHB-Lite (``ahb_*``)
+     - -5.84
+     - -3.47
+     - +9.06
+     - +7.64
+   * - resets and scan
+     - -7.77
+     - -5.49
+     - +9.08
+     - +7.57
+
+All are within the 10 ps limit, and no edge that flat timing checks lacks a model arc.
+The largest differences come from the model's lumped pin load at the clock ports, at the slow corner.
+Its self-test, a slow functional model with the ``req_valid`` setup arc 50 ps too long, failed on that port by 45.15 ps, as it must.
+
+CI
+--
+
+``.ci/run`` alone on a clean clone of 2d9bb6d, with an empty home folder and nothing else running, passed 39 of 39 steps in 1,394 s (23 minutes).
+The longest steps were the top's bench checks (492 s), the partition's (138 s) and the two early sign-off runs (92 s and 57 s).
