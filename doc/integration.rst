@@ -253,5 +253,5 @@ Known limits
 * A way that fails parity stays failed, and reported as present in every module, until the sweep of the next mesh reset.
 * The AHB-Lite slave serves word transfers only. Byte, halfword and unaligned transfers get the ERROR response.
 * The SRAMs have no layout in the kit, so the GDS holds them as empty cells and DRC and LVS take them as black boxes. The top's LVS traces its metal to the partition pins and does not look inside.
-* DRC ran on drawn shares of the windows: on the ECO layouts, about 688 of the top's 2,205 windows in two draws and about 114 of the partition's 256 in five, all passing (run record Whole sign-off runs, section DRC coverage).
+* DRC ran on drawn shares of the windows: on the ECO layouts, about 880 of the top's 2,205 windows in three draws and about 114 of the partition's 256 in five, all passing (run record Whole sign-off runs, section DRC coverage).
 * The reset inputs' wires may be moved by switching neighbours, as the section Resets says; the fix needs rows or pins moved at the south edge in a later layout.
