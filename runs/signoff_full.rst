@@ -240,5 +240,5 @@ On the ECO GDS of each level, which ships, we ran the drc check alone with furth
      - pass in every draw, no judged marker
 
 The distinct windows were counted from the window files of the draws, by the position of the shapes clipped to each; a few windows of one draw fell together in that count, so the figures are approximate.
-Every draw found only markers of the rules that stock blocks break too, which sign-off does not judge (24,757 to 26,374 in a partition draw, 241,000 to 242,200 in a top draw).
+Every draw found only markers of the rules that stock blocks break too, which sign-off does not judge (24,757 to 26,374 in a partition draw, 240,967 to 242,161 in a top draw).
 So far no draw has found a fault, so there was nothing to find again by its seed.
