@@ -1083,7 +1083,101 @@ module kythira_sf_tb;
       notice_training_in_stream(b, (set_base + 64 + 11 * b) % SETS);
       renewed_victims(b, (set_base + 200 + 7 * b) % SETS);
     end
+
+    // victims among low counts: ways 0 and 1 tied at 2, or way 7 alone in bank 3
+    for (int b = 0; b < BANKS; b++) begin
+      low_count_victims(b, set_base + 21 + b, b == 3 ? WAYS'(1) << 7 : WAYS'(3));
+    end
+    forwarded_zero_count(5, set_base + 48);
     check_counters("after the same-set run");
+  endtask
+
+  // Counts below 3 take a region whose entries were stepped up. After a fill, ways 0 to 7 of
+  // the set hold 7, so a hit on a kept way (and on way 7) trains its region and a second hit
+  // renews it to 1. A miss then fails every other way and ages the kept ones to 2; the last
+  // miss must choose among them by count and pointer alone.
+  task automatic low_count_victims(int bank, int set, logic [WAYS-1:0] keep);
+    logic [41:0] line[WAYS];
+    for (int i = 0; i < WAYS; i++) begin
+      line[i] = line_at(bank, set, random_tag());
+      plan_lookup(line[i], i, 0);
+    end
+    wait_quiet(16);
+    for (int round = 0; round < 2; round++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (keep[w] || w == 7) begin
+          plan_lookup(line[w], 20 + round, 0);
+          wait_quiet(16);
+        end
+      end
+    end
+    check_entry(bank, set, 7);
+    arm_injection(bank, ~keep);
+    wait_mesh(8);
+    plan_lookup(line_at(bank, set, random_tag()), 22, 0);
+    wait_quiet(16);
+    plan_lookup(line_at(bank, set, random_tag()), 23, 0);
+    wait_quiet(16);
+    for (int w = 0; w < WAYS; w++) if (keep[w]) check_entry(bank, set, w);
+  endtask
+
+  // The same line with other bits [11:8], so in the same region and another set of the bank.
+  function automatic logic [41:0] region_line(logic [41:0] la, int bank, logic [3:0] shift);
+    logic [41:0] moved = la;
+    moved[11:8] = la[11:8] ^ shift;
+    moved[7:5] = 3'b000;
+    moved[7:5] = 3'(bank) ^ bank_of(moved);
+    return moved;
+  endfunction
+
+  // Way 9 at count 0 (a region stepped up twice, D = 7) and way 10 at 1 (once), every other way
+  // failed. A hit renews way 9 in the cycle before a miss, which must then take way 10 from the
+  // forwarded image, although the pointer sits below way 9.
+  task automatic forwarded_zero_count(int bank, int set);
+    logic [41:0] zero_line, one_line;
+    logic [41:0] line[WAYS];
+    longint start;
+
+    // two lines in one set of the bank, in regions with their own predictor entries
+    zero_line = line_at(bank, set, random_tag());
+    one_line = zero_line;
+    one_line[32] = ~one_line[32];
+    one_line[7:5] = 3'b000;
+    one_line[7:5] = 3'(bank) ^ bank_of(one_line);
+
+    // step both regions up in a set of their own, then the first region again in another
+    plan_lookup(region_line(zero_line, bank, 4'h1), 0, 0);
+    plan_lookup(region_line(one_line, bank, 4'h1), 1, 0);
+    for (int i = 2; i < WAYS; i++) plan_lookup(line_at(bank, set ^ 8'h01, random_tag()), i, 0);
+    plan_lookup(region_line(zero_line, bank, 4'h2), 0, 0);
+    for (int i = 1; i < WAYS; i++) plan_lookup(line_at(bank, set ^ 8'h02, random_tag()), i, 0);
+    wait_quiet(16);
+    plan_lookup(region_line(zero_line, bank, 4'h1), 20, 0);
+    wait_quiet(16);
+    plan_lookup(region_line(one_line, bank, 4'h1), 20, 0);
+    wait_quiet(16);
+    plan_lookup(region_line(zero_line, bank, 4'h2), 20, 0);
+    wait_quiet(16);
+
+    // the set: fillers in ways 0 to 8, the two lines in ways 9 and 10
+    for (int i = 0; i < WAYS; i++) begin
+      line[i] = i == 9 ? zero_line : i == 10 ? one_line : line_at(bank, set, random_tag());
+      plan_lookup(line[i], i, 0);
+    end
+    wait_quiet(16);
+    arm_injection(bank, ~(WAYS'(3) << 9));
+    wait_mesh(8);
+    plan_lookup(line_at(bank, set, random_tag()), 22, 0);
+    wait_quiet(16);
+    plan_lookup(one_line, 23, 0);
+    wait_quiet(16);
+
+    start = mcycle + 2;
+    plan_lookup(zero_line, 24, 0, start);
+    plan_lookup(line_at(bank, set, random_tag()), 25, 0, start + 1);
+    wait_quiet(16);
+    check_entry(bank, set, 9);
+    check_entry(bank, set, 10);
   endtask
 
   // Victims of a full set whose counts were renewed by hits. The steps below assume a fresh
