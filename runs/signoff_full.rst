@@ -171,10 +171,24 @@ The lock check is not applicable in a clone outside the project's own checkout; 
      - 0 on 441 windows
 
 The top's power counts each partition with its own run's figure (79.45 mW frozen, 79.56 mW ECO).
-Three mutants of the drawn 30 survive at each level, and the tests have not been improved for them since:
+Three mutants of the drawn 30 survived at each level in that run:
 
 - partition: a constant bit of the notice queue's pass flag (``sf_bank_notice_queue.sv`` line 78), a constant of a way's count compare (``sf_bank_way.sv`` line 79), and the lookup queue's ready term with ``!write`` stuck at 1 (``sf_bank_lookup_queue.sv`` line 106); one control mutant, the dead-hit term of the update (``sf_bank_update.sv`` line 370), survives too;
 - top: a victim-choice input in bank 3 (``sf_bank_victim.sv`` line 23), a clock gate's ``scan_mode`` pin stuck at 0 in bank 7 (``sf_clock_gate.sv`` line 9), and the forward's count bit in a way of bank 5 stuck at 1 (``sf_bank_way.sv`` line 90).
+
+After the release commit, commit 17e2fe1 added testbench cases for them (victims among low counts with the pointer past them, a hit at count 7 that trains its region up, and a miss one cycle behind a hit that renews a way at count 0).
+Sign-off's bench, coverage and mutant checks alone on that commit (``--only bench,coverage,mutants``) passed at both levels:
+
+::
+
+    sf_bank     93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent); control 20 of 20
+    kythira_sf  96.667 % (at least 85), 29 of 30 caught; control 20 of 20
+
+Three survive, none of which the bench can reach within the specification:
+
+- the notice queue's pass count starting at 2 (``sf_bank_notice_queue.sv`` line 78): a notice then issues after two lookups instead of four, which the interface's order rules allow, since they bound the lookups ahead of a notice at four and leave the order free beyond that;
+- the lookup queue's ready term with ``!write`` stuck at 1 (``sf_bank_lookup_queue.sv`` line 106): it differs only when an entry is written while still valid, that is a seventeenth lookup into a full queue, which the request credits never allow;
+- a clock gate's ``scan_mode`` stuck at 0 (``sf_clock_gate.sv`` line 9): the gate's test enable matters only in test mode, which the functional bench never enters; the scan shift check runs in test mode but is not part of sign-off's mutant check.
 
 The project's own checks in the same run, each on the frozen levels and on the ECO pair:
 
