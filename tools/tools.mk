@@ -6,6 +6,10 @@ export PLATFORM_DIR FLOW_THREADS
 FLOW_ROUTE_HOOK ?= tools/hooks/route.tcl
 export FLOW_ROUTE_HOOK
 
+# Placing and routing of small edits of a routed layout, as ECO steps make them.
+FLOW_EDIT_HOOK ?= tools/hooks/edits.tcl
+export FLOW_EDIT_HOOK
+
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SIM_TOOL ?= poppy
