@@ -6,7 +6,7 @@
 ECO_DIR := build/eco
 ECO_SF_BANK_DIR := $(ECO_DIR)/sf_bank
 ECO_KYTHIRA_SF_DIR := $(ECO_DIR)/kythira_sf
-ECO_DEPS := flow/lib/common.tcl flow/lib/eco.tcl $(KIT_UPDATE_DIR)/manifest.txt $(FLOW_ROUTE_HOOK)
+ECO_DEPS := flow/lib/common.tcl flow/lib/eco.tcl $(KIT_UPDATE_DIR)/manifest.txt $(FLOW_ROUTE_HOOK) $(FLOW_EDIT_HOOK)
 
 ECO_SF_BANK_SDC := $(SF_BANK_SDC)
 ECO_SF_BANK_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_LEVEL=sf_bank FLOW_RESULTS=$(ECO_SF_BANK_DIR) \
@@ -31,7 +31,7 @@ $(ECO_SF_BANK_DIR)/7_eco.odb: $(SF_BANK_DIR)/6_final.odb $(ECO_DEPS) flow/sf_ban
 	$(call record_inputs,$@,$(ECO_SF_BANK_ENV) FLOW_FROZEN_DB=$<)
 
 eco-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb
-$(ECO_KYTHIRA_SF_DIR)/7_eco.odb: $(KYTHIRA_SF_DIR)/6_final.odb $(ECO_DEPS) flow/kythira_sf/config.tcl $(KYTHIRA_SF_SDC) \
+$(ECO_KYTHIRA_SF_DIR)/7_eco.odb: $(KYTHIRA_SF_DIR)/6_final.odb $(ECO_DEPS) flow/kythira_sf/config.tcl flow/kythira_sf/eco_step.tcl $(KYTHIRA_SF_SDC) \
     $(ECO_SF_BANK_DIR)/sf_bank_slow.lib $(ECO_SF_BANK_DIR)/sf_bank_fast.lib $(ECO_SF_BANK_DIR)/sf_bank_typical.lib
 	mkdir -p $(ECO_KYTHIRA_SF_DIR)
 	$(ECO_KYTHIRA_SF_ENV) FLOW_FROZEN_DB=$< $(call pnr_step,flow/lib/eco.tcl,$(ECO_KYTHIRA_SF_DIR)/7_eco.log)

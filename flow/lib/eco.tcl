@@ -15,6 +15,10 @@ file mkdir $results/reports
 if {[info exists ::env(FLOW_ROUTE_HOOK)] && $::env(FLOW_ROUTE_HOOK) ne ""} {
   source $::env(FLOW_ROUTE_HOOK)
 }
+# It may also route small edits of the routed layout (open_edits, route_edits).
+if {[info exists ::env(FLOW_EDIT_HOOK)] && $::env(FLOW_EDIT_HOOK) ne ""} {
+  source $::env(FLOW_EDIT_HOOK)
+}
 
 # BANNED CELLS
 # Each banned SLVT cell becomes its LVT twin, which has the same footprint and
@@ -56,6 +60,13 @@ if {[info exists eco_setup_margin]} {
 }
 # Fillers come out so that repair can place buffers, and go back at the end.
 remove_fillers
+
+# LEVEL STEP
+# A level's own edit of the layout comes before the repair, so that the repair
+# times it on the new RC and checks its wires.
+if {[file exists flow/$level/eco_step.tcl]} {
+  source flow/$level/eco_step.tcl
+}
 if {[llength [info procs after_detailed_route]]} {
   after_detailed_route
 } else {
