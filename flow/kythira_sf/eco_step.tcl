@@ -209,3 +209,10 @@ foreach port $reset_ports orient $orients index {0 1} {
 }
 global_connect
 route_edits
+
+# CROSSTALK MARGIN
+# The router also warns that switching neighbours may slow the edges at the
+# partitions' pins, and sign-off times no crosstalk. Eleven functional
+# partition pins lay on paths with under 30 ps of setup slack
+# (runs/crosstalk.rst), so the repair that follows aims at 30 ps.
+set ::routed_setup_margin 30
