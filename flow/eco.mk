@@ -101,3 +101,18 @@ banned-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb
 banned-selftest: kit-update
 	! tclsh scripts/check_banned.tcl tests/cases/banned_cell.def $(KIT_UPDATE_BANNED) > build/banned_selftest.log
 	grep -q '^FAIL banned_cell.def: 1 banned instances' build/banned_selftest.log
+
+# PARTITION PINS
+# Class, net length and slack of every partition pin of the ECO top, on
+# sign-off's kind of parasitics, for the router's warning on edges among the
+# partitions. A report, not a check.
+.PHONY: eco-block-pins
+ECO_BLOCK_PINS := $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.ss.tsv $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.ff.tsv
+eco-block-pins: $(ECO_BLOCK_PINS)
+	python3 scripts/block_pins.py $^ | tee $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.rpt
+
+$(ECO_KYTHIRA_SF_DIR)/reports/block_pins.%.tsv: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(ECO_KYTHIRA_SF_DIR)/7_eco.rcx.spef \
+    flow/lib/block_pins.tcl $(KYTHIRA_SF_SDC)
+	$(ECO_KYTHIRA_SF_ENV) SIGNOFF_MODE=func FLOW_TIMING_MODE=func FLOW_TIMING_STAGE=7_eco \
+	  FLOW_TIMING_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_PINS_REPORT=$@ \
+	  $(call pnr_step,flow/lib/block_pins.tcl,$(ECO_KYTHIRA_SF_DIR)/block_pins_$*.log)
