@@ -116,3 +116,25 @@ $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.%.tsv: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb 
 	$(ECO_KYTHIRA_SF_ENV) SIGNOFF_MODE=func FLOW_TIMING_MODE=func FLOW_TIMING_STAGE=7_eco \
 	  FLOW_TIMING_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_PINS_REPORT=$@ \
 	  $(call pnr_step,flow/lib/block_pins.tcl,$(ECO_KYTHIRA_SF_DIR)/block_pins_$*.log)
+
+# PICTURES
+# The shipped top, and close-ups of the south pin span, where the reset
+# inputs leave the clock's side, in the frozen and the ECO layout.
+.PHONY: eco-images-kythira_sf
+SOUTH_PIN_AREA := 309.6 0 314.6 5
+eco-images-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/routed.png $(ECO_KYTHIRA_SF_DIR)/south_pins.png $(KYTHIRA_SF_DIR)/south_pins.png
+
+$(ECO_KYTHIRA_SF_DIR)/routed.png: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb flow/kythira_sf/image.tcl
+	$(ECO_KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(ECO_KYTHIRA_SF_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(ECO_KYTHIRA_SF_DIR)/image_routed.log 2>&1
+
+# $(call south_pins,ENV,FOLDER)
+south_pins = $(1) FLOW_IMAGE_DEF=$(2)/final.def FLOW_IMAGE=$(2)/south_pins.png FLOW_IMAGE_AREA="$(SOUTH_PIN_AREA)" \
+  FLOW_IMAGE_RESOLUTION=0.008 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/closeup.tcl \
+  > $(2)/image_south_pins.log 2>&1
+
+$(ECO_KYTHIRA_SF_DIR)/south_pins.png: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb flow/lib/closeup.tcl
+	$(call south_pins,$(ECO_KYTHIRA_SF_ENV),$(ECO_KYTHIRA_SF_DIR))
+
+$(KYTHIRA_SF_DIR)/south_pins.png: $(KYTHIRA_SF_DIR)/6_final.odb flow/lib/closeup.tcl
+	$(call south_pins,$(KYTHIRA_SF_ENV),$(KYTHIRA_SF_DIR))
