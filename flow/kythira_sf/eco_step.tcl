@@ -95,23 +95,28 @@ foreach net [$block getNets] {
 }
 
 # BLOCKAGES AND ROUTE
-# They keep the clock rule's spacing from the run and the layer's from the
-# neighbours, and start above the pins' escapes.
-set clock_spacing [[[$clock_net getNonDefaultRule] getLayerRule $m7] getSpacing]
-set spacing [$m7 getSpacing]
+# They keep the clock rule's spacing from the run, or the wider spacing that
+# the layer asks of wide metal, and the latter from the neighbours. Nearer, the
+# router moves the clock instead. They start above the pins' escapes.
 set low [expr {$south_low + round(0.04 * $dbu)}]
 set high [expr {$south_high - round(0.08 * $dbu)}]
+set clock_spacing [[[$clock_net getNonDefaultRule] getLayerRule $m7] getSpacing]
+set wide_spacing [$m7 getSpacing [expr {round(0.5 * $dbu)}] [expr {$high - $low}]]
+set inner [expr {max($clock_spacing, $wide_spacing)}]
 set blockages {}
-foreach {x0 x1} [list [expr {$west + $spacing}] [expr {$run_x0 - $clock_spacing}] \
-                   [expr {$run_x1 + $clock_spacing}] [expr {$east - $spacing}]] {
+foreach {x0 x1} [list [expr {$west + $wide_spacing}] [expr {$run_x0 - $inner}] \
+                   [expr {$run_x1 + $inner}] [expr {$east - $wide_spacing}]] {
   if {$x1 > $x0} {
     lappend blockages [odb::dbObstruction_create $block $m7 $x0 $low $x1 $high]
   }
 }
-puts [format "eco_step: fclk on M7 at x = %.3f um, blocked to x = %.3f and %.3f um, y = %.3f to %.3f um" \
-  [expr {($run_x0 + $run_x1) / 2.0 / $dbu}] [expr {double($west + $spacing) / $dbu}] \
-  [expr {double($east - $spacing) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+puts [format "eco_step: fclk on M7 at x = %.3f um, M7 blocked from %.3f to %.3f um and %.3f to %.3f um, y = %.3f to %.3f um" \
+  [expr {($run_x0 + $run_x1) / 2.0 / $dbu}] \
+  [expr {double($west + $wide_spacing) / $dbu}] [expr {double($run_x0 - $inner) / $dbu}] \
+  [expr {double($run_x1 + $inner) / $dbu}] [expr {double($east - $wide_spacing) / $dbu}] \
+  [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
 
+set clock_shapes [m7_shapes $clock_net]
 open_edits
 foreach net $reset_nets {
   odb::dbWire_destroy [$net getWire]
@@ -119,6 +124,9 @@ foreach net $reset_nets {
 route_edits
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
+}
+if {[m7_shapes $clock_net] ne $clock_shapes} {
+  error "eco_step: the router moved fclk while it routed the resets"
 }
 foreach net $reset_nets {
   set pieces [lmap shape [m7_shapes $net] {
