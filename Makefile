@@ -68,7 +68,7 @@ slack-final-kythira_sf: timing-kythira_sf
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
-	  banned-selftest macros-selftest resolved-sdc-selftest
+	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level,

@@ -111,6 +111,14 @@ ECO_BLOCK_PINS := $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.ss.tsv $(ECO_KYTHIRA_
 eco-block-pins: $(ECO_BLOCK_PINS)
 	python3 scripts/block_pins.py $^ | tee $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.rpt
 
+# A report with a slack that is not a number must fail.
+.PHONY: block-pins-selftest
+block-pins-selftest:
+	mkdir -p build
+	! python3 scripts/block_pins.py tests/cases/block_pins_unparsed.tsv tests/cases/block_pins_hold.tsv \
+	  > build/block_pins_selftest.log 2>&1
+	grep -q 'no slack_max for u_bank0/lk_valid' build/block_pins_selftest.log
+
 $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.%.tsv: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(ECO_KYTHIRA_SF_DIR)/7_eco.rcx.spef \
     flow/lib/block_pins.tcl $(KYTHIRA_SF_SDC)
 	$(ECO_KYTHIRA_SF_ENV) SIGNOFF_MODE=func FLOW_TIMING_MODE=func FLOW_TIMING_STAGE=7_eco \
