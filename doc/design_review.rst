@@ -105,3 +105,44 @@ A cover marked pending does not exist yet.
      - medium
      - The interface now asks for ERROR only for an access still waiting at the third fclk edge after the fall.
      - ``+test=resets`` at every offset of a register transfer
+
+Review of the reset-input change
+--------------------------------
+
+The change of release 1.1, which keeps the reset inputs clear of crosstalk in the shipped layout, was reviewed against the requirements before work began.
+Its findings are below, with what the work showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 19
+     - ``frst_n``, ``fclk`` and ``mrst_n`` run north on M7 at x = 311.12, 311.31 and 311.50 um, 0.192 um apart, for about 154 um. A buffer of the block at the pin drives the same run from the same end, and a BUFx12f driver in the constraints already left the router's figure at 0.65, so a pin buffer may not clear it.
+     - medium
+     - Scratch ECOs of the routed ECO top, one change each, before any lasting change. The router's figure follows the length of the run from the pin to the first buffer: a pin buffer left 0.70 and a separate track 0.68, while a repeater halfway cleared it.
+     - ``runs/crosstalk.rst``, section What the router's figure follows
+   * - 20
+     - The core starts at y = 2.16 um, so rows in the south margin lie outside it, and moving the core edge fails the ECO's frozen outline.
+     - high
+     - No rows in the margin. Sign-off also takes the core as the extent of the rows, which is the spine alone, so a row piece anywhere in a channel moves it as well: the repeater on channel rows failed the frozen check and was not kept.
+     - sign-off's frozen check on the ECO top (``runs/crosstalk.rst``, section Rows in the channel)
+   * - 21
+     - Cells in the margin, within 1.08 um of the outline, would void the integration notes' statement that the block needs no halo from the chip.
+     - medium
+     - No cell was added outside the rows of the frozen layout, so the statement stands.
+     - the ECO top's placement check and its frozen check
+   * - 22
+     - The grid does not reach the channel mouth: M9 starts at y = 2.151 um, the lowest M8 straps lie over a partition, and the M7 VDD strap beside the pin wires starts above their escapes. New rows there need new supply shapes.
+     - medium
+     - The shipped change adds no rows and no supply shapes. The channel rows that were tried (at y = 70.47 um) took VDD from the channel's M5 strap and VSS from the M8 strap above them through drawn via stacks.
+     - sign-off's grid and IR checks on the ECO top
+   * - 23
+     - Editing a script that the frozen stages read, such as the Liberty list in the common flow script, rebuilds the frozen databases, which must stay as released.
+     - high
+     - The change is a step of its own, read only by the top's ECO, with a hook read only by the ECO stage. No file that a frozen stage reads changed.
+     - the release run rebuilds both frozen databases, and their DEF files equal those of release 1.0 byte for byte

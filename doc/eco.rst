@@ -26,8 +26,14 @@ What the ECO does
 
 1. Swaps each banned instance for the LVT cell of the same function and drive.
    The two have the same footprint and pins, so no wire moves, and LVT is not restricted.
-2. Removes the fillers and repairs setup and hold on parasitics extracted with the new rules, routing again only the nets that the repair changed.
-3. Puts the fillers back and writes the ECO database, netlist, parasitics and GDS.
+2. Removes the fillers and runs the level's own step, where there is one (``flow/LEVEL/eco_step.tcl``).
+3. Repairs setup and hold on parasitics extracted with the new rules, routing again only the nets that the repair changed.
+4. Puts the fillers back and writes the ECO database, netlist, parasitics and GDS.
+
+Since release 1.1 the top has such a step.
+It routes ``frst_n`` and ``mrst_n`` again away from ``fclk``, whose M7 run they flanked from the south pins to the spine, and has the repair aim at 40 ps of setup slack instead of 20, so that no partition pin that the router flags for crosstalk lies on a path with under 30 ps on sign-off's kind of parasitics.
+It adds no cell, row or supply shape.
+The reasons and the figures are in the run record Reset inputs and crosstalk at the top (``runs/crosstalk.rst``).
 
 The partition goes first, and its ECO timing views time the top's ECO.
 The partition's abstract is the frozen one, since the outline and pins do not change.

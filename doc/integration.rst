@@ -137,9 +137,12 @@ While it lasts, ``ahb_hreadyout`` is high with OKAY and address phases are ignor
 A mesh register write in progress when ``frst_n`` falls may or may not take effect, and a read in progress is abandoned.
 With both resets together each domain behaves as it does alone.
 
-Each reset pin reaches its synchronizers over 154 um of M7 inside the block, from the south edge to the spine, with no buffer of the block on the way.
-The router warns that switching neighbours (the ``fclk`` wire beside them) could move these wires by up to 0.70 of the supply ahead of the synchronizers' clear pins (run record Reset inputs and crosstalk at the top).
-The chip must drive ``mrst_n`` and ``frst_n`` from a buffer placed beside their pins, of BUFx4 strength or more, and keep them steady while the block runs.
+Each reset pin reaches its synchronizers over about 157 um of wire inside the block, from the south edge to the spine, with no buffer of the block on the way.
+The first buffers of both stand in the spine's bottom row, ``rebuffer55`` (``frst_n``) at x = 310.72 um and ``rebuffer56`` (``mrst_n``) at x = 311.53 um, y = 156.06 and 156.33 um.
+In the ECO layout, which ships, the resets run apart from ``fclk``: ``frst_n`` on M7 at x = 312.40 um beyond the M7 VDD strap, and ``mrst_n`` on M5 in the channel under that strap.
+Their coupling to ``fclk`` fell from 5.1 fF each to under 0.1 fF, and the largest coupling to a net that switches in functional mode is 2.2 fF, on ``frst_n``.
+The router still estimates, from the length of the unbuffered run alone, that switching neighbours could move them by up to 0.68 of the supply ahead of the synchronizers' clear pins (run record Reset inputs and crosstalk at the top).
+The request therefore stands: the chip must drive ``mrst_n`` and ``frst_n`` from a buffer placed beside their pins, of BUFx4 strength or more, and keep them steady while the block runs.
 
 ==============================  =====================================================================
 Port                            First use after the release of its reset
@@ -254,4 +257,4 @@ Known limits
 * The AHB-Lite slave serves word transfers only. Byte, halfword and unaligned transfers get the ERROR response.
 * The SRAMs have no layout in the kit, so the GDS holds them as empty cells and DRC and LVS take them as black boxes. The top's LVS traces its metal to the partition pins and does not look inside.
 * DRC ran on drawn shares of the windows: on the ECO layouts, about 880 of the top's 2,205 windows in three draws and about 114 of the partition's 256 in five, all passing (run record Whole sign-off runs, section DRC coverage).
-* The reset inputs' wires may be moved by switching neighbours, as the section Resets says; the fix needs rows or pins moved at the south edge in a later layout.
+* The router's estimate of a glitch on the reset inputs stays at 0.68 of the supply, as the section Resets says. Clearing it needs a repeater partway up their run, and so rows in the south channel or the reset pins moved, in a later layout.
