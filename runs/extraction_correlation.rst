@@ -314,6 +314,21 @@ The timing sessions of all four databases on the new files, run by the same comm
 Three of the four agree with sign-off within 0.2 ps.
 The frozen partition's sign-off figure (+48.7 ps) comes from the whole run of 574020a and is 9.7 ps above the flow's; that run's layout was not compared path by path with the current one, so the difference is not explained here.
 
+The partition's 9.7 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 compared the path through ``u_predictor.g_table[0].u_ram.u_ram/addr_in[4]`` from ``lk_line[11]``, the flow's worst at +39.0 ps, with the same path in sign-off's report of the closing run (+50.2 ps; sign-off's worst is another ``lk_line`` path at +48.7 ps).
+The frozen partition rebuilds to the same DEF, so the layouts are the same.
+
+- The input budget is set against the mean clock arrival, which the SDC finds when it is read (``at_mean_arrival``). The flow's timing script reads the constraints before the parasitics, so the register chosen is ``u_issue.u_lookup_queue.g_entry[14].stored[22]``, whose clock arrives at 247.3 ps on the parasitics read later. Sign-off reads the parasitics first and chooses ``u_write_buffer.g_entry[0].stored_image[714]`` at 240.0 ps. The flow's input delays therefore start 7.3 ps later.
+- The rest of the data path agrees cell by cell, but for ``_35510_`` (OA331x1, SLVT), which the flow times at 38.4 ps and sign-off at 34.6 ps with the same load.
+- A scratch session of the flow's timer that read the parasitics before the constraints chose ``stored_image[181]`` at 240.3 ps and read the partition's worst setup slack as +46.0 ps.
+
+So 7 ps of the difference is the order in which the flow reads its files, and it makes the flow's partition figures pessimistic.
+The 3.8 ps on the OA331 cell, and the 2.7 ps left at the worst path, were not explained.
+The top's timing reads its files in the same order, but its figures agree with sign-off within 0.2 ps, and we did not check whether both choose the same register there.
+The timing script is left as it is for this release, since the frozen levels' reports come from it.
+
 Margin at the top
 -----------------
 
