@@ -77,7 +77,9 @@ selftest:
 # and on the ECO pair. Every step runs, and the target fails if any of them
 # failed; outside CI. The four-state reset run is on the RTL, which the ECO
 # leaves as it is, so one run serves both.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs. A release run
+# (SIGNOFF_ARGS=--release) compares its figures with that file and cannot
+# write it, so the record is renewed by a run of its own first.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
   kit-update-check banned-sf_bank banned-kythira_sf macros-sf_bank macros-kythira_sf \

@@ -22,20 +22,20 @@ kythira_sf_eco,bench_latency_cycles,8
 kythira_sf_eco,bench_live_victims,0
 kythira_sf_eco,bench_lookups_per_cycle,1
 kythira_sf_eco,bench_notices_per_cycle,1
-kythira_sf_eco,cell_area_um2,3945.87
+kythira_sf_eco,cell_area_um2,3947.2
 kythira_sf_eco,core_area_um2,18769.2
 kythira_sf_eco,die_area_um2,213974
-kythira_sf_eco,eco_changed_share,0.00861181
+kythira_sf_eco,eco_changed_share,0.0137208
 kythira_sf_eco,excepted_endpoints,503
 kythira_sf_eco,exceptions,7
-kythira_sf_eco,hold_slack_ns,0.014577
+kythira_sf_eco,hold_slack_ns,0.014576
 kythira_sf_eco,max_delays_ns,13.3695
 kythira_sf_eco,period_ns,0.8695
-kythira_sf_eco,power_mw,641.913
-kythira_sf_eco,setup_slack_ns,0.019473
+kythira_sf_eco,power_mw,641.917
+kythira_sf_eco,setup_slack_ns,0.03441
 kythira_sf_eco,synth_cells,12313
 kythira_sf_eco,timed_endpoints,24346
-kythira_sf_eco,wire_length_um,479291
+kythira_sf_eco,wire_length_um,479300
 sf_bank,bench_dead_victims,124
 sf_bank,bench_latency_cycles,8
 sf_bank,bench_live_victims,0
