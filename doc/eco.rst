@@ -51,8 +51,8 @@ The partition's abstract is the frozen one, since the outline and pins do not ch
      - 0.84% of 40,063
    * - ``kythira_sf``
      - 88 (79 INVx1, 9 OAI22x1)
-     - 79 cells resized (38 of them to another threshold voltage), 68 hold buffers
-     - about 0.87% of 27,104
+     - in release 1.1, 292 cells resized and 81 added, most of them for the 40 ps setup aim, and the reset inputs routed again
+     - 1.37% of 27,185
 
 The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps.
 Sign-off's extraction reads that path about 15 ps slower than the routed repair's own, because it puts a straight run's coupling on the run's far end, so the top's ECO asks the repair for 20 ps of setup margin, which one round of repair gave.
@@ -71,7 +71,7 @@ The banned cells' own LEF is read as well, only so that the frozen layout can be
 Results
 -------
 
-The closing run (clean-clone ``make signoff`` of 2d9bb6d, ``runs/signoff_full.rst``) gave SIGNOFF PASS for both ECO configurations on the updated kit:
+The release 1.1 run (clean-clone ``make signoff SIGNOFF_ARGS=--release`` of 370168d, ``runs/signoff_full.rst``) gave SIGNOFF PASS for both ECO configurations on the updated kit:
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +81,10 @@ The closing run (clean-clone ``make signoff`` of 2d9bb6d, ``runs/signoff_full.rs
      - ``kythira_sf_eco``
    * - setup slack (func, SS), hold slack (FF)
      - +25.7 ps, +12.7 ps
-     - +19.5 ps, +14.6 ps
+     - +34.4 ps, +14.6 ps
    * - cells changed
      - 338 resized (0.84%)
-     - 68 added, 166 resized, 10 moved (0.86%)
+     - 81 added, 292 resized, 18 moved (1.37%)
    * - banned cells left
      - 0
      - 0

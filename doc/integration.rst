@@ -5,9 +5,10 @@ Kythira-SF is placed on the chip as one hard block, ``kythira_sf``, at every hom
 It contains the eight ``sf_bank`` partitions and the spine between them, and the chip sees only its abstract, timing views, netlist, parasitics, constraints and GDS.
 We hand over the ECO layout on the updated kit, and ``make handoff-eco`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF and SDC under ``build/handoff/kythira_sf_eco``.
 
-The block is signed off: one clean-clone ``make signoff`` of commit 2d9bb6d gave SIGNOFF PASS for both levels, frozen and ECO, with every check of our own passing (run record Whole sign-off runs, section Closing run).
+The block is signed off: one clean-clone ``make signoff SIGNOFF_ARGS=--release`` of commit 370168d, release 1.1, gave SIGNOFF PASS for both levels, frozen and ECO, with every check of our own passing (run record Whole sign-off runs, section Release 1.1 run).
 
-Layout figures below are read from the ECO layout and views (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``), which the closing run of 2d9bb6d rebuilt byte for byte, and we call them the ECO views.
+Layout figures below are read from the ECO layout and views (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``), which the release run of 370168d rebuilt byte for byte, and we call them the ECO views.
+Release 1.1 changed only the ECO top's routing of ``frst_n`` and ``mrst_n`` and its repair, so the abstract and the pins are those of release 1.0.
 
 Outline and placement
 ---------------------
@@ -89,7 +90,7 @@ ECO, VDD         0.561%     1.970%  2.531%
 ECO, VSS         0.513%     1.937%  2.451%
 ===============  =========  ======  =========
 
-The figures are those of the closing run of 2d9bb6d (``make ir-sum`` and ``make ir-sum-eco`` on its sign-off runs).
+The figures are those of the release 1.1 run (``make ir-sum`` and ``make ir-sum-eco`` on its sign-off runs).
 The top's drop of 1.97% leaves little of its 2% share.
 The ECO block drew 641.9 mW with the workload's activity, each partition counted at 79.56 mW, and the analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
 
@@ -106,7 +107,7 @@ scan shift  both      10 ns (100 MHz)       75 ps  8 ps
 
 Setup and hold are the clock uncertainties of the constraints, which also derate cells and wires by 5%.
 The insertion delays are the block's own clock trees from the pin to the registers, as the ECO views state them, and the chip's clock tree must balance them.
-The top's clock skew was 18.9 ps on the ECO layout (20.8 ps frozen) in the closing run.
+The top's clock skew was 18.8 ps on the ECO layout (20.8 ps frozen) in the release 1.1 run.
 
 ``fclk`` is asynchronous to ``mclk``, and the chip must time no path between them.
 Inside the block every crossing is either a level through a two-flop synchronizer or a bus that the register handshake holds stable while its request or acknowledge crosses (plan, section Clocks and modes).
@@ -196,7 +197,7 @@ Chains (bits of ``scan_in``)  Clock  Flops     Output
 [103]                         fclk   102       true
 ============================  =====  ========  ========
 
-The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the closing run shifted all 104 chains of both the frozen and the ECO netlists, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
+The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the release 1.1 run shifted all 104 chains of both the frozen and the ECO netlists, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
 
 The test ports are used as follows:
 
@@ -211,23 +212,23 @@ Timing views and port budgets
 ======================  ======  =============  ===================  ===================
 View                    Corner  Conditions     mclk minimum period  fclk minimum period
 ======================  ======  =============  ===================  ===================
-``kythira_sf_slow``     SS      0.63 V, 100 C  848.9 ps             797.3 ps
-``kythira_sf_typical``  TT      0.70 V, 25 C   639.6 ps             560.7 ps
-``kythira_sf_fast``     FF      0.77 V, 0 C    551.8 ps             429.6 ps
+``kythira_sf_slow``     SS      0.63 V, 100 C  820.5 ps             797.1 ps
+``kythira_sf_typical``  TT      0.70 V, 25 C   639.6 ps             560.5 ps
+``kythira_sf_fast``     FF      0.77 V, 0 C    551.9 ps             429.5 ps
 ======================  ======  =============  ===================  ===================
 
 Each view was written in a session of its own from the routed ECO database and its SPEF, on the updated kit, with the partitions' ECO views inside.
 With several corners loaded, every view would take the slow corner's clock-to-output and hide hold misses at the chip.
 The SRAMs have a typical timing view only, derated by 10% (twice the cells' 5%), so the slow and fast figures are estimates.
 The kit has one set of extraction rules, which the ECO sign-off uses at every corner.
-The top's ECO sign-off in the closing run read setup slack +0.019 ns and hold slack +0.015 ns, with the partitions timed by their own views; flat timing of the ECO pair read +10.4 ps and +13.3 ps.
+The top's ECO sign-off in the release 1.1 run read setup slack +0.034 ns and hold slack +0.015 ns, with the partitions timed by their own views; flat timing of the ECO pair read +10.4 ps and +13.3 ps.
 
 These views are written in the flow's own mode, with functional clocks and no driving cell, and the top is timed over the partitions' views of the same kind.
 They carry hold arcs and no setup arcs for ``mrst_n``, ``frst_n``, ``scan_en`` and ``scan_mode``, because the flow's constraints leave the setup of these ports to the shift mode.
 For the chip we therefore also hand over one model of each sign-off mode and corner, ``kythira_sf_func_{slow,typical,fast}`` and ``kythira_sf_shift_{slow,typical,fast}``, written with ``SIGNOFF_MODE`` set, which carry the resets' recovery arcs.
 The chip should time its functional mode with the ``func`` models and its shift mode with the ``shift`` models.
 ``make model-check`` times the routed ECO top flat, with every partition copy as its own netlist and parasitics, and as its model, with the same constraints in each mode at SS and FF, and compares the times at every port.
-Model and flat timing agree within 9.1 ps for every port group (west links, east link, AHB-Lite, resets and scan), against a limit of 10 ps; the model shows each port as a lumped pin capacitance, which accounts for most of that.
+Model and flat timing agree within 8.0 ps for every port group (west links, east link, AHB-Lite, resets and scan), against a limit of 10 ps; the model shows each port as a lumped pin capacitance, which accounts for most of that.
 The model sessions leave out exceptions given with ``-through`` or ``-to``, among them the maximum delay from ``mrst_n`` into ``fclk``, so paths under them are modelled tighter than they are.
 
 The block was closed against these budgets, counted from the mean arrival of the clock at its registers.
@@ -245,7 +246,7 @@ every port in shift                                      shift  25% (2.5 ns)  25
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
 In the functional mode sign-off takes each link budget as both the latest and the earliest arrival.
-Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the closing run.
+Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the release 1.1 run.
 The hand-off SDC files (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``) were read on each level's routed database and written back by the timer, so every budget is a number and they need no other file.
 Their budgets keep ``-reference_pin`` on the block's own register clock pins, so they serve with the block's netlist, not with the Liberty model.
 

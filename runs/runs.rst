@@ -176,6 +176,86 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass on 441 of 2,205 windows
      - 625.0 x 342.4 um
      - 2d9bb6d
+   * - reset crosstalk tests, seven scratch ECOs
+     - kythira_sf_eco
+     - routed repair (router's warning on the resets cleared only with a repeater partway up the run)
+     - not recorded, met in the repair's own reading
+     - 0
+     - not recorded
+     - not judged
+     - not checked
+     - 625.0 x 342.4 um
+     - 01577e4 with scratch changes
+   * - top ECO, repeaters on channel rows
+     - kythira_sf_eco
+     - GDS, sign-off ``--only`` of 13 groups (FAIL: frozen outline, the rows move the core; placement gave no verdict)
+     - +19.6 (flow, sign-off's parasitics)
+     - 0
+     - +14.6 (flow)
+     - not judged
+     - 0 router violations
+     - 625.0 x 342.4 um
+     - 62a3d01
+   * - partition ECO, record for release 1.1
+     - sf_bank_eco
+     - GDS, whole sign-off run (PASS), ``--record``
+     - +25.7
+     - 0
+     - +12.7
+     - not judged
+     - 0 router violations, DRC pass
+     - 152.82 x 152.82 um, 66.2%
+     - 714b745
+   * - top ECO, resets apart from fclk, record for release 1.1
+     - kythira_sf_eco
+     - GDS, whole sign-off run (FAIL: levels, the partition's run had judged an earlier GDS file; power then counted without the partitions), ``--record``, then ``--only power,ir,levels`` (PASS)
+     - +34.4
+     - 0
+     - +14.6
+     - not judged
+     - 0 router violations, DRC pass
+     - 625.0 x 342.4 um
+     - 714b745
+   * - release 1.1 run, partition
+     - sf_bank
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +48.7
+     - 0
+     - +12.6
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.2%
+     - 370168d
+   * - release 1.1 run, top
+     - kythira_sf
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +11.1
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 370168d
+   * - release 1.1 run, partition ECO
+     - sf_bank_eco
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +25.7
+     - 0
+     - +12.7
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.2%
+     - 370168d
+   * - release 1.1 run, top ECO
+     - kythira_sf_eco
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +34.4
+     - 0
+     - +14.6
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 370168d
 
 Records
 -------
@@ -189,5 +269,5 @@ Records
 * `eco.rst`: the late kit update's ECO of both levels and its sign-off.
 * `closing.rst`: the six findings settled before the closing run, with their runs.
 * `extraction_correlation.rst`: why sign-off read the top's merge path slower than the flow, and the flow's timing on sign-off's parasitics.
-* `crosstalk.rst`: the reset inputs' crosstalk warning and three attempts at it.
+* `crosstalk.rst`: the reset inputs' crosstalk warning, the tests of what the router's estimate follows, the change of release 1.1 and the partition pins' slack.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

@@ -256,3 +256,90 @@ On the ECO GDS of each level, which ships, we ran the drc check alone with furth
 The distinct windows were counted from the window files of the draws, by the position of the shapes clipped to each; a few windows of one draw fell together in that count, so the figures are approximate.
 Every draw found only markers of the rules that stock blocks break too, which sign-off does not judge (24,757 to 26,374 in a partition draw, 240,967 to 242,161 in a top draw).
 So far no draw has found a fault, so there was nothing to find again by its seed.
+
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit 370168d, with an empty home folder, in 77 minutes, and ended with exit 0.
+It rebuilt both levels to GDS, took the updated kit and the ECO of both levels, ran the four whole sign-off runs one at a time, and then the project's own checks on the frozen levels and on the ECO pair.
+The frozen DEF files of both levels and the partition's ECO DEF equal those of release 1.0 byte for byte.
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+How ``--release`` differs from a plain run here:
+
+- It runs every check and refuses ``--only``.
+- It compares the main figures with ``runs/signoff.csv`` and refuses ``--record``. A first try with ``SIGNOFF_ARGS="--release --record"`` (clone of 714b745) ended at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`` at all four configurations. The ECO top's record was therefore renewed first in the project's checkout, by a whole ``--record`` run of ``sf_bank_eco`` and of ``kythira_sf_eco`` and a ``--only power,ir,levels`` run of the latter (the whole one had counted the top's power without the partitions, because the partition's earlier run had judged an earlier GDS file), and committed as 370168d. In the release run every record item passed, for example ``setup_slack_ns pass 0.03441, recorded as 0.03441 (within 0.0174)`` at the ECO top.
+- The lock check is not applicable in a clone outside the project's own checkout, as in the closing run; it passed in the record runs in the project's checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank``
+     - ``kythira_sf``
+     - ``sf_bank_eco``
+     - ``kythira_sf_eco``
+   * - setup slack (func, SS)
+     - +0.049 ns
+     - +0.011 ns
+     - +0.026 ns
+     - +0.034 ns
+   * - hold slack (FF)
+     - +0.013 ns
+     - +0.014 ns
+     - +0.013 ns
+     - +0.015 ns
+   * - clock skew, clock slew
+     - 34.6 ps, 31.3 ps
+     - 20.8 ps, 32.4 ps
+     - 35.6 ps, 33.0 ps
+     - 18.8 ps, 33.1 ps
+   * - static IR drop (VDD, VSS)
+     - 0.55%, 0.50% of 1%
+     - 1.97%, 1.93% of 2%
+     - 0.56%, 0.51% of 1%
+     - 1.97%, 1.94% of 2%
+   * - power
+     - 79.5 mW
+     - 641 mW
+     - 79.6 mW
+     - 642 mW
+   * - mutants caught (control set)
+     - 93% (100%)
+     - 97% (100%)
+     - 93% (100%)
+     - 97% (100%)
+   * - changed share of cells
+     - 
+     - 
+     - 0.84% (338 resized)
+     - 1.37% (81 added, 292 resized, 18 moved)
+   * - DRC
+     - 0 on 52 windows
+     - 0 on 441 windows
+     - 0 on 52 windows
+     - 0 on 441 windows
+
+Our own checks in the same run:
+
+::
+
+    PASS kythira_sf wns_ps 8.486015319824219            (flat, func SS; hold at FF +13.18 ps)
+    PASS kythira_sf_eco wns_ps 10.384124755859375       (flat, func SS; hold at FF +13.25 ps)
+    SCAN PASS: 104 chains, longest 753 flops, 817 mclk and 166 fclk cycles shifted   (frozen and ECO top)
+    PASS VDD: partition 0.561% + top 1.970% = 2.531% (limit 3%)                       (ECO)
+    PASS kythira_sf_eco: SLVT 7.1% of 27185 cells, limit 35%
+    kit-update-check: pass, 16 banned cells unusable at SS, TT and FF, capacitance scaled
+    PASS model check                                                                   (largest difference 8.01 ps, limit 10 ps)
+
+The four-state reset run passed at both levels from unknown and random SRAM contents with four seeds each, and no banned cell and no moved macro was found at either ECO level.
+The model check's self-test failed as it must, on an arc moved by 50 ps.
+The three surviving mutants are those named above for commit 17e2fe1: at the partition the notice queue's pass flag constant and the lookup queue's ``!write`` term, at the top the clock gate's ``scan_mode`` pin in bank 7.
+DRC ran on drawn shares of the windows, as before.
+The router's warning on the reset inputs stands in both top layouts (``mrst_n`` 0.68 in the ECO, ``frst_n`` 0.69 in the frozen top), as ``crosstalk.rst`` records.
