@@ -31,7 +31,7 @@ What the ECO does
 4. Puts the fillers back and writes the ECO database, netlist, parasitics and GDS.
 
 Since release 1.1 the top has such a step.
-It routes ``frst_n`` and ``mrst_n`` again away from ``fclk``, whose M7 run they flanked from the south pins to the spine, and has the repair aim at 40 ps of setup slack instead of 20, so that no partition pin that the router flags for crosstalk lies on a path with under 30 ps on sign-off's kind of parasitics.
+It routes ``frst_n`` and ``mrst_n`` again away from ``fclk``, whose M7 run they flanked from the south pins to the spine, and has the repair aim at 40 ps of setup slack instead of 20, so that, against the router's warning of slow edges among the partitions, no functional partition pin lies on a path with under 30 ps of setup slack on sign-off's kind of parasitics.
 It adds no cell, row or supply shape.
 The reasons and the figures are in the run record Reset inputs and crosstalk at the top (``runs/crosstalk.rst``).
 
