@@ -343,3 +343,5 @@ The model check's self-test failed as it must, on an arc moved by 50 ps.
 The three surviving mutants are those named above for commit 17e2fe1: at the partition the notice queue's pass flag constant and the lookup queue's ``!write`` term, at the top the clock gate's ``scan_mode`` pin in bank 7.
 DRC ran on drawn shares of the windows, as before.
 The router's warning on the reset inputs stands in both top layouts (``mrst_n`` 0.68 in the ECO, ``frst_n`` 0.69 in the frozen top), as ``crosstalk.rst`` records.
+
+After the release run, ``.ci/run`` alone on a fresh clone of 370168d, with an empty home folder and ``CI=true``, passed 39 of 39 steps in 1,314 s (22 minutes), the ECO of both levels and its equivalence proofs included.
