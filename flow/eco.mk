@@ -121,7 +121,7 @@ block-pins-selftest:
 
 $(ECO_KYTHIRA_SF_DIR)/reports/block_pins.%.tsv: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(ECO_KYTHIRA_SF_DIR)/7_eco.rcx.spef \
     flow/lib/block_pins.tcl $(KYTHIRA_SF_SDC)
-	$(ECO_KYTHIRA_SF_ENV) SIGNOFF_MODE=func FLOW_TIMING_MODE=func FLOW_TIMING_STAGE=7_eco \
+	$(ECO_KYTHIRA_SF_ENV) SIGNOFF_MODE=func FLOW_TIMING_STAGE=7_eco \
 	  FLOW_TIMING_CORNER=$(shell echo $* | tr a-z A-Z) FLOW_PINS_REPORT=$@ \
 	  $(call pnr_step,flow/lib/block_pins.tcl,$(ECO_KYTHIRA_SF_DIR)/block_pins_$*.log)
 

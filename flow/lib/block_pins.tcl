@@ -4,7 +4,6 @@ source flow/$level/config.tcl
 # Every signal pin of the hardened blocks, with its class, the length of its
 # top-level net and its slack, on one mode and corner: setup at the slow
 # corner, hold at the fast one.
-set mode $::env(FLOW_TIMING_MODE)
 set timing_corner $::env(FLOW_TIMING_CORNER)
 set stage $::env(FLOW_TIMING_STAGE)
 set ::clock_tree_built 1
