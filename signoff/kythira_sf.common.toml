@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/kythira_sf.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kythira_sf.sdc"]
-
 # PARTITIONS
 [[macro]]
 name = "sf_bank"

@@ -1,6 +1,14 @@
 include = ["signoff/kythira_sf.limits.toml", "signoff/kythira_sf.common.toml"]
 design = "designs/kythira_sf.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/kythira_sf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kythira_sf.sdc"]
+
 [vars]
 bank = "build/sf_bank"
 bank_report = "build/signoff/sf_bank/report.json"

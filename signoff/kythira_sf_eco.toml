@@ -1,6 +1,14 @@
 include = ["signoff/kythira_sf.limits.toml", "signoff/kythira_sf.common.toml"]
 design = "designs/kythira_sf.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/kythira_sf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kythira_sf.sdc"]
+
 # The late kit update's ECO on the frozen routed database. The frozen design's
 # own flow rebuilds the start; the ECO stage writes its results apart.
 [vars]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/sf_bank.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sf_bank_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x64"
 

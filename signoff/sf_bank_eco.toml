@@ -1,6 +1,14 @@
 include = ["signoff/sf_bank.limits.toml", "signoff/sf_bank.common.toml"]
 design = "designs/sf_bank.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_bank_shift.sdc"]
+
 # The late kit update's ECO on the frozen routed database. The frozen design's
 # own flow rebuilds the start; the ECO stage writes its results apart.
 [vars]
