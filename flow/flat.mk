@@ -13,7 +13,9 @@ FLAT_PARTITION_SPEF ?= build/sf_bank/6_final.spef
 FLAT_COPIES := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
 FLAT_SESSIONS := func.ss func.ff shift.ss shift.ff
 
-FLAT_ENV = FLAT_TOP=kythira_sf FLAT_PARTITION=sf_bank FLAT_SDC=constraints/kythira_sf.sdc \
+FLAT_SDC ?= constraints/kythira_sf.sdc
+
+FLAT_ENV = FLAT_TOP=kythira_sf FLAT_PARTITION=sf_bank FLAT_SDC=$(FLAT_SDC) \
   FLAT_MACROS="fakeram_256x64 fakeram7_256x32" FLAT_REPORTS=$(FLAT_DIR) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
@@ -43,7 +45,7 @@ flat-timing-$(1): flat-inputs $(FLAT_DIR)/flat.$(1).summary.rpt
 endef
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(session))))
 
-$(FLAT_DIR)/flat.%.summary.rpt: $(wildcard $(FLAT_INPUTS)) flow/lib/flat_timing.tcl constraints/kythira_sf.sdc
+$(FLAT_DIR)/flat.%.summary.rpt: $(wildcard $(FLAT_INPUTS)) flow/lib/flat_timing.tcl $(FLAT_SDC)
 	mkdir -p $(FLAT_DIR)
 	$(FLAT_ENV) FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_NAME=flat.$* \
 	  $(call pnr_step,flow/lib/flat_timing.tcl,$(FLAT_DIR)/flat.$*.log) \
@@ -59,6 +61,14 @@ flat-timing-eco:
 	  PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) \
 	  FLAT_TOP_NETLIST=$(ECO_KYTHIRA_SF_DIR)/7_eco.v FLAT_TOP_SPEF=$(ECO_KYTHIRA_SF_DIR)/7_eco.spef \
 	  FLAT_PARTITION_NETLIST=$(ECO_SF_BANK_DIR)/7_eco.v FLAT_PARTITION_SPEF=$(ECO_SF_BANK_DIR)/7_eco.spef
+
+# The 1.25 GHz pair, on the updated kit and its own constraints at 0.8 ns.
+.PHONY: flat-timing-fast
+flat-timing-fast:
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=kythira_sf_fast FLAT_DIR=build/flat_fast \
+	  PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLAT_SDC=$(KYTHIRA_SF_FAST_SDC) \
+	  FLAT_TOP_NETLIST=$(KYTHIRA_SF_FAST_DIR)/6_final.v FLAT_TOP_SPEF=$(KYTHIRA_SF_FAST_DIR)/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(SF_BANK_FAST_DIR)/6_final.v FLAT_PARTITION_SPEF=$(SF_BANK_FAST_DIR)/6_final.spef
 
 # SELF-TEST
 # A small top with two copies of one block. The whole case must pass, and

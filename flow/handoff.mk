@@ -21,6 +21,8 @@ $(eval $(call resolved_sdc,resolved-sdc-sf_bank,sf_bank,SF_BANK,SF_BANK,6_final,
 $(eval $(call resolved_sdc,resolved-sdc-kythira_sf,kythira_sf,KYTHIRA_SF,KYTHIRA_SF,6_final,mclk fclk))
 $(eval $(call resolved_sdc,eco-resolved-sdc-sf_bank,sf_bank,ECO_SF_BANK,SF_BANK,7_eco,mclk))
 $(eval $(call resolved_sdc,eco-resolved-sdc-kythira_sf,kythira_sf,ECO_KYTHIRA_SF,KYTHIRA_SF,7_eco,mclk fclk))
+$(eval $(call resolved_sdc,fast-resolved-sdc-sf_bank,sf_bank,SF_BANK_FAST,SF_BANK_FAST,6_final,mclk))
+$(eval $(call resolved_sdc,fast-resolved-sdc-kythira_sf,kythira_sf,KYTHIRA_SF_FAST,KYTHIRA_SF_FAST,6_final,mclk fclk))
 
 # A file that sources another and lacks the fabric clock must fail.
 .PHONY: resolved-sdc-selftest
@@ -61,12 +63,15 @@ $(eval $(call mode_views,mode-views-kythira_sf,kythira_sf,KYTHIRA_SF, \
   $(KYTHIRA_SF_BANK_LIB),$(KYTHIRA_SF_BANK_TYPICAL_LIB),$(KYTHIRA_SF_BANK_FAST_LIB)))
 $(eval $(call mode_views,eco-mode-views-kythira_sf,kythira_sf,ECO_KYTHIRA_SF, \
   $(ECO_SF_BANK_DIR)/sf_bank_slow.lib,$(ECO_SF_BANK_DIR)/sf_bank_typical.lib,$(ECO_SF_BANK_DIR)/sf_bank_fast.lib))
+$(eval $(call mode_views,fast-mode-views-kythira_sf,kythira_sf,KYTHIRA_SF_FAST, \
+  $(SF_BANK_FAST_DIR)/sf_bank_slow.lib,$(SF_BANK_FAST_DIR)/sf_bank_typical.lib,$(SF_BANK_FAST_DIR)/sf_bank_fast.lib))
 
 # TIMING MODEL AGAINST FLAT TIMING
 # The top's timing model of each mode, linked as one cell, and the flat
 # routed top are timed with the same constraints in that mode at each
 # corner, and the times at every port must agree. The ECO is checked
-# unless MODEL_CHECK_DESIGN=frozen. The layouts and models are checked, not
+# unless MODEL_CHECK_DESIGN names the frozen design or the 1.25 GHz grade
+# (frozen, fast). The layouts and models are checked, not
 # built, so that a missing one fails here instead of starting a flow run.
 MODEL_CHECK_DESIGN ?= eco
 ifeq ($(MODEL_CHECK_DESIGN),frozen)
@@ -75,6 +80,13 @@ MODEL_CHECK_PLATFORM ?= $(PLATFORM_DIR)
 MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_DIR)
 MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_DIR)
 MODEL_CHECK_STAGE ?= 6_final
+else ifeq ($(MODEL_CHECK_DESIGN),fast)
+MODEL_CHECK_DIR ?= build/model_check_fast
+MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
+MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_FAST_DIR)
+MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_FAST_DIR)
+MODEL_CHECK_STAGE ?= 6_final
+MODEL_CHECK_SDC ?= $(KYTHIRA_SF_FAST_SDC)
 else
 MODEL_CHECK_DIR ?= build/model_check
 MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
@@ -82,6 +94,7 @@ MODEL_CHECK_TOP_DIR ?= $(ECO_KYTHIRA_SF_DIR)
 MODEL_CHECK_PARTITION_DIR ?= $(ECO_SF_BANK_DIR)
 MODEL_CHECK_STAGE ?= 7_eco
 endif
+MODEL_CHECK_SDC ?= $(KYTHIRA_SF_SDC)
 MODEL_CHECK_VIEW_ss := slow
 MODEL_CHECK_VIEW_ff := fast
 model_check_lib = $(MODEL_CHECK_TOP_DIR)/kythira_sf_$(basename $(1))_$(MODEL_CHECK_VIEW_$(subst .,,$(suffix $(1)))).lib
@@ -101,7 +114,7 @@ MODEL_CHECK_INPUTS = $(MODEL_CHECK_TOP_DIR)/$(MODEL_CHECK_STAGE).v $(MODEL_CHECK
   $(MODEL_CHECK_PARTITION_DIR)/$(MODEL_CHECK_STAGE).v $(MODEL_CHECK_PARTITION_DIR)/$(MODEL_CHECK_STAGE).spef \
   $(foreach session,$(MODEL_CHECK_SESSIONS),$(call model_check_lib,$(session)))
 MODEL_CHECK_ENV = PLATFORM_DIR=$(MODEL_CHECK_PLATFORM) FLAT_TOP=kythira_sf FLAT_PARTITION=sf_bank \
-  FLAT_SDC=$(KYTHIRA_SF_SDC) FLAT_MACROS="fakeram_256x64 fakeram7_256x32" \
+  FLAT_SDC=$(MODEL_CHECK_SDC) FLAT_MACROS="fakeram_256x64 fakeram7_256x32" \
   FLAT_TOP_NETLIST=$(MODEL_CHECK_TOP_DIR)/$(MODEL_CHECK_STAGE).v FLAT_TOP_SPEF=$(MODEL_CHECK_TOP_DIR)/$(MODEL_CHECK_STAGE).spef \
   FLAT_PARTITION_NETLIST=$(MODEL_CHECK_PARTITION_DIR)/$(MODEL_CHECK_STAGE).v \
   FLAT_PARTITION_SPEFS="$(foreach copy,$(MODEL_CHECK_COPIES),$(copy) $(MODEL_CHECK_PARTITION_DIR)/$(MODEL_CHECK_STAGE).spef)"
@@ -119,11 +132,11 @@ model-check-inputs:
 	done
 
 define model_check_session
-$(MODEL_CHECK_DIR)/flat.$(1).ports: model-check-inputs flow/lib/model_check.tcl flow/lib/flat_timing.tcl $(KYTHIRA_SF_SDC)
+$(MODEL_CHECK_DIR)/flat.$(1).ports: model-check-inputs flow/lib/model_check.tcl flow/lib/flat_timing.tcl $(MODEL_CHECK_SDC)
 	mkdir -p $(MODEL_CHECK_DIR)
 	$$(call model_session,flat,$(1),$(MODEL_CHECK_DIR),)
 
-$(MODEL_CHECK_DIR)/model.$(1).ports: model-check-inputs flow/lib/model_check.tcl $(KYTHIRA_SF_SDC)
+$(MODEL_CHECK_DIR)/model.$(1).ports: model-check-inputs flow/lib/model_check.tcl $(MODEL_CHECK_SDC)
 	mkdir -p $(MODEL_CHECK_DIR)
 	$$(call model_session,model,$(1),$(MODEL_CHECK_DIR),$$(call model_check_lib,$(1)))
 endef

@@ -80,3 +80,39 @@ scan-eco-sf_bank:
 scan-eco-kythira_sf:
 	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_eco \
 	  SCAN_NETLIST_sf_bank=$(ECO_SF_BANK_DIR)/7_eco.v SCAN_NETLIST_kythira_sf=$(ECO_KYTHIRA_SF_DIR)/7_eco.v
+
+# 1.25 GHZ PAIR
+# The same checks on the fast grade's layouts, netlists and sign-off runs.
+# The scan bench shifts at 100 MHz and the four-state reset bench runs the
+# RTL with its own clocks, so neither reads the grade's period; the runs
+# still pass it, as every bench run of the grade does.
+.PHONY: vt-fast-sf_bank vt-fast-kythira_sf ir-sum-fast scan-fast-sf_bank scan-fast-kythira_sf \
+  banned-fast-sf_bank banned-fast-kythira_sf model-check-fast
+FAST_PERIOD_ARG := +period_ns=0.8
+
+vt-fast-sf_bank:
+	tclsh scripts/check_vt.tcl $(SF_BANK_FAST_DIR)/final.def sf_bank_fast $(VT_SLVT_LIMIT)
+
+vt-fast-kythira_sf:
+	tclsh scripts/check_vt.tcl $(KYTHIRA_SF_FAST_DIR)/final.def kythira_sf_fast $(VT_SLVT_LIMIT)
+
+ir-sum-fast:
+	tclsh scripts/check_ir_sum.tcl build/signoff/sf_bank_fast/report.json build/signoff/kythira_sf_fast/report.json \
+	  $(IR_LIMIT_PCT)
+
+banned-fast-sf_bank:
+	tclsh scripts/check_banned.tcl $(SF_BANK_FAST_DIR)/final.def $(KIT_UPDATE_BANNED)
+
+banned-fast-kythira_sf:
+	tclsh scripts/check_banned.tcl $(KYTHIRA_SF_FAST_DIR)/final.def $(KIT_UPDATE_BANNED)
+
+scan-fast-sf_bank:
+	$(MAKE) --no-print-directory scan-sf_bank SCAN_DIR=build/scan_fast SCAN_NETLIST_sf_bank=$(SF_BANK_FAST_DIR)/6_final.v \
+	  SCAN_PLUSARGS=$(FAST_PERIOD_ARG)
+
+scan-fast-kythira_sf:
+	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_fast SCAN_PLUSARGS=$(FAST_PERIOD_ARG) \
+	  SCAN_NETLIST_sf_bank=$(SF_BANK_FAST_DIR)/6_final.v SCAN_NETLIST_kythira_sf=$(KYTHIRA_SF_FAST_DIR)/6_final.v
+
+model-check-fast:
+	$(MAKE) --no-print-directory model-check MODEL_CHECK_DESIGN=fast

@@ -7,6 +7,7 @@ include tools/scan.mk
 SCAN_LEVELS := sf_bank kythira_sf
 SCAN_DIR ?= build/scan
 SCAN_SEED ?= 1
+SCAN_PLUSARGS ?=
 
 # Seconds allowed to the trace and to the simulation, each.
 SCAN_TIME_LIMIT ?= 120
@@ -52,7 +53,7 @@ $(addprefix scan-,$(SCAN_LEVELS)): scan-%:
 
 	set -o pipefail; timeout $(SCAN_TIME_LIMIT) \
 	  $(call simulate_netlist,$(SCAN_DIR)/$*/files.f,$*_scan_tb,$(SCAN_SEED)) \
-	  +chains=$(SCAN_DIR)/$*/chains.txt +seed=$(SCAN_SEED) 2>&1 | tee $(SCAN_DIR)/$*/shift.log \
+	  +chains=$(SCAN_DIR)/$*/chains.txt +seed=$(SCAN_SEED) $(SCAN_PLUSARGS) 2>&1 | tee $(SCAN_DIR)/$*/shift.log \
 	  || { echo "SCAN FAIL $*: shift simulation failed or timed out"; exit 1; }
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/$*/shift.log || { echo "SCAN FAIL $*: no pass line"; exit 1; }
 

@@ -1,0 +1,187 @@
+# 1.25 GHZ GRADE
+# The partition and the top built fresh from the frozen RTL on the updated
+# kit, with the mesh clock at 0.8 ns. The stages are those of the released
+# levels; each fast level's settings start from the released ones.
+SF_BANK_FAST_DIR := build/sf_bank_fast
+SF_BANK_FAST_SDC := constraints/sf_bank_fast.sdc
+SF_BANK_FAST_MACRO_LIBS := $(KIT_UPDATE_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+  $(KIT_UPDATE_PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+
+SF_BANK_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KIT_UPDATE_BANNED) \
+  FLOW_LEVEL=sf_bank_fast FLOW_RESULTS=$(SF_BANK_FAST_DIR) FLOW_SDC=$(SF_BANK_FAST_SDC) \
+  FLOW_NETLIST=$(SF_BANK_FAST_DIR)/1_synth.v
+SF_BANK_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/sf_bank/config.tcl flow/sf_bank_fast/config.tcl \
+  $(SF_BANK_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
+
+.PHONY: synth-sf_bank_fast floorplan-sf_bank_fast place-sf_bank_fast cts-sf_bank_fast \
+  check-floorplan-sf_bank_fast early-sf_bank_fast slack-sf_bank_fast slack-final-sf_bank_fast
+
+# PARTITION SYNTHESIS
+SF_BANK_FAST_SYNTH_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) SYNTH_TOP=sf_bank SYNTH_FILES="$(SF_BANK_RTL)" \
+  SYNTH_SDC=$(SF_BANK_FAST_SDC) SYNTH_DIR=$(SF_BANK_FAST_DIR)/synth SYNTH_MACRO_LIBS="$(SF_BANK_FAST_MACRO_LIBS)" \
+  SYNTH_BLACKBOXES="" SYNTH_RESETS=mrst_n
+
+synth-sf_bank_fast: $(SF_BANK_FAST_DIR)/1_synth.v
+$(SF_BANK_FAST_DIR)/1_synth.v: $(SF_BANK_RTL) $(SF_BANK_FAST_SDC) tools/synth.tcl $(KIT_UPDATE_DIR)/manifest.txt
+	mkdir -p $(SF_BANK_FAST_DIR)/synth
+	$(SF_BANK_FAST_SYNTH_ENV) $(call synthesize,$(SF_BANK_FAST_DIR)/synth/synth.log)
+	cp $(SF_BANK_FAST_DIR)/synth/sf_bank.v $@
+	$(call record_inputs,$@,$(SF_BANK_FAST_SYNTH_ENV))
+
+# PARTITION FLOORPLAN, PLACEMENT AND CLOCK TREE
+floorplan-sf_bank_fast: $(SF_BANK_FAST_DIR)/2_floorplan.odb
+$(SF_BANK_FAST_DIR)/2_floorplan.odb: $(SF_BANK_FAST_DIR)/1_synth.v $(SF_BANK_FAST_LIB) flow/lib/floorplan.tcl \
+    $(wildcard flow/sf_bank_fast/*.tcl) flow/sf_bank/floorplan.tcl flow/sf_bank/pdn.tcl flow/sf_bank/pins.tcl
+	$(SF_BANK_FAST_ENV) $(call pnr_step,flow/lib/floorplan.tcl,$(SF_BANK_FAST_DIR)/2_floorplan.log)
+	$(call record_inputs,$@,$(SF_BANK_FAST_ENV))
+
+place-sf_bank_fast: $(SF_BANK_FAST_DIR)/3_place.odb
+$(SF_BANK_FAST_DIR)/3_place.odb: $(SF_BANK_FAST_DIR)/2_floorplan.odb $(SF_BANK_FAST_LIB) flow/lib/place.tcl \
+    flow/sf_bank_fast/place.tcl flow/sf_bank/place.tcl
+	$(SF_BANK_FAST_ENV) $(call pnr_step,flow/lib/place.tcl,$(SF_BANK_FAST_DIR)/3_place.log)
+	$(call record_inputs,$@,$(SF_BANK_FAST_ENV))
+
+cts-sf_bank_fast: $(SF_BANK_FAST_DIR)/4_cts.odb
+$(SF_BANK_FAST_DIR)/4_cts.odb: $(SF_BANK_FAST_DIR)/3_place.odb $(SF_BANK_FAST_LIB) flow/lib/cts.tcl \
+    flow/sf_bank_fast/cts.tcl flow/sf_bank/cts.tcl
+	$(SF_BANK_FAST_ENV) $(call pnr_step,flow/lib/cts.tcl,$(SF_BANK_FAST_DIR)/4_cts.log)
+	$(call record_inputs,$@,$(SF_BANK_FAST_ENV))
+
+SF_BANK_FAST_MODE_SDC_func := $(SF_BANK_FAST_SDC)
+SF_BANK_FAST_MODE_SDC_shift := constraints/sf_bank_shift.sdc
+$(eval $(call routing_stages,sf_bank_fast,SF_BANK_FAST))
+
+# PARTITION CHECKS
+slack-sf_bank_fast: $(SF_BANK_FAST_DIR)/3_place.odb
+	tclsh scripts/check_slack.tcl $(SF_BANK_FAST_DIR)/reports/3_place.summary.rpt sf_bank_fast
+
+slack-final-sf_bank_fast: timing-sf_bank_fast
+	for report in $(SF_BANK_FAST_DIR)/reports/6_final.{func,shift}.{ss,ff}.summary.rpt; do \
+	  tclsh scripts/check_slack.tcl $$report sf_bank_fast || exit 1; \
+	done
+
+check-floorplan-sf_bank_fast: $(SF_BANK_FAST_DIR)/3_place.odb
+	$(SF_BANK_FAST_ENV) FLOW_CHECK_DB=$(SF_BANK_FAST_DIR)/3_place.odb \
+	  $(call pnr_step,scripts/check_floorplan.tcl,$(SF_BANK_FAST_DIR)/check_floorplan.log) \
+	  || { tail -n 30 $(SF_BANK_FAST_DIR)/check_floorplan.log; exit 1; }
+	tail -n 12 $(SF_BANK_FAST_DIR)/check_floorplan.log
+
+early-sf_bank_fast: $(SF_BANK_FAST_DIR)/3_place.odb
+	signoff run signoff/sf_bank_fast.toml --early $(SF_BANK_FAST_DIR)/3_place.def --out build/signoff_early_bank_fast
+
+# PARTITION GDS, PICTURE AND VIEWS
+.PHONY: gds-sf_bank_fast image-routed-sf_bank_fast
+gds-sf_bank_fast: $(SF_BANK_FAST_DIR)/final.gds
+$(SF_BANK_FAST_DIR)/final.gds: $(SF_BANK_FAST_DIR)/6_final.odb flow/lib/gds.py
+	python3 flow/lib/gds.py --def $(SF_BANK_FAST_DIR)/final.def --top sf_bank \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(SF_BANK_GDS_LEFS) --gds $(SF_BANK_GDS_CELLS) \
+	  --empty 'fakeram.*' --out $@ > $(SF_BANK_FAST_DIR)/gds.log 2>&1 || { cat $(SF_BANK_FAST_DIR)/gds.log; exit 1; }
+	tail -n 1 $(SF_BANK_FAST_DIR)/gds.log
+	$(call record_inputs,$@,$(SF_BANK_GDS_LEFS) $(SF_BANK_GDS_CELLS))
+
+image-routed-sf_bank_fast: $(SF_BANK_FAST_DIR)/routed.png
+$(SF_BANK_FAST_DIR)/routed.png: $(SF_BANK_FAST_DIR)/6_final.odb flow/lib/image.tcl
+	$(SF_BANK_FAST_ENV) FLOW_IMAGE_DEF=$(SF_BANK_FAST_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/image.tcl > $(SF_BANK_FAST_DIR)/image_routed.log 2>&1
+
+SF_BANK_FAST_VIEW_STAGE ?= 6_final
+$(eval $(call view_stages,sf_bank,SF_BANK_FAST,views-sf_bank_fast))
+
+# TOP
+# Timed with the fast partition's views, and floorplanned around its
+# abstract, with every top pin where release 1.1 has it.
+KYTHIRA_SF_FAST_DIR := build/kythira_sf_fast
+KYTHIRA_SF_FAST_SDC := constraints/kythira_sf_fast.sdc
+KYTHIRA_SF_FAST_BANK_LEF := $(SF_BANK_FAST_DIR)/sf_bank.lef
+KYTHIRA_SF_FAST_BANK_LIB := $(SF_BANK_FAST_DIR)/sf_bank_slow.lib
+KYTHIRA_SF_FAST_BANK_VIEWS := $(KYTHIRA_SF_FAST_BANK_LEF) $(KYTHIRA_SF_FAST_BANK_LIB) \
+  $(SF_BANK_FAST_DIR)/sf_bank_fast.lib $(SF_BANK_FAST_DIR)/sf_bank_typical.lib
+
+KYTHIRA_SF_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KIT_UPDATE_BANNED) \
+  FLOW_LEVEL=kythira_sf_fast FLOW_RESULTS=$(KYTHIRA_SF_FAST_DIR) FLOW_SDC=$(KYTHIRA_SF_FAST_SDC) \
+  FLOW_NETLIST=$(KYTHIRA_SF_FAST_DIR)/1_synth.v FLOW_BANK_LEF=$(KYTHIRA_SF_FAST_BANK_LEF) \
+  FLOW_BANK_LIB=$(KYTHIRA_SF_FAST_BANK_LIB) FLOW_BANK_FAST_LIB=$(SF_BANK_FAST_DIR)/sf_bank_fast.lib \
+  FLOW_BANK_TYPICAL_LIB=$(SF_BANK_FAST_DIR)/sf_bank_typical.lib
+KYTHIRA_SF_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/kythira_sf/config.tcl \
+  flow/kythira_sf_fast/config.tcl $(KYTHIRA_SF_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
+
+.PHONY: synth-kythira_sf_fast floorplan-kythira_sf_fast place-kythira_sf_fast cts-kythira_sf_fast \
+  check-floorplan-kythira_sf_fast early-kythira_sf_fast slack-kythira_sf_fast slack-final-kythira_sf_fast
+
+# TOP SYNTHESIS
+KYTHIRA_SF_FAST_SYNTH_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) SYNTH_TOP=kythira_sf SYNTH_FILES="$(KYTHIRA_SF_RTL)" \
+  SYNTH_SDC=$(KYTHIRA_SF_FAST_SDC) SYNTH_DIR=$(KYTHIRA_SF_FAST_DIR)/synth \
+  SYNTH_MACRO_LIBS="$(KYTHIRA_SF_FAST_BANK_LIB)" SYNTH_BLACKBOXES=sf_bank
+
+synth-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/1_synth.v
+$(KYTHIRA_SF_FAST_DIR)/1_synth.v: $(KYTHIRA_SF_RTL) $(KYTHIRA_SF_FAST_SDC) $(KYTHIRA_SF_FAST_BANK_LIB) tools/synth.tcl \
+    $(KIT_UPDATE_DIR)/manifest.txt
+	mkdir -p $(KYTHIRA_SF_FAST_DIR)/synth
+	$(KYTHIRA_SF_FAST_SYNTH_ENV) $(call synthesize,$(KYTHIRA_SF_FAST_DIR)/synth/synth.log)
+	cp $(KYTHIRA_SF_FAST_DIR)/synth/kythira_sf.v $@
+	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_SYNTH_ENV))
+
+# TOP FLOORPLAN, PLACEMENT AND CLOCK TREE
+floorplan-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/2_floorplan.odb
+$(KYTHIRA_SF_FAST_DIR)/2_floorplan.odb: $(KYTHIRA_SF_FAST_DIR)/1_synth.v $(KYTHIRA_SF_FAST_BANK_VIEWS) \
+    $(KYTHIRA_SF_FAST_LIB) flow/kythira_sf/floorplan_stage.tcl $(wildcard flow/kythira_sf_fast/*.tcl) \
+    flow/kythira_sf/floorplan.tcl flow/kythira_sf/pdn.tcl $(wildcard flow/kythira_sf_fast/*.tsv)
+	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/kythira_sf/floorplan_stage.tcl,$(KYTHIRA_SF_FAST_DIR)/2_floorplan.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_ENV))
+
+place-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/3_place.odb
+$(KYTHIRA_SF_FAST_DIR)/3_place.odb: $(KYTHIRA_SF_FAST_DIR)/2_floorplan.odb $(KYTHIRA_SF_FAST_LIB) \
+    flow/kythira_sf/place_stage.tcl flow/kythira_sf/place.tcl flow/kythira_sf/scan.tcl
+	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/kythira_sf/place_stage.tcl,$(KYTHIRA_SF_FAST_DIR)/3_place.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_ENV))
+
+cts-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/4_cts.odb
+$(KYTHIRA_SF_FAST_DIR)/4_cts.odb: $(KYTHIRA_SF_FAST_DIR)/3_place.odb $(KYTHIRA_SF_FAST_LIB) flow/lib/cts.tcl \
+    flow/kythira_sf/cts.tcl
+	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/lib/cts.tcl,$(KYTHIRA_SF_FAST_DIR)/4_cts.log)
+	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/kythira_sf/clock_report.tcl,$(KYTHIRA_SF_FAST_DIR)/4_cts.clock_report.log)
+	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_ENV))
+
+KYTHIRA_SF_FAST_MODE_SDC_func := $(KYTHIRA_SF_FAST_SDC)
+KYTHIRA_SF_FAST_MODE_SDC_shift := $(KYTHIRA_SF_FAST_SDC)
+$(eval $(call routing_stages,kythira_sf_fast,KYTHIRA_SF_FAST))
+
+# TOP CHECKS
+slack-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/3_place.odb
+	tclsh scripts/check_slack.tcl $(KYTHIRA_SF_FAST_DIR)/reports/3_place.summary.rpt kythira_sf_fast
+
+slack-final-kythira_sf_fast: timing-kythira_sf_fast
+	for report in $(KYTHIRA_SF_FAST_DIR)/reports/6_final.{func,shift}.{ss,ff}.summary.rpt; do \
+	  tclsh scripts/check_slack.tcl $$report kythira_sf_fast || exit 1; \
+	done
+
+check-floorplan-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/3_place.odb
+	$(KYTHIRA_SF_FAST_ENV) FLOW_CHECK_DB=$(KYTHIRA_SF_FAST_DIR)/3_place.odb \
+	  $(call pnr_step,scripts/check_floorplan.tcl,$(KYTHIRA_SF_FAST_DIR)/check_floorplan.log) \
+	  || { tail -n 30 $(KYTHIRA_SF_FAST_DIR)/check_floorplan.log; exit 1; }
+	tail -n 14 $(KYTHIRA_SF_FAST_DIR)/check_floorplan.log
+
+early-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/3_place.odb
+	signoff run signoff/kythira_sf_fast.toml --early $(KYTHIRA_SF_FAST_DIR)/3_place.def --out build/signoff_early_top_fast
+
+# TOP GDS, PICTURE AND VIEWS
+KYTHIRA_SF_FAST_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KYTHIRA_SF_FAST_BANK_LEF)
+
+.PHONY: gds-kythira_sf_fast image-routed-kythira_sf_fast
+gds-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/final.gds
+$(KYTHIRA_SF_FAST_DIR)/final.gds: $(KYTHIRA_SF_FAST_DIR)/6_final.odb $(SF_BANK_FAST_DIR)/final.gds flow/lib/gds.py
+	python3 flow/lib/gds.py --def $(KYTHIRA_SF_FAST_DIR)/final.def --top kythira_sf \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KYTHIRA_SF_FAST_GDS_LEFS) --gds $(KYTHIRA_SF_GDS_CELLS) \
+	  --block sf_bank=$(SF_BANK_FAST_DIR)/final.gds --empty 'fakeram.*' --out $@ > $(KYTHIRA_SF_FAST_DIR)/gds.log 2>&1 \
+	  || { cat $(KYTHIRA_SF_FAST_DIR)/gds.log; exit 1; }
+	tail -n 2 $(KYTHIRA_SF_FAST_DIR)/gds.log
+	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_GDS_LEFS) $(KYTHIRA_SF_GDS_CELLS))
+
+image-routed-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/routed.png
+$(KYTHIRA_SF_FAST_DIR)/routed.png: $(KYTHIRA_SF_FAST_DIR)/6_final.odb flow/kythira_sf/image.tcl
+	$(KYTHIRA_SF_FAST_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_FAST_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(KYTHIRA_SF_FAST_DIR)/image_routed.log 2>&1
+
+KYTHIRA_SF_FAST_VIEW_STAGE ?= 6_final
+$(eval $(call view_stages,kythira_sf,KYTHIRA_SF_FAST,views-kythira_sf_fast))
