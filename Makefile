@@ -9,16 +9,18 @@ include flow/kythira_sf.mk
 include flow/flat.mk
 include scripts/kit_update.mk
 include flow/eco.mk
+include flow/fast.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include tools/xreset.mk
+include tools/route_log.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include model/model.mk
 
 LEVELS := sf_bank kythira_sf
 
-.PHONY: help ci bench bench-sf_bank bench-kythira_sf
+.PHONY: help ci bench bench-sf_bank bench-kythira_sf bench-sf_bank_fast bench-kythira_sf_fast
 
 help:
 	@echo "make ci            the landing checks (README, Tests)"
@@ -28,6 +30,7 @@ help:
 	@echo "make signoff       every level to GDS and its whole sign-off run (outside CI)"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make handoff-eco   the same for the ECO of each level on the updated kit"
+	@echo "make handoff-fast  the same for the 1.25 GHz grade"
 	@echo "make restamp       date unchanged results in build/ after a new checkout"
 
 # FUNCTION
@@ -42,6 +45,16 @@ bench-sf_bank:
 
 bench-kythira_sf:
 	signoff run signoff/kythira_sf.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf
+
+# The 1.25 GHz grade runs the released RTL and testbench at 0.8 ns. CI leaves
+# its coverage and mutants, which those decide, to make signoff.
+FAST_BENCH_CHECKS := lock,design,bench
+
+bench-sf_bank_fast:
+	signoff run signoff/sf_bank_fast.toml --only $(FAST_BENCH_CHECKS) --out build/signoff_bench_sf_bank_fast
+
+bench-kythira_sf_fast:
+	signoff run signoff/kythira_sf_fast.toml --only $(FAST_BENCH_CHECKS) --out build/signoff_bench_kythira_sf_fast
 
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_STAGE_setup_slack or _hold_slack
@@ -68,13 +81,13 @@ slack-final-kythira_sf: timing-kythira_sf
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
-	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest
+	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest
 
 # SIGN-OFF
-# Every level to GDS and its views, the late kit update's ECO of each level,
-# then the whole sign-off of each frozen level and each ECO, partition first
-# and one run at a time, then the project's own checks on the frozen levels
-# and on the ECO pair. Every step runs, and the target fails if any of them
+# Every level to GDS and its views, the late kit update's ECO of each level
+# and the 1.25 GHz grade, then the whole sign-off of each frozen level, each
+# ECO and each fast level, partition first and one run at a time, then the
+# project's own checks on the frozen levels, the ECO pair and the fast pair. Every step runs, and the target fails if any of them
 # failed; outside CI. The four-state reset run is on the RTL, which the ECO
 # leaves as it is, so one run serves both.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs. A release run
@@ -84,15 +97,18 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
   kit-update-check banned-sf_bank banned-kythira_sf macros-sf_bank macros-kythira_sf \
   flat-timing-eco scan-eco-sf_bank scan-eco-kythira_sf vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco \
-  model-check model-check-selftest
+  model-check model-check-selftest \
+  flat-timing-fast scan-fast-sf_bank scan-fast-kythira_sf vt-fast-sf_bank vt-fast-kythira_sf ir-sum-fast \
+  banned-fast-sf_bank banned-fast-kythira_sf abstract-fast reset-nets-fast model-check-fast
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory restamp
 	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
 	$(MAKE) eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf eco-mode-views-kythira_sf
+	$(MAKE) gds-sf_bank_fast views-sf_bank_fast gds-kythira_sf_fast views-kythira_sf_fast fast-mode-views-kythira_sf
 	status=0; \
-	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco; do \
+	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco sf_bank_fast kythira_sf_fast; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -115,9 +131,10 @@ $(1): $(7)
 	cp $(6) build/handoff/$(5)/
 endef
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco handoff-fast
 handoff: handoff-sf_bank handoff-kythira_sf
 handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
+handoff-fast: handoff-fast-sf_bank handoff-fast-kythira_sf
 
 # The constraints handed off are those of each mode, resolved on the level's
 # routed database, and the top adds a timing model of each mode.
@@ -136,6 +153,13 @@ $(eval $(call handoff_level,handoff-eco-kythira_sf,kythira_sf,$(ECO_KYTHIRA_SF_D
   $(ECO_KYTHIRA_SF_DIR)/kythira_sf.func.sdc $(ECO_KYTHIRA_SF_DIR)/kythira_sf.shift.sdc \
   $(call TOP_MODE_VIEWS,$(ECO_KYTHIRA_SF_DIR)), \
   eco-gds-kythira_sf eco-views-kythira_sf eco-resolved-sdc-kythira_sf eco-mode-views-kythira_sf))
+$(eval $(call handoff_level,handoff-fast-sf_bank,sf_bank,$(SF_BANK_FAST_DIR),6_final,sf_bank_fast, \
+  $(SF_BANK_FAST_DIR)/sf_bank.func.sdc $(SF_BANK_FAST_DIR)/sf_bank.shift.sdc, \
+  gds-sf_bank_fast views-sf_bank_fast fast-resolved-sdc-sf_bank))
+$(eval $(call handoff_level,handoff-fast-kythira_sf,kythira_sf,$(KYTHIRA_SF_FAST_DIR),6_final,kythira_sf_fast, \
+  $(KYTHIRA_SF_FAST_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_FAST_DIR)/kythira_sf.shift.sdc \
+  $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_FAST_DIR)), \
+  gds-kythira_sf_fast views-kythira_sf_fast fast-resolved-sdc-kythira_sf fast-mode-views-kythira_sf))
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
@@ -148,6 +172,26 @@ CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
   eco-kythira_sf eco-check-route-kythira_sf eco-timing-kythira_sf banned-kythira_sf \
   equiv-eco-sf_bank equiv-eco-kythira_sf
 
+# The 1.25 GHz chain runs beside the released one as a second make job. The
+# updated kit, which both read, is made first. Each chain runs its steps one
+# at a time, as make calls of their own outside this job's slots.
+CI_FAST_STEPS ?= bench-kythira_sf_fast bench-sf_bank_fast \
+  place-sf_bank_fast slack-sf_bank_fast check-floorplan-sf_bank_fast early-sf_bank_fast \
+  route-sf_bank_fast check-route-sf_bank_fast slack-final-sf_bank_fast gds-sf_bank_fast views-sf_bank_fast \
+  scan-fast-sf_bank vt-fast-sf_bank banned-fast-sf_bank \
+  place-kythira_sf_fast slack-kythira_sf_fast check-floorplan-kythira_sf_fast early-kythira_sf_fast abstract-fast-placed \
+  route-kythira_sf_fast check-route-kythira_sf_fast reset-nets-fast slack-final-kythira_sf_fast gds-kythira_sf_fast \
+  scan-fast-kythira_sf vt-fast-kythira_sf banned-fast-kythira_sf \
+  equiv-sf_bank_fast equiv-kythira_sf_fast
+
+.PHONY: ci-released ci-fast
 ci:
 	$(MAKE) --no-print-directory restamp
-	CI_STEPS="$(CI_STEPS)" scripts/ci.sh
+	$(MAKE) --no-print-directory kit-update
+	$(MAKE) --no-print-directory -j2 ci-released ci-fast
+
+ci-released:
+	MAKEFLAGS= CI_NAME=released CI_STEPS="$(CI_STEPS)" scripts/ci.sh
+
+ci-fast:
+	MAKEFLAGS= CI_NAME=fast CI_STEPS="$(CI_FAST_STEPS)" scripts/ci.sh
