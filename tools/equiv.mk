@@ -67,3 +67,14 @@ equiv-eco-sf_bank: $(ECO_SF_BANK_DIR)/7_eco.odb $(SF_BANK_RTL) tools/equiv/netli
 equiv-eco-kythira_sf: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
 	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/eco_kythira_sf,$(ECO_KYTHIRA_SF_DIR)/7_eco.odb,$(KYTHIRA_SF_RTL), \
 	  $(EQUIV_CELL_LIBS),--blackbox sf_bank,,0)
+
+# 1.25 GHZ GRADE
+# Each fast level, built fresh from the frozen RTL, against that RTL.
+.PHONY: equiv-sf_bank_fast equiv-kythira_sf_fast
+equiv-sf_bank_fast: $(SF_BANK_FAST_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/netlist.tcl tools/equiv/sf_bank.job
+	$(call equiv_prove,sf_bank,$(EQUIV_DIR)/fast_sf_bank,$(SF_BANK_FAST_DIR)/6_final.odb,$(SF_BANK_RTL), \
+	  $(EQUIV_CELL_LIBS) $(SF_BANK_MACRO_LIBS),,,0)
+
+equiv-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
+	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/fast_kythira_sf,$(KYTHIRA_SF_FAST_DIR)/6_final.odb,$(KYTHIRA_SF_RTL), \
+	  $(EQUIV_CELL_LIBS),--blackbox sf_bank,,0)
