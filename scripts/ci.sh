@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+chain=${CI_NAME:-ci}
 passed=0
 failed=0
 failures=()
@@ -14,11 +15,11 @@ step() {
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "$chain: PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "$chain: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 30 "$log" | sed 's/^/    /'
   fi
 }
@@ -27,6 +28,6 @@ for target in $CI_STEPS; do
   step "$target" make "$target"
 done
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$chain: failed steps: ${failures[*]:-none}"
+echo "$chain: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
