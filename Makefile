@@ -10,6 +10,7 @@ include flow/flat.mk
 include scripts/kit_update.mk
 include flow/eco.mk
 include flow/fast.mk
+include flow/abstract.mk
 include flow/handoff.mk
 include tools/equiv.mk
 include tools/xreset.mk
@@ -81,7 +82,8 @@ slack-final-kythira_sf: timing-kythira_sf
 selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
-	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest
+	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest \
+  abstract-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level

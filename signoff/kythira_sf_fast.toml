@@ -15,7 +15,7 @@ sdc = ["constraints/kythira_sf_fast.sdc"]
 bank = "build/sf_bank_fast"
 bank_report = "build/signoff/sf_bank_fast/report.json"
 results = "build/kythira_sf_fast"
-released = "build/kythira_sf"
+released = "build/eco/kythira_sf"
 updated = "build/kit_update/asap7"
 
 [files]
@@ -66,7 +66,9 @@ rcx = "$updated/rcx_patterns.rules"
 # RELEASED ABSTRACT
 # The chip takes either grade in one floorplan, so every pin keeps its shape,
 # layer and place, and the edges their order, from release 1.1's routed top.
+# That is the ECO's layout, which holds only cells of the updated kit; the
+# frozen top before it holds cells that the update removed.
 [frozen]
-start = "$released/6_final.def"
+start = "$released/final.def"
 keep = ["pins", "pin_order"]
 reason = "drop-in for the 1.15 GHz part: the chip's floorplan holds either grade"
