@@ -146,3 +146,44 @@ Its findings are below, with what the work showed.
      - high
      - The change is a step of its own, read only by the top's ECO, with a hook read only by the ECO stage. No file that a frozen stage reads changed.
      - the release run rebuilds both frozen databases, and their DEF files equal those of release 1.0 byte for byte
+
+Review of the speed grade
+-------------------------
+
+The 1.25 GHz speed grade (the plan, section Speed grade at 1.25 GHz) was reviewed against the requirements, the plan and the fast levels' limits before its layout work began.
+Rows 24 to 28 come from the review of the speed grade, and each stays open until its cover has run on the fast levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 24
+     - Release 1.1 reads +10.4 ps in flat timing at 0.8695 ns, 24 ps below the top's +34.4 ps, so flat timing starts about 59 ps short at 0.8 ns, not 35 to 44 ps. The frozen flows repair to 0 ps, while sign-off read spine paths up to 27 ps worse than the repair (the first ECO top: +6.0 ps in the repair, -8.65 ps at sign-off). The released flat-timing constraints fix the period at 869.5 ps, so a flat run of the fast pair set up like the ECO pair's would time the old period.
+     - high
+     - The target is flat slack of at least zero at 0.8 ns. The routed repair of the fast levels aims above zero, at 20 ps in the partition and 40 ps at the top. Flat timing of the fast pair reads its own constraints at 0.8 ns.
+     - ``make flat-timing-fast`` (func SS setup, func FF hold, shift FF hold) with ``constraints/kythira_sf_fast.sdc``; sign-off of ``sf_bank_fast`` and ``kythira_sf_fast`` (``signoff/sf_bank_fast.toml``, ``signoff/kythira_sf_fast.toml``)
+   * - 25
+     - The top's pins are placed by region at the floorplan stage and follow the partition pins that they connect to. If the fast partition moves ``scan_in[0]``, the top's ``scan_in[0]`` moves with it, and the chip's floorplan no longer takes either part. The fast limits hold only the die area.
+     - high
+     - Every top pin is placed at its release 1.1 position, layer and size and held FIRM. The fast top's outline and every pin are compared with release 1.1's abstract in CI and on the hand-off LEF.
+     - ``make abstract-fast``, whose self-test ``make abstract-selftest`` must fail on a moved pin; sign-off's ``[frozen]`` table in ``signoff/kythira_sf_fast.toml``, which keeps ``pins`` and ``pin_order`` against release 1.1's routed top
+   * - 26
+     - In release 1.1's trial, rows in the channel at y = 70.47 um left sign-off's placement check with no verdict (``check_placement gave no verdict``), besides the frozen-outline failure that a new floorplan removes. The flow's row rules (a 1.08 um halo, no piece under 14 um) and the floorplan check's 1.0 um keep-out would also drop or reject the piece, and inside the halos the 2.70 um channel keeps only 9 sites, one BUFx4 and one tap.
+     - medium
+     - The fast top's floorplan with the piece is built first and taken through sign-off's early, placement and grid checks before other layout work. If the placement check again gives no verdict, the grade keeps release 1.1's routing of the resets apart from ``fclk`` and the request for a strong chip driver.
+     - ``signoff run --early`` on the fast top's floorplan; ``signoff run --only placement,grid`` on the placed fast top; CI's floorplan check; the router's route log of the fast top, with no set or reset net flagged
+   * - 27
+     - Release 1.1's CI took 1,314 s alone on a clean clone, and the fast pair's bench and early checks add about 780 s before their flows start, which takes CI past its 30-minute aim.
+     - medium
+     - CI runs the fast chain as a second make job beside the released one. The fast levels' mutants and coverage, whose RTL and testbench are the released ones, are left to ``make signoff``, and the README says so.
+     - ``.ci/run`` alone on a clean clone, timed, with the fast chain in its second make job
+   * - 28
+     - The locked testbench defaults its mclk period to 0.8695 ns and reads ``+period_ns``. Sign-off passes it the period of the first clock in the design file, so a fast design file left at 0.8695 ns would run the workload 8.7% slow, and sign-off's power and IR checks would use that activity. The project's own bench runs (scan shift, four-state reset) get no period from sign-off.
+     - medium
+     - The fast design files give ``mclk`` as 0.8 ns, and the project's own runs of the fast levels pass ``+period_ns=0.8``.
+     - ``mclk 0.8000 ns`` in sign-off's bench logs of both fast levels; sign-off's power and IR checks at both fast levels. The scan and four-state reset benches have clocks of their own and read no period (the plan, section Testbench of the speed grade).

@@ -867,6 +867,166 @@ The floorplan leaves room for that:
 * The spine's long wires use 60% of the usable M4 and M6 tracks, which leaves room for the detours of an ECO.
   The higher wire capacitance of the update costs timing, not tracks.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The chip's faster part runs the mesh clock at 1.25 GHz, with ``mclk`` at 0.8 ns instead of 0.8695 ns.
+We build it as two more levels, ``sf_bank_fast`` (placed eight times) and ``kythira_sf_fast``, from the frozen RTL on the updated kit from synthesis on, so the grade has no ECO.
+Release 1.1 stays as it is, and its four configurations must keep rebuilding and passing.
+
+These stay as released:
+
+* The RTL, the 8-cycle latency, one lookup and one notice a clock, 12 ways and 112 macros.
+* ``fclk`` at 400 MHz, scan shift at 100 MHz, the mesh clock's 26 ps setup and 8 ps hold uncertainty, and the top's port budgets in ns.
+* The top's outline, 625.0 x 342.4 um, and every top pin at the position, layer and size of release 1.1's abstract, held FIRM, so that the chip's floorplan takes either part.
+* The places of the eight partitions and their 152.82 um square outline. Inside it the macros, rows and pins are free, because the top's pins no longer follow the partition pins.
+* Routing to M6 in a partition and to M7 at the top, the grid on M8 and M9, 63% starting utilization in the partition and 2.70 um channels.
+* The updated kit as ``make kit-update`` writes it, with no banned cell and the raised wire capacitance in synthesis, placement and extraction.
+
+What changes is the period, 69.5 ps shorter, and what follows from it below: the budgets, the Vt mix, the repair's aim, the split of the IR drop and a repeater on each reset input.
+
+Budgets at 0.8 ns
+~~~~~~~~~~~~~~~~~
+
+The SRAM model is typical only and takes the 10% late derate at the slow corner, so a tag macro's 218 ps clock-to-output becomes 240 ps, and we count its 50 ps setup as 55 ps.
+These fixed delays do not shrink with the period, so the paths out of and into the macros lose the most in proportion.
+Flop clock-to-output and setup come off every row as well.
+
+.. list-table:: Setup budgets in ps, slow corner
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - 0.8695 ns
+     - 0.8 ns
+   * - any mesh path
+     - period less 26 ps uncertainty
+     - 843.5
+     - 774.0
+   * - B1, macro read data through parity, tag compare and the write-buffer forward to the per-way result registers
+     - any mesh path less 240 ps
+     - 603.5
+     - 534.0
+   * - B0, a bank flop through the issue select to the macros' address, controls and write data
+     - any mesh path less 55 ps
+     - 788.5
+     - 719.0
+   * - B0, an arriving lookup from the partition pin to the macros' address
+     - 60% of the period less 26 and 55 ps
+     - 440.7
+     - 399.0
+
+The victim choice is in B2, from the registered per-way results, so it does not share a cycle with the macros.
+
+The same-set forward at d = 1 is a loop that no register can break.
+The set image that B2 registers for one operation feeds B2 of the next operation of the set in the following cycle, back across the B2 register.
+It has one cycle, 774 ps less the image register's clock-to-output and setup, for the forward select, the hit or victim choice over 12 ways and the new set image and victim pointer.
+Its tag match is made in B1 from the two requests, so only the select lies on the loop.
+
+At the top, M1 takes the west half's stream register into the east flit register in one cycle, across the full width of the spine.
+In the frozen top the worst such path ran 385 um and read +11.0 ps at sign-off, which would be about -58.5 ps at 0.8 ns (``runs/extraction_correlation.rst``).
+The two-entry queue at M1 that the Top pipeline section keeps in reserve is an RTL change, so the grade must close this path in the layout.
+
+The partition's port budgets are set in percent of the period (``constraints/sf_bank_fast.sdc``), so both sides of a partition pin lose in proportion.
+The top's budgets are in ns, so the whole 69.5 ps comes off the inside.
+The 26 ps setup uncertainty comes off every inside share below (75 ps on ``fclk``).
+
+.. list-table:: Port budgets in ps, outside and inside the level
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - 0.8695 ns, outside and inside
+     - 0.8 ns, outside and inside
+   * - partition inputs from the top (requests, notices, credits, register-block controls, ``mrst_n``)
+     - 40%
+     - 347.8, 521.7
+     - 320.0, 480.0
+   * - partition outputs
+     - 55%
+     - 478.2, 391.3
+     - 440.0, 360.0
+   * - partition scan ports
+     - 25%
+     - 217.4, 652.1
+     - 200.0, 600.0
+   * - top ``req_*``, ``evn_*`` (west)
+     - 350 ps
+     - 350, 519.5
+     - 350, 450.0
+   * - top ``rsp_*`` (east)
+     - 390 ps
+     - 390, 479.5
+     - 390, 410.0
+
+The top's share before a partition input, for its I1 flop, up to 180 um of spine wire and the fan-out to four partitions, falls from 347.8 to 320.0 ps.
+The mesh link ports of the top are registered at their flops, so their inside shares hold only the pin's wire, buffer and flop.
+The AHB-Lite ports keep 1.25 ns of the 2.5 ns ``fclk`` period on each side, as before.
+
+Starting point and closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's ECO pair on the updated kit, in the release 1.1 run of commit 370168d (``runs/signoff_full.rst``), gives the starting point.
+If the worst paths keep their delays, each loses the whole 69.5 ps:
+
+.. list-table:: Setup slack in ps, func at SS
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 at 0.8695 ns
+     - Estimate at 0.8 ns, before any change
+   * - partition
+     - +25.7
+     - about -44
+   * - top
+     - +34.4
+     - about -35
+   * - flat
+     - +10.4
+     - about -59
+
+A path from a partition input loses only its inside share, 41.7 ps.
+Flat timing starts furthest behind, and its target is a slack of at least zero at 0.8 ns, besides sign-off's slack at each fast level.
+We close the gap mainly with the Vt mix:
+
+* SLVT may go up to the 35% cap, on the critical cones only. Release 1.1 used 5 to 7%.
+* The banned SLVT cells (the minimum-drive inverters and the four-input AOI and OAI) stay out, as the updated kit makes them unusable.
+* LVT is unrestricted.
+
+The routed repair of both fast levels aims above zero: at 20 ps in the partition, whose paths out end in the top's merge within the cycle, and at 40 ps at the top, as the released ECO does.
+The frozen flows repair to 0 ps, and sign-off's extraction read spine paths up to 27 ps worse than the repair's own, because it puts a straight run's coupling at its far end (``runs/extraction_correlation.rst``).
+
+Flat timing of the fast pair (``make flat-timing-fast``) reads its own constraints at 0.8 ns (``constraints/kythira_sf_fast.sdc``), never the released ones, which fix the period at 869.5 ps.
+
+IR drop
+~~~~~~~
+
+The library power of the logic and of the macros rises with the clock, while the macros' analysis figures (2.0 mW per ``fakeram_256x64`` and 1.0 mW per ``fakeram7_256x32``) stay.
+Scaled from release 1.1's 0.56% and 1.97% (VDD, updated kit), the drops are estimated at about 0.59% at a partition and 2.09% at the top, which comes close to its 2% share.
+The 3% a rail is therefore split 0.8% to a partition and 2.2% to the top, as the fast limits give it.
+
+Reset inputs
+~~~~~~~~~~~~
+
+The router's estimate of a glitch on ``mrst_n`` and ``frst_n`` follows the unbuffered run from the south pins, and only a repeater partway up cleared it (``runs/crosstalk.rst``).
+Release 1.1 could not hold one, because rows outside the spine move the frozen core.
+The fast top's floorplan is new, so sign-off's core, which is the extent of the rows, includes the repeaters' rows from the start.
+
+* A row piece stands halfway up the channel between ``u_bank1`` and ``u_bank2``. Between the partitions' 1.08 um halos the 2.70 um channel keeps 9 sites, room for one BUFx4 and one tap, so each reset gets a row of 9 sites.
+* ``mrst_n`` and ``frst_n`` each get one BUFx4 repeater. The taps are placed explicitly, the rails are joined to the grid, and the flow keeps the piece although it removes row pieces under 14 um elsewhere.
+
+The floorplan with the piece goes through sign-off's early check, and the placed top through its placement and grid checks, before other layout work on the top, since channel rows in release 1.1's trial left the placement check without a verdict.
+If that repeats, the grade keeps release 1.1's routing of the resets apart from ``fclk`` and the request for a strong chip driver in the integration notes (section Resets).
+The measured positions of the rows, cells and supply connections will be in the run record of the grade (``runs/fast.rst``).
+
+Testbench
+~~~~~~~~~
+
+The testbench is unchanged and locked with the release, and its mclk period defaults to 0.8695 ns.
+The fast design files give ``mclk`` as 0.8 ns, so sign-off passes the testbench that period, and its bench logs of the fast levels read ``mclk 0.8000 ns``.
+The project's own scan shift runs of the fast levels pass ``+period_ns=0.8`` as well, but the scan bench shifts at 100 MHz and does not read it.
+The four-state reset bench runs the RTL with clocks of its own and reads no period either, so its one run serves both grades, as it serves the ECO.
+
 Measured sizes
 --------------
 
