@@ -8,9 +8,14 @@ set stage 6_final
 if {[info exists ::env(FLOW_TIMING_STAGE)]} {
   set stage $::env(FLOW_TIMING_STAGE)
 }
+# The parasitics come before the constraints, whose port budgets count from
+# the mean clock arrival at the registers, as sign-off reads them.
 set ::clock_tree_built 1
-load_stage $stage $timing_corner
+read_platform $timing_corner $macros
+read_db $results/$stage.odb
 read_spef $results/$stage.rcx.spef
+read_constraints
+set_layer_limits
 
 set name $stage.$mode.[string tolower $timing_corner]
 set dir $results/reports
