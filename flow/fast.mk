@@ -131,13 +131,14 @@ $(KYTHIRA_SF_FAST_DIR)/2_floorplan.odb: $(KYTHIRA_SF_FAST_DIR)/1_synth.v $(KYTHI
 
 place-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/3_place.odb
 $(KYTHIRA_SF_FAST_DIR)/3_place.odb: $(KYTHIRA_SF_FAST_DIR)/2_floorplan.odb $(KYTHIRA_SF_FAST_LIB) \
-    flow/kythira_sf/place_stage.tcl flow/kythira_sf/place.tcl flow/kythira_sf/scan.tcl
+    flow/kythira_sf/place_stage.tcl flow/kythira_sf/place.tcl flow/kythira_sf/scan.tcl \
+    flow/kythira_sf_fast/place.tcl flow/kythira_sf_fast/scan.tcl
 	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/kythira_sf/place_stage.tcl,$(KYTHIRA_SF_FAST_DIR)/3_place.log)
 	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_ENV))
 
 cts-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/4_cts.odb
 $(KYTHIRA_SF_FAST_DIR)/4_cts.odb: $(KYTHIRA_SF_FAST_DIR)/3_place.odb $(KYTHIRA_SF_FAST_LIB) flow/lib/cts.tcl \
-    flow/kythira_sf/cts.tcl
+    flow/kythira_sf/cts.tcl flow/kythira_sf_fast/cts.tcl
 	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/lib/cts.tcl,$(KYTHIRA_SF_FAST_DIR)/4_cts.log)
 	$(KYTHIRA_SF_FAST_ENV) $(call pnr_step,flow/kythira_sf/clock_report.tcl,$(KYTHIRA_SF_FAST_DIR)/4_cts.clock_report.log)
 	$(call record_inputs,$@,$(KYTHIRA_SF_FAST_ENV))
