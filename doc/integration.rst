@@ -250,6 +250,32 @@ Its shift mode times hold with every input changing right at the clock's mean ar
 The hand-off SDC files (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``) were read on each level's routed database and written back by the timer, so every budget is a number and they need no other file.
 Their budgets keep ``-reference_pin`` on the block's own register clock pins, so they serve with the block's netlist, not with the Liberty model.
 
+The 1.25 GHz part
+-----------------
+
+The chip's faster part takes ``kythira_sf_fast``, built fresh from the same RTL on the updated kit with ``mclk`` at 0.8 ns (plan, section Speed grade at 1.25 GHz).
+``make handoff-fast`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF, resolved SDC of each mode and the timing models of each mode under ``build/handoff/kythira_sf_fast``.
+
+Its abstract is that of release 1.1: the same die, and every pin on the same layer with the same rectangle, placed from release 1.1's abstract and held FIRM.
+``make abstract-fast`` compares the fast hand-off LEF with release 1.1's, and sign-off's frozen check holds the pins and their order against release 1.1's routed top.
+The partitions keep their places, and the supply pins on M9 are unchanged.
+For the faster part the chip therefore changes only the clock and the timing models:
+
+* ``mclk`` at 0.8 ns (1.25 GHz), with the same 26 ps setup and 8 ps hold uncertainty. ``fclk``, scan shift, the port budgets in ns and the drivers and loads stay as above.
+* The fast part's views and models in place of the released ones.
+
+======================  ======  ===================  ===================
+View                    Corner  mclk minimum period  fclk minimum period
+======================  ======  ===================  ===================
+``kythira_sf_slow``     SS      756.9 ps             761.2 ps
+``kythira_sf_typical``  TT      546.2 ps             528.1 ps
+``kythira_sf_fast``     FF      467.5 ps             403.3 ps
+======================  ======  ===================  ===================
+
+The reset inputs of the fast part each meet a BUFx4 repeater halfway up the channel between ``u_bank1`` and ``u_bank2``, on two short rows with their own taps, so the router no longer flags them (run record The 1.25 GHz grade, section Reset repeaters).
+The rows lie inside the outline and 1.08 um from the partitions, so the part still needs no halo from the chip.
+The request for a driver beside the pins stays for the released part; the fast part needs no more than the BUFx4 that its constraints assume.
+
 Known limits
 ------------
 

@@ -327,7 +327,35 @@ The frozen partition rebuilds to the same DEF, so the layouts are the same.
 So 7 ps of the difference is the order in which the flow reads its files, and it makes the flow's partition figures pessimistic.
 The 3.8 ps on the OA331 cell, and the 2.7 ps left at the worst path, were not explained.
 The top's timing reads its files in the same order, but its figures agree with sign-off within 0.2 ps, and we did not check whether both choose the same register there.
-The timing script is left as it is for this release, since the frozen levels' reports come from it.
+The timing script was left as it was for release 1.1, since the frozen levels' reports come from it.
+With the 1.25 GHz grade it reads the parasitics before the constraints (commit 065e3a6 onward; ``flow/lib/timing.tcl``), which changes only reports, no database.
+On release 1.1's layouts, rebuilt from unchanged inputs, the func SS setup slack of its reports moved as follows (the other modes and corners were not compared):
+
+.. list-table:: Flow timing of release 1.1's layouts, func SS setup in ps
+   :header-rows: 1
+
+   * - Layout
+     - Constraints first
+     - Parasitics first
+     - Sign-off, release 1.1 run
+   * - partition, frozen
+     - +39.0
+     - +46.0
+     - +48.7
+   * - top, frozen
+     - +11.0
+     - +11.0
+     - +11.1
+   * - partition, ECO
+     - +25.5
+     - +25.5
+     - +25.7
+   * - top, ECO
+     - +34.1
+     - +34.1
+     - +34.4
+
+The 2.7 ps left at the frozen partition is the part that stays unexplained.
 
 Margin at the top
 -----------------
