@@ -36,6 +36,24 @@ kythira_sf_eco,setup_slack_ns,0.03441
 kythira_sf_eco,synth_cells,12313
 kythira_sf_eco,timed_endpoints,24346
 kythira_sf_eco,wire_length_um,479300
+kythira_sf_fast,bench_dead_victims,136
+kythira_sf_fast,bench_latency_cycles,8
+kythira_sf_fast,bench_live_victims,0
+kythira_sf_fast,bench_lookups_per_cycle,1
+kythira_sf_fast,bench_notices_per_cycle,1
+kythira_sf_fast,cell_area_um2,3812.33
+kythira_sf_fast,core_area_um2,67033
+kythira_sf_fast,die_area_um2,213974
+kythira_sf_fast,excepted_endpoints,503
+kythira_sf_fast,exceptions,7
+kythira_sf_fast,hold_slack_ns,0.014494
+kythira_sf_fast,max_delays_ns,13.3
+kythira_sf_fast,period_ns,0.8
+kythira_sf_fast,power_mw,680.288
+kythira_sf_fast,setup_slack_ns,0.040164
+kythira_sf_fast,synth_cells,12068
+kythira_sf_fast,timed_endpoints,24346
+kythira_sf_fast,wire_length_um,479396
 sf_bank,bench_dead_victims,124
 sf_bank,bench_latency_cycles,8
 sf_bank,bench_live_victims,0
@@ -71,3 +89,20 @@ sf_bank_eco,setup_slack_ns,0.025701
 sf_bank_eco,synth_cells,30889
 sf_bank_eco,timed_endpoints,34034
 sf_bank_eco,wire_length_um,358811
+sf_bank_fast,bench_dead_victims,136
+sf_bank_fast,bench_latency_cycles,8
+sf_bank_fast,bench_live_victims,0
+sf_bank_fast,bench_lookups_per_cycle,1
+sf_bank_fast,bench_notices_per_cycle,1
+sf_bank_fast,cell_area_um2,6341.34
+sf_bank_fast,core_area_um2,23354
+sf_bank_fast,die_area_um2,23354
+sf_bank_fast,excepted_endpoints,0
+sf_bank_fast,exceptions,2
+sf_bank_fast,hold_slack_ns,0.013255
+sf_bank_fast,period_ns,0.8
+sf_bank_fast,power_mw,84.2244
+sf_bank_fast,setup_slack_ns,0.027121
+sf_bank_fast,synth_cells,31057
+sf_bank_fast,timed_endpoints,34034
+sf_bank_fast,wire_length_um,351120
