@@ -993,6 +993,8 @@ We close the gap mainly with the Vt mix:
 * The banned SLVT cells (the minimum-drive inverters and the four-input AOI and OAI) stay out, as the updated kit makes them unusable.
 * LVT is unrestricted.
 
+In the event the SLVT cap was not needed: synthesis against the 0.8 ns constraints and the stage repairs closed every class at the first run, with SLVT at 5.9% of the partition's cells and 9.6% of the top's (``runs/fast.rst``).
+
 The routed repair of both fast levels aims above zero: at 20 ps in the partition, whose paths out end in the top's merge within the cycle, and at 40 ps at the top, as the released ECO does.
 The frozen flows repair to 0 ps, and sign-off's extraction read spine paths up to 27 ps worse than the repair's own, because it puts a straight run's coupling at its far end (``runs/extraction_correlation.rst``).
 

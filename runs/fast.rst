@@ -3,13 +3,13 @@ The 1.25 GHz grade
 
 The grade was built fresh from the frozen RTL on the updated kit, with ``mclk`` at 0.8 ns, as ``sf_bank_fast`` and ``kythira_sf_fast`` (``flow/fast.mk``, ``doc/plan.rst``, section Speed grade at 1.25 GHz).
 Release 1.1's figures at 0.8695 ns had put the partition about 44 ps, the top about 35 ps and flat timing about 59 ps short at the new period, if the worst paths kept their delays.
-They did not: synthesis against the 0.8 ns constraints and the stage repairs closed every class at the first run, with the SLVT share at 5.9% in the partition and 15.0% at the top.
+They did not: synthesis against the 0.8 ns constraints and the stage repairs closed every class at the first run, with the SLVT share at 5.9% in the partition and 15.0% at the top (9.6% in the top that was signed off).
 
 First run
 ---------
 
 The first run used the released stage scripts unchanged, with the fast constraints, the updated kit and the banned cells as ``dont_use`` (working tree after commit ca2e197).
-Its flow timing on sign-off's kind of parasitics, func mode:
+Its flow timing on sign-off's kind of parasitics, func mode, read with the constraints before the parasitics, as the timing script did then:
 
 .. list-table:: First run, flow timing in ps
    :header-rows: 1
@@ -40,7 +40,8 @@ The top's route log still flagged ``mrst_n`` at 0.70 of the supply, since that r
 Worst paths by class
 --------------------
 
-The classes that the plan names were read on the placed and routed layouts of the runs below, func mode at SS, each with the worst path that starts or ends in the class (a session per stage on the flow's database; placed figures with ideal clocks, routed ones on sign-off's kind of parasitics).
+The classes that the plan names were read on the placed and routed layouts that were signed off (partition of commit 2b8050a, top of commit 3968096), func mode at SS, each with the worst path that starts or ends in the class.
+A scratch session of the router's timer read each stage's database, the placed one with ideal clocks and placement estimates, the routed one with its tree and sign-off's kind of parasitics; the script was not kept.
 
 .. list-table:: Worst setup slack by class in ps
    :header-rows: 1
@@ -144,3 +145,29 @@ Sign-off's checks came first, on the floorplan and the placed top (in a folder o
 
 Coupling figures come from the flow's SPEF written by the sign-off extractor's rules (``6_final.rcx.spef``, ``7_eco.rcx.spef``).
 The close-up ``runs/kythira_sf_fast_reset_repeaters.png`` shows the two rows, their taps and repeaters, the rails and the M5 straps.
+
+Sign-off
+--------
+
+Both fast levels then went through whole sign-off runs with ``--record`` (partition 16 minutes, top 27 minutes), which wrote their rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sf_bank_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack setup/func/SS   0.027121 ns (at least 0), lk_line[17] to u_write_buffer.hit[3]$_SDFF_PP0_/D
+   ir drop/VSS           0.47429 % (at most 0.8), 3.32 mV at clkbuf_leaf_0_mclk (57.078, 73.98)
+   SIGNOFF PASS kythira_sf_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+   slack setup/func/SS   0.040164 ns (at least 0), evn_flit[41] to u_ingress.evn_flit_q[41]$_DFF_P_/D
+   slack hold/func/FF    0.014494 ns (at least 0), u_steer.east_notice[23]$_SDFF_PP0_/QN to u_steer.east_notice[7]$_SDFF_PP0_/SI
+   ir drop/VDD           2.0853 % (at most 2.2), 14.6 mV at u_bank4 (79.833, 225.271)
+   frozen                2 of 2 items passed (pins, pin_order against release 1.1's routed top)
+   power period/mclk     the workload test=workload runs mclk at 0.8 ns, and the mode func signs it off at 0.8 ns
+
+Sign-off's frozen check could not read release 1.1's frozen top, which holds 88 cells that the update removed (``INVx1_ASAP7_75t_SL`` among them), so the fast configuration compares the pins with the ECO top, release 1.1's shipped layout, whose pins are the same.
+Our own checks on the pair passed: flat timing (+35.5 ps setup at SS, +12.1 ps hold at FF), scan shift through all 12 and 104 chains, SLVT (5.9% and 9.6%), banned cells, IR of both levels together (2.54% on VDD), the abstract against release 1.1's (596 pins, 651 shapes), the route log, and the top's timing model against flat timing (worst 9.3 ps of 10, the scan inputs' setup).
+
+Three of the top's 30 mutants survived (27 caught, 90%, against at least 85%):
+the clock gate's ``scan_mode`` pin in bank 7, as in release 1.1, a predictor macro's address bit 6 stuck at 0 in bank 1, and a way's forwarded activity count (``ahead_at_least[1]``) stuck at 1 in bank 5.
+The ECO top's last whole run at 0.8695 ns caught the last two, with the workload and the same-set runs, and the same testbench at 0.8 ns did not.
+Why the shorter period hides them was not investigated.
+The testbench is locked with the release, so no test was added, and the two survivors are listed for its next revision.
