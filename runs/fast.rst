@@ -164,7 +164,7 @@ Both fast levels then went through whole sign-off runs with ``--record`` (partit
    power period/mclk     the workload test=workload runs mclk at 0.8 ns, and the mode func signs it off at 0.8 ns
 
 Sign-off's frozen check could not read release 1.1's frozen top, which holds 88 cells that the update removed (``INVx1_ASAP7_75t_SL`` among them), so the fast configuration compares the pins with the ECO top, release 1.1's shipped layout, whose pins are the same.
-Our own checks on the pair passed: flat timing (+35.5 ps setup at SS, +12.1 ps hold at FF), scan shift through all 12 and 104 chains, SLVT (5.9% and 9.6%), banned cells, IR of both levels together (2.54% on VDD), the abstract against release 1.1's (596 pins, 651 shapes), the route log, and the top's timing model against flat timing (worst 9.3 ps of 10, the scan inputs' setup).
+Our own checks on the pair passed: flat timing (+35.5 ps setup at SS, +13.8 ps hold at FF), scan shift through all 12 and 104 chains, SLVT (5.9% and 9.6%), banned cells, IR of both levels together (2.54% on VDD), the abstract against release 1.1's (596 pins, 651 shapes), the route log, and the top's timing model against flat timing (worst 9.3 ps of 10, the scan inputs' setup).
 
 Three of the top's 30 mutants survived (27 caught, 90%, against at least 85%):
 the clock gate's ``scan_mode`` pin in bank 7, as in release 1.1, a predictor macro's address bit 6 stuck at 0 in bank 1, and a way's forwarded activity count (``ahead_at_least[1]``) stuck at 1 in bank 5.

@@ -256,6 +256,66 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass on 441 of 2,205 windows
      - 625.0 x 342.4 um
      - 370168d
+   * - fast partition, first run at 0.8 ns
+     - sf_bank_fast
+     - routed, flow timing
+     - +26.5
+     - 0
+     - +13.3
+     - 0 (22)
+     - 0 router violations
+     - 152.82 x 152.82 um, 66.7%
+     - after ca2e197, working tree
+   * - fast top, first run at 0.8 ns, released floorplan
+     - kythira_sf_fast
+     - routed, flow timing; flat +17.5 / +12.1
+     - +25.8
+     - 0
+     - +11.9
+     - not recorded
+     - 0 router violations
+     - 625.0 x 342.4 um
+     - after ca2e197, working tree
+   * - fast partition, repair aimed at 20 ps, record for release 2.0
+     - sf_bank_fast
+     - GDS, whole sign-off run (PASS), ``--record``
+     - +27.1
+     - 0
+     - +13.3
+     - 0 (22)
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.7%
+     - 2b8050a
+   * - fast top, reset repeaters, repair aimed at 40 ps, record for release 2.0
+     - kythira_sf_fast
+     - GDS, whole sign-off run (PASS), ``--record``; flat +35.5 / +13.8
+     - +40.2
+     - 0
+     - +14.5
+     - 0 (1)
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 3968096
+   * - release 2.0 run, fast partition
+     - sf_bank_fast
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +27.1
+     - 0
+     - +13.3
+     - not judged
+     - 0 router violations, DRC pass on 52 of 256 windows
+     - 152.82 x 152.82 um, 66.7%
+     - 7beb2e1
+   * - release 2.0 run, fast top
+     - kythira_sf_fast
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS); flat +35.5 / +13.8
+     - +40.2
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations, DRC pass on 441 of 2,205 windows
+     - 625.0 x 342.4 um
+     - 7beb2e1
 
 Records
 -------
@@ -270,4 +330,5 @@ Records
 * `closing.rst`: the six findings settled before the closing run, with their runs.
 * `extraction_correlation.rst`: why sign-off read the top's merge path slower than the flow, and the flow's timing on sign-off's parasitics.
 * `crosstalk.rst`: the reset inputs' crosstalk warning, the tests of what the router's estimate follows, the change of release 1.1 and the partition pins' slack.
+* `fast.rst`: the 1.25 GHz grade, its worst paths by class, the repair aim and the reset repeaters' rows.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

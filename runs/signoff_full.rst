@@ -345,3 +345,82 @@ DRC ran on drawn shares of the windows, as before.
 The router's warning on the reset inputs stands in both top layouts (``mrst_n`` 0.68 in the ECO, ``frst_n`` 0.69 in the frozen top), as ``crosstalk.rst`` records.
 
 After the release run, ``.ci/run`` alone on a fresh clone of 370168d, with an empty home folder and ``CI=true``, passed 39 of 39 steps in 1,314 s (22 minutes), the ECO of both levels and its equivalence proofs included.
+
+Release 2.0 run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit 7beb2e1, with an empty home folder, in 132 minutes, and ended with exit 0.
+It rebuilt both released levels to GDS, took the updated kit and the ECO of both levels, built the 1.25 GHz grade, ran the six whole sign-off runs one at a time, and then the project's own checks on the frozen levels, the ECO pair and the fast pair.
+The frozen DEF files of both levels and the ECO DEF files of both levels equal those of release 1.1 byte for byte, and the fast DEF files equal those of the fast pair's record runs.
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+A first try on commit 465825e stopped in the partition's run when the disk filled with the scratch builds of earlier sessions (``OSError: [Errno 28] No space left on device``).
+They were deleted and the run was started again on 7beb2e1, which differs from 465825e in documents only.
+Every record item passed at all six configurations, for example ``setup_slack_ns pass 0.040164, recorded as 0.040164 (within 0.016)`` at the fast top, whose record was written by the runs of the fast pair in the project's checkout (``fast.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sf_bank_fast``
+     - ``kythira_sf_fast``
+   * - mesh clock period
+     - 0.8 ns
+     - 0.8 ns
+   * - setup slack (func, SS)
+     - +0.027 ns
+     - +0.040 ns
+   * - hold slack (FF)
+     - +0.013 ns
+     - +0.014 ns
+   * - static IR drop (VDD, VSS)
+     - 0.45%, 0.47% of 0.8%
+     - 2.09%, 2.05% of 2.2%
+   * - power
+     - 84.2 mW
+     - 680 mW
+   * - mutants caught (control set)
+     - 93% (100%)
+     - 90% (100%)
+   * - frozen pins and pin order against release 1.1's top
+     - 
+     - 0 changes
+   * - DRC
+     - 0 on 52 windows
+     - 0 on 441 windows
+
+The released four configurations gave the figures of the release 1.1 run above, to the last digit.
+
+Our own checks in the same run:
+
+::
+
+    PASS kythira_sf wns_ps 8.486015319824219            (flat, func SS; hold at FF +13.18 ps)
+    PASS kythira_sf_eco wns_ps 10.384124755859375       (flat, func SS; hold at FF +13.25 ps)
+    PASS kythira_sf_fast wns_ps 35.503021240234375      (flat at 0.8 ns, func SS; hold at FF +13.77 ps)
+    SCAN PASS: 104 chains, longest 753 flops, 817 mclk and 166 fclk cycles shifted   (frozen, ECO and fast top)
+    PASS VDD: partition 0.561% + top 1.970% = 2.531% (limit 3%)                       (ECO)
+    PASS VDD: partition 0.452% + top 2.085% = 2.538% (limit 3%)                       (fast)
+    PASS kythira_sf_fast: SLVT 9.6% of 24573 cells, limit 35%
+    PASS final.def: no banned cell among 542246 components                            (fast top)
+    PASS: die and 596 pins (651 shapes) of build/kythira_sf_fast/kythira_sf.lef match build/kythira_sf/kythira_sf.lef
+    PASS: no set or reset net flagged in build/kythira_sf_fast/5_2_route.log
+    kit-update-check: pass, 16 banned cells unusable at SS, TT and FF, capacitance scaled
+    PASS model check                                          (ECO: largest difference 8.01 ps; fast: 9.28 ps; limit 10 ps)
+
+The four-state reset run passed at both levels from unknown and random SRAM contents with four seeds each; it runs the RTL, which both grades share.
+No banned cell and no moved macro was found at either ECO level, and no banned cell in the fast pair.
+The model check's self-test failed as it must, on an arc moved by 50 ps.
+At the fast top three mutants of 30 survived, the two besides the clock gate's ``scan_mode`` pin being those that ``fast.rst`` names.
+
+After the fast pair's record runs, ``.ci/run`` alone on a fresh clone of 5fe7be2, with an empty home folder and ``CI=true``, passed 68 of 68 steps (39 in the released chain, 29 in the fast chain beside it) in 1,379 s (23 minutes).
+The fast chain finished first; the released chain's mutant and coverage runs set the time.
+Commit 7beb2e1 differs from 5fe7be2 in documents only.
