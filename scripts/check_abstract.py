@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""usage: check_abstract.py REFERENCE CANDIDATE
-
-Compares the die and every pin's direction, use, layers and rectangles of
-CANDIDATE with REFERENCE, exactly. Each is a LEF abstract, a placed DEF or
-the pin table. Prints one line per difference, then PASS or FAIL; an input
-that is missing or not fully read fails too.
-"""
 import math
 import sys
 
@@ -53,7 +46,7 @@ def compare(reference, candidate):
 
 def main(argv):
     if len(argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: check_abstract.py REFERENCE CANDIDATE")
     try:
         reference, candidate = (read_any(path) for path in argv)
         differences = compare(reference, candidate)

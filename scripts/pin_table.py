@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""usage: pin_table.py ABSTRACT OUTPUT.tsv
-
-Writes the die and every pin shape of a top abstract (LEF, or a placed DEF)
-as the pin table that the fast top's floorplan places its pins from. Stops on
-anything in the input that it cannot read.
-"""
 import re
 import sys
 from fractions import Fraction
@@ -397,7 +391,7 @@ def read_any(path):
 
 def main(argv):
     if len(argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: pin_table.py ABSTRACT OUTPUT.tsv")
     source, output = argv
     try:
         abstract = read_any(source)
