@@ -136,13 +136,14 @@ $(ECO_KYTHIRA_SF_DIR)/routed.png: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb flow/kythira_s
 	$(ECO_KYTHIRA_SF_ENV) FLOW_IMAGE_DEF=$(ECO_KYTHIRA_SF_DIR)/final.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(ECO_KYTHIRA_SF_DIR)/image_routed.log 2>&1
 
-# $(call south_pins,ENV,FOLDER)
-south_pins = $(1) FLOW_IMAGE_DEF=$(2)/final.def FLOW_IMAGE=$(2)/south_pins.png FLOW_IMAGE_AREA="$(SOUTH_PIN_AREA)" \
-  FLOW_IMAGE_RESOLUTION=0.008 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/closeup.tcl \
-  > $(2)/image_south_pins.log 2>&1
+# $(call closeup,ENV,FOLDER,NAME,AREA,RESOLUTION[,SETTINGS]) draws FOLDER/NAME.png
+# from the level's final DEF.
+closeup = $(1) FLOW_IMAGE_DEF=$(2)/final.def FLOW_IMAGE=$(2)/$(3).png FLOW_IMAGE_AREA="$(4)" \
+  FLOW_IMAGE_RESOLUTION=$(5) $(6) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/closeup.tcl \
+  > $(2)/image_$(3).log 2>&1
 
 $(ECO_KYTHIRA_SF_DIR)/south_pins.png: $(ECO_KYTHIRA_SF_DIR)/7_eco.odb flow/lib/closeup.tcl
-	$(call south_pins,$(ECO_KYTHIRA_SF_ENV),$(ECO_KYTHIRA_SF_DIR))
+	$(call closeup,$(ECO_KYTHIRA_SF_ENV),$(ECO_KYTHIRA_SF_DIR),south_pins,$(SOUTH_PIN_AREA),0.008)
 
 $(KYTHIRA_SF_DIR)/south_pins.png: $(KYTHIRA_SF_DIR)/6_final.odb flow/lib/closeup.tcl
-	$(call south_pins,$(KYTHIRA_SF_ENV),$(KYTHIRA_SF_DIR))
+	$(call closeup,$(KYTHIRA_SF_ENV),$(KYTHIRA_SF_DIR),south_pins,$(SOUTH_PIN_AREA),0.008)

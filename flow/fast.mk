@@ -196,7 +196,5 @@ FAST_REPEATER_AREA := 311.6 77.7 314.7 79.4
 fast-images: $(SF_BANK_FAST_DIR)/routed.png $(KYTHIRA_SF_FAST_DIR)/routed.png $(KYTHIRA_SF_FAST_DIR)/reset_repeaters.png
 
 $(KYTHIRA_SF_FAST_DIR)/reset_repeaters.png: $(KYTHIRA_SF_FAST_DIR)/6_final.odb flow/lib/closeup.tcl
-	$(KYTHIRA_SF_FAST_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_FAST_DIR)/final.def FLOW_IMAGE=$@ \
-	  FLOW_IMAGE_AREA="$(FAST_REPEATER_AREA)" FLOW_IMAGE_RESOLUTION=0.004 FLOW_IMAGE_HIDDEN="M6 M7 M8 M9 V6 V7 V8" \
-	  QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/lib/closeup.tcl > $(KYTHIRA_SF_FAST_DIR)/image_repeaters.log 2>&1
+	$(call closeup,$(KYTHIRA_SF_FAST_ENV),$(KYTHIRA_SF_FAST_DIR),reset_repeaters,$(FAST_REPEATER_AREA),0.004, \
+	  FLOW_IMAGE_HIDDEN="M6 M7 M8 M9 V6 V7 V8")
