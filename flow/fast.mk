@@ -10,7 +10,7 @@ SF_BANK_FAST_MACRO_LIBS := $(KIT_UPDATE_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 SF_BANK_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KIT_UPDATE_BANNED) \
   FLOW_LEVEL=sf_bank_fast FLOW_RESULTS=$(SF_BANK_FAST_DIR) FLOW_SDC=$(SF_BANK_FAST_SDC) \
   FLOW_NETLIST=$(SF_BANK_FAST_DIR)/1_synth.v
-SF_BANK_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/sf_bank/config.tcl flow/sf_bank_fast/config.tcl \
+SF_BANK_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/banned.tcl flow/sf_bank/config.tcl flow/sf_bank_fast/config.tcl \
   $(SF_BANK_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
 
 .PHONY: synth-sf_bank_fast floorplan-sf_bank_fast place-sf_bank_fast cts-sf_bank_fast \
@@ -102,7 +102,7 @@ KYTHIRA_SF_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KI
   FLOW_NETLIST=$(KYTHIRA_SF_FAST_DIR)/1_synth.v FLOW_BANK_LEF=$(KYTHIRA_SF_FAST_BANK_LEF) \
   FLOW_BANK_LIB=$(KYTHIRA_SF_FAST_BANK_LIB) FLOW_BANK_FAST_LIB=$(SF_BANK_FAST_DIR)/sf_bank_fast.lib \
   FLOW_BANK_TYPICAL_LIB=$(SF_BANK_FAST_DIR)/sf_bank_typical.lib
-KYTHIRA_SF_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/kythira_sf/config.tcl \
+KYTHIRA_SF_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/banned.tcl flow/kythira_sf/config.tcl \
   flow/kythira_sf_fast/config.tcl $(KYTHIRA_SF_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
 
 .PHONY: synth-kythira_sf_fast floorplan-kythira_sf_fast place-kythira_sf_fast cts-kythira_sf_fast \

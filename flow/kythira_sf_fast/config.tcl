@@ -2,14 +2,7 @@ source flow/kythira_sf/config.tcl
 
 # 1.25 GHZ GRADE
 # The top as released, on the updated kit, around the fast partitions.
-set handle [open $::env(FLOW_BANNED_CELLS)]
-foreach line [split [read $handle] "\n"] {
-  set name [string trim $line]
-  if {$name ne "" && ![string match "#*" $name]} {
-    lappend dont_use $name
-  }
-}
-close $handle
+source flow/lib/banned.tcl
 
 # ROUTED REPAIR
 # Sign-off's extraction read spine paths up to 27 ps slower than the routed
