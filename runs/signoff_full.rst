@@ -424,3 +424,4 @@ At the fast top three mutants of 30 survived, the two besides the clock gate's `
 After the fast pair's record runs, ``.ci/run`` alone on a fresh clone of 5fe7be2, with an empty home folder and ``CI=true``, passed 68 of 68 steps (39 in the released chain, 29 in the fast chain beside it) in 1,379 s (23 minutes).
 The fast chain finished first; the released chain's mutant and coverage runs set the time.
 Commit 7beb2e1 differs from 5fe7be2 in documents only.
+Two later commits share code that had been copied (the close-up command in make, and the banned-cell list of the fast configurations); the fast levels rebuilt to the release's DEF, LEF and Liberty byte for byte, and ``.ci/run`` alone on a fresh clone of 1d20c4c passed 68 of 68 steps in 1,232 s.
