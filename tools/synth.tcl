@@ -39,7 +39,14 @@ if {[info exists ::env(SYNTH_RESETS)] && $::env(SYNTH_RESETS) ne ""} {
 foreach box $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $box
 }
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# A derivative sets its sizes by defines, such as SF_WAYS=6.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 link_design $top
 # Clock gates stay as the RTL places them, an always-open one too.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
