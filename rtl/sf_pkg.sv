@@ -2,7 +2,11 @@
 package sf_pkg;
 
   // SIZES
-  localparam int WAYS = 12;             // ways per bank, 4 to 12
+`ifdef SF_WAYS
+  localparam int WAYS = `SF_WAYS;       // ways per bank, 4 to 12
+`else
+  localparam int WAYS = 12;
+`endif
   localparam int BANKS = 8;
   localparam int SETS = 256;
   localparam int MODULES = 32;
