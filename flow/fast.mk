@@ -10,7 +10,8 @@ SF_BANK_FAST_MACRO_LIBS := $(KIT_UPDATE_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 SF_BANK_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KIT_UPDATE_BANNED) \
   FLOW_LEVEL=sf_bank_fast FLOW_RESULTS=$(SF_BANK_FAST_DIR) FLOW_SDC=$(SF_BANK_FAST_SDC) \
   FLOW_NETLIST=$(SF_BANK_FAST_DIR)/1_synth.v
-SF_BANK_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/banned.tcl flow/sf_bank/config.tcl flow/sf_bank_fast/config.tcl \
+SF_BANK_FAST_SETTINGS := flow/lib/banned.tcl flow/sf_bank/config.tcl flow/sf_bank_fast/config.tcl
+SF_BANK_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(SF_BANK_FAST_SETTINGS) \
   $(SF_BANK_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
 
 .PHONY: synth-sf_bank_fast floorplan-sf_bank_fast place-sf_bank_fast cts-sf_bank_fast \
@@ -85,7 +86,7 @@ $(SF_BANK_FAST_DIR)/routed.png: $(SF_BANK_FAST_DIR)/6_final.odb flow/lib/image.t
 	  openroad -exit -no_splash flow/lib/image.tcl > $(SF_BANK_FAST_DIR)/image_routed.log 2>&1
 
 SF_BANK_FAST_VIEW_STAGE ?= 6_final
-$(eval $(call view_stages,sf_bank,SF_BANK_FAST,views-sf_bank_fast))
+$(eval $(call view_stages,sf_bank,SF_BANK_FAST,views-sf_bank_fast,$(SF_BANK_FAST_SETTINGS)))
 
 # TOP
 # Timed with the fast partition's views, and floorplanned around its
@@ -102,8 +103,9 @@ KYTHIRA_SF_FAST_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_BANNED_CELLS=$(KI
   FLOW_NETLIST=$(KYTHIRA_SF_FAST_DIR)/1_synth.v FLOW_BANK_LEF=$(KYTHIRA_SF_FAST_BANK_LEF) \
   FLOW_BANK_LIB=$(KYTHIRA_SF_FAST_BANK_LIB) FLOW_BANK_FAST_LIB=$(SF_BANK_FAST_DIR)/sf_bank_fast.lib \
   FLOW_BANK_TYPICAL_LIB=$(SF_BANK_FAST_DIR)/sf_bank_typical.lib
-KYTHIRA_SF_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/banned.tcl flow/kythira_sf/config.tcl \
-  flow/kythira_sf_fast/config.tcl $(KYTHIRA_SF_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
+KYTHIRA_SF_FAST_SETTINGS := flow/lib/banned.tcl flow/kythira_sf/config.tcl flow/kythira_sf_fast/config.tcl
+KYTHIRA_SF_FAST_LIB := flow/lib/common.tcl flow/lib/scan.tcl $(KYTHIRA_SF_FAST_SETTINGS) \
+  $(KYTHIRA_SF_FAST_SDC) $(KIT_UPDATE_DIR)/manifest.txt
 
 .PHONY: synth-kythira_sf_fast floorplan-kythira_sf_fast place-kythira_sf_fast cts-kythira_sf_fast \
   check-floorplan-kythira_sf_fast early-kythira_sf_fast slack-kythira_sf_fast slack-final-kythira_sf_fast
@@ -185,7 +187,7 @@ $(KYTHIRA_SF_FAST_DIR)/routed.png: $(KYTHIRA_SF_FAST_DIR)/6_final.odb flow/kythi
 	  openroad -exit -no_splash flow/kythira_sf/image.tcl > $(KYTHIRA_SF_FAST_DIR)/image_routed.log 2>&1
 
 KYTHIRA_SF_FAST_VIEW_STAGE ?= 6_final
-$(eval $(call view_stages,kythira_sf,KYTHIRA_SF_FAST,views-kythira_sf_fast))
+$(eval $(call view_stages,kythira_sf,KYTHIRA_SF_FAST,views-kythira_sf_fast,$(KYTHIRA_SF_FAST_SETTINGS)))
 
 # PICTURES
 # The routed fast pair, and a close-up of the reset repeaters' rows in the

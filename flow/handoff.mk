@@ -42,8 +42,7 @@ resolved-sdc-selftest:
 # keeps only its flow views, with which the top is timed in both modes.
 # $(call mode_view,LEVEL,PREFIX,MODE,CORNER,VIEW,PARTITION VIEW)
 define mode_view
-$$($(2)_DIR)/$(1)_$(3)_$(5).lib: $$($(2)_DIR)/$$($(2)_VIEW_STAGE).odb $$($(2)_DIR)/views.sdc $(6) \
-    flow/lib/common.tcl flow/lib/views.tcl flow/$(1)/config.tcl
+$$($(2)_DIR)/$(1)_$(3)_$(5).lib: $$($(2)_VIEW_DEPS) $(6)
 	$$($(2)_VIEW_ENV) SIGNOFF_MODE=$(3) FLOW_VIEW_CORNER=$(4) FLOW_VIEW_NAME=$(1)_$(3)_$(5) \
 	  $$(call pnr_step,flow/lib/views.tcl,$$($(2)_DIR)/views_$(3)_$(5).log) \
 	  || { tail -n 20 $$($(2)_DIR)/views_$(3)_$(5).log; exit 1; }

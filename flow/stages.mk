@@ -66,16 +66,17 @@ $$($(2)_DIR)/reports/6_final.%.summary.rpt: $$($(2)_DIR)/6_final.odb $$($(2)_DIR
 endef
 
 # VIEWS
-# $(call view_stages,LEVEL,PREFIX[,TARGET]) writes a level's abstract and its timing
+# $(call view_stages,LEVEL,PREFIX[,TARGET[,SETTINGS]]) writes a level's abstract and its timing
 # view of each corner, one session a corner, since with several corners loaded
 # every view takes the slow clock-to-output. They come from the routed
 # database and its parasitics unless PREFIX_VIEW_STAGE names an earlier stage.
 # Their SDC has no set_driving_cell, which the timing model would otherwise
-# add to every arc.
+# add to every arc. SETTINGS lists the level's own settings files where they
+# are not flow/LEVEL/config.tcl alone.
 define view_stages
 .PHONY: $(or $(3),views-$(1))
 $(2)_VIEW_DEPS = $$($(2)_DIR)/$$($(2)_VIEW_STAGE).odb $$($(2)_DIR)/views.sdc \
-  flow/lib/common.tcl flow/lib/views.tcl flow/lib/abstract.tcl flow/$(1)/config.tcl
+  flow/lib/common.tcl flow/lib/views.tcl flow/lib/abstract.tcl $(or $(4),flow/$(1)/config.tcl)
 $(2)_VIEW_ENV = $$($(2)_ENV) FLOW_SDC=$$($(2)_DIR)/views.sdc FLOW_VIEW_STAGE=$$($(2)_VIEW_STAGE)
 
 $(or $(3),views-$(1)): $$($(2)_DIR)/$(1).lef $$($(2)_DIR)/$(1)_slow.lib $$($(2)_DIR)/$(1)_typical.lib $$($(2)_DIR)/$(1)_fast.lib
