@@ -83,7 +83,7 @@ selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
 	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest \
-	  abstract-selftest
+	  abstract-selftest spares-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level

@@ -42,10 +42,19 @@ foreach inst [$block getInsts] {
 check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
 # UTILIZATION
+# Spare cells (prefix spare_) are counted apart from the logic.
 set used 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 lassign $utilization_range low high
@@ -238,6 +247,7 @@ if {![info exists unscanned_masters]} {
 set scan_flops 0
 set plain_flops 0
 foreach cell $cells {
+  if {[string match spare_* [$cell getName]]} continue
   set name [[$cell getMaster] getName]
   if {[string match SDFH* $name]} {
     incr scan_flops
@@ -259,6 +269,7 @@ check [expr {$plain_flops == 0}] "every register is a scan flop ($plain_flops pl
 set chained 0
 set longest 0
 set broken 0
+set spares_chained 0
 if {![info exists scan_chain_ports]} {
   set scan_chain_ports {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -283,7 +294,11 @@ foreach chain $scan_chain_ports {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
-        incr length
+        if {[string match spare_* [$inst getName]]} {
+          incr spares_chained
+        } else {
+          incr length
+        }
         set net [[$inst findITerm SI] getNet]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         set net [[$inst findITerm A] getNet]
@@ -309,6 +324,11 @@ set enable_loads [llength [$enable_net getITerms]]
 check [expr {$enable_loads <= $scan_enable_max_fanout}] \
   "$scan_enable drives a buffer tree ($enable_loads loads at the port, at most $scan_enable_max_fanout)"
 
+if {$spare_cells > 0} {
+  check [expr {$spares_chained == 0}] "no spare flop on a chain ($spares_chained found)"
+  puts [format "spares: %d cells, %.1f um2 (%.2f%% of the core), left off the counts above" \
+    $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / (double([$core dx]) * [$core dy])}]]
+}
 puts "check_floorplan $level: $failures failed"
 if {$failures > 0} {
   exit 1

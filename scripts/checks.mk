@@ -116,3 +116,48 @@ scan-fast-kythira_sf:
 
 model-check-fast:
 	$(MAKE) --no-print-directory model-check MODEL_CHECK_DESIGN=fast
+
+# SPARE CELLS
+# $(call spares_check,TARGET,DATABASE,ENV) gives a level the target TARGET,
+# which checks the spare cells of DATABASE (.odb, or .def read over the
+# platform's LEFs and those in FLOW_CHECK_LEFS) in the level's environment
+# ENV, and leaves its log beside DATABASE. The database is not a
+# prerequisite, so a missing layout fails here instead of starting a flow run.
+define spares_check
+.PHONY: $(1)
+$(1):
+	$(3) FLOW_CHECK_DB=$(2) $$(call pnr_step,scripts/check_spares.tcl,$(basename $(2)).spares.log) \
+	  || { grep -v '^read ' $(basename $(2)).spares.log | tail -n 30; exit 1; }
+	grep -A 20 '^spares:' $(basename $(2)).spares.log
+endef
+
+# Two good groups pass. The same layout fails with one spare output driving
+# logic, with one flop's scan enable left open, with a flop under dont_touch
+# and with no spare at all, each on that fault alone.
+SPARES_SELFTEST_DIR ?= build/spares_selftest
+SPARES_SELFTEST_CHECK = FLOW_CHECK_DB=$(1) $(call pnr_step,scripts/check_spares.tcl,$(SPARES_SELFTEST_DIR)/$(2).log)
+
+.PHONY: spares-selftest
+spares-selftest:
+	rm -rf $(SPARES_SELFTEST_DIR)
+	mkdir -p $(SPARES_SELFTEST_DIR)
+	$(call SPARES_SELFTEST_CHECK,tests/cases/spare_groups.def,groups)
+	grep -q '^check_spares spare_case: 0 failed' $(SPARES_SELFTEST_DIR)/groups.log
+	! $(call SPARES_SELFTEST_CHECK,tests/cases/spare_loaded.def,loaded)
+	grep -q '^FAIL: every spare output open (1 loaded)' $(SPARES_SELFTEST_DIR)/loaded.log
+	grep -q 'spare_1_1_nand2/Y drives 1 pins on spare_fix' $(SPARES_SELFTEST_DIR)/loaded.log
+	grep -q '^check_spares spare_case: 1 failed' $(SPARES_SELFTEST_DIR)/loaded.log
+	sed 's/ ( spare_0_0_flop SE )//' tests/cases/spare_groups.def > $(SPARES_SELFTEST_DIR)/open_input.def
+	! $(call SPARES_SELFTEST_CHECK,$(SPARES_SELFTEST_DIR)/open_input.def,open_input)
+	grep -q '^FAIL: every spare input tied by a spare tie cell (1 untied)' $(SPARES_SELFTEST_DIR)/open_input.log
+	grep -q '^check_spares spare_case: 1 failed' $(SPARES_SELFTEST_DIR)/open_input.log
+	SPARES_CASE_DB=$(SPARES_SELFTEST_DIR)/held_flop.odb \
+	  $(call pnr_step,tests/cases/spare_dont_touch.tcl,$(SPARES_SELFTEST_DIR)/held_flop_case.log)
+	! $(call SPARES_SELFTEST_CHECK,$(SPARES_SELFTEST_DIR)/held_flop.odb,held_flop)
+	grep -q '^FAIL: no spare flop dont_touch (1 held)' $(SPARES_SELFTEST_DIR)/held_flop.log
+	grep -q '^check_spares spare_case: 1 failed' $(SPARES_SELFTEST_DIR)/held_flop.log
+	sed 's/spare_\([0-9]\)/kept_\1/g' tests/cases/spare_groups.def > $(SPARES_SELFTEST_DIR)/no_spares.def
+	! $(call SPARES_SELFTEST_CHECK,$(SPARES_SELFTEST_DIR)/no_spares.def,no_spares)
+	grep -q '^FAIL: spare_case has no spare cell' $(SPARES_SELFTEST_DIR)/no_spares.log
+	! $(call SPARES_SELFTEST_CHECK,$(SPARES_SELFTEST_DIR)/missing.odb,missing)
+	grep -q '^FAIL: cannot read' $(SPARES_SELFTEST_DIR)/missing.log

@@ -463,10 +463,21 @@ proc trace_module {module} {
   }
 
   # FLOPS OFF THE CHAINS
+  # Spare cells (prefix spare_) stay off the chains and are counted apart.
   set scan_flops 0
   set unchained {}
   set storage {}
+  set spares 0
+  set spare_flops 0
   foreach {name master connections} $instances($module) {
+    if {[string match spare_* $name]} {
+      incr spares
+      incr spare_flops [regexp $scan_flop $master]
+      if {[dict exists $on_chain $name]} {
+        fail "$module chain [dict get $on_chain $name] passes through the spare flop $name"
+      }
+      continue
+    }
     if {[regexp $scan_flop $master]} {
       incr scan_flops
       if {![dict exists $on_chain $name]} {
@@ -477,6 +488,9 @@ proc trace_module {module} {
     }
   }
   puts "$module: [llength $chains] chains, $scan_flops scan flops in the module itself"
+  if {$spares} {
+    puts "$module: spares: $spares cells, $spare_flops of them scan flops, off the chains"
+  }
   if {[llength $storage]} {
     puts "$module: [llength $storage] flops without scan, left off the chains: [join [lrange $storage 0 7] { }][expr {[llength $storage] > 8 ? { ...} : {}}]"
   }

@@ -43,6 +43,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr held
 }
 puts "place: $held port nets and their buffers held"
+if {[llength [info procs after_port_buffers]]} { after_port_buffers }
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -26,6 +26,7 @@ if {[llength [info procs stitch_scan]]} {
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
+if {[llength [info procs after_port_buffers]]} { after_port_buffers }
 estimate_parasitics -placement
 repair_design
 detailed_placement
