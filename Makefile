@@ -10,6 +10,7 @@ include flow/flat.mk
 include scripts/kit_update.mk
 include flow/eco.mk
 include flow/fast.mk
+include flow/w6.mk
 include flow/abstract.mk
 include flow/handoff.mk
 include tools/equiv.mk

@@ -1,0 +1,1 @@
+source flow/kythira_sf/floorplan.tcl

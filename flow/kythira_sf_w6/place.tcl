@@ -1,0 +1,9 @@
+source flow/kythira_sf_fast/place.tcl
+source flow/lib/spares.tcl
+
+# SPARE CELLS
+# After stitching and port buffering, so that neither the chains nor the
+# clean-up of unloaded drivers takes them.
+proc after_port_buffers {} {
+  insert_spares $::spare_share $::partition_halo
+}
