@@ -187,3 +187,41 @@ Rows 24 to 28 come from the review of the speed grade, and each stays open until
      - medium
      - The fast design files give ``mclk`` as 0.8 ns, and the project's own runs of the fast levels pass ``+period_ns=0.8``.
      - ``mclk 0.8000 ns`` in sign-off's bench logs of both fast levels; sign-off's power and IR checks at both fast levels. The scan and four-state reset benches have clocks of their own and read no period (the plan, section Testbench of the speed grade).
+
+Review of the six-way derivative
+--------------------------------
+
+The six-way derivative for the 1 MB part (the plan, section Six-way derivative) was reviewed against the requirements, the plan and the derivative's limits, with the released RTL, testbench, flow and checks at hand, before its work began.
+Rows 29 to 32 come from that review, and each stays open until its cover has run on the six-way levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 29
+     - With ``SF_WAYS`` at 6 the same-set run reads way 7 of every bank and ways 9 and 10, which answer ERROR as the interface specifies for a way number of WAYS or more, so the bench fails. It also plans a lookup of the seventh line of a six-line set, and several injection masks shift to zero, so the cases that still run lose their purpose. The testbench was locked with release 2.0.
+     - high
+     - The testbench is revised first, so that every way number, line index and mask follows WAYS. The same revision adds tests for the two mutants that survive at the 1.25 GHz top.
+     - the revised bench passes sign-off's bench, coverage and mutant checks at the six released configurations and at ``sf_bank_w6`` and ``kythira_sf_w6``
+   * - 30
+     - Spare flip-flops of the scan type placed after global placement are stitched into the chains, and spare buffers and tie cells are removed as unloaded drivers. Placed after stitching, they fail the floorplan check (every scan flop on a chain) and the scan-shift check (no scan flop left off the chains). A dont_touch spare flop stops the clock tree builder.
+     - high
+     - Spares carry the prefix ``spare_`` and go in after stitching and port buffering. The stitcher, the unloaded-driver clean-up and the repairs pass them by, spare flops stay free of dont_touch, and the project's checks count them apart.
+     - the scan and floorplan checks of both six-way levels, with the spares counted by kind; the spare check (inputs tied, outputs unloaded), seen to fail once on a connected spare
+   * - 31
+     - The top is (4s + 3c + 5.6) by (2h + 36.8) um, so it comes to 2:1 only with a partition about 15 um wider than tall. A square partition of 118 um gives 1.78:1, and columns of three tag macros need a partition taller than wide, which gives 1.36:1.
+     - medium
+     - Tag macros stand at most two high and the partition is wider than tall, about 127 by 112 um at the estimate. Both die-area goals are upper bounds derived from that shape (16,700 um2 and 158,000 um2).
+     - the project's floorplan check (63% and the outline), sign-off's die-area goals at both six-way levels
+   * - 32
+     - The fast grade kept coverage and mutants out of CI because its RTL and bench were the released ones. At six ways the RTL elaborates differently. In the released chain those two steps take 492 s and 138 s, and CI already takes up to 1,379 s with two chains.
+     - medium
+     - The six-way chain runs as a third make job with its own coverage and mutants. ``.ci/run`` is timed alone on a clean clone and kept under about 45 minutes, and whatever moves to ``make signoff`` to stay there is named in the README.
+     - ``.ci/run`` alone on a clean clone, timed, with the six-way chain in its third make job
+
+Also corrected in the plan before work began: channels snap to the 1.728 um grid, so they are 2.70 um only at the released width, and the repeaters' rows need at least that; the cell and macro area at the estimate is about 9,000 um2, not 8,700; the define is a change to the frozen RTL with a recorded reason; the fresh flow's repair aims at 20 ps and 40 ps, as the fast grade's does.
