@@ -78,3 +78,15 @@ equiv-sf_bank_fast: $(SF_BANK_FAST_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/n
 equiv-kythira_sf_fast: $(KYTHIRA_SF_FAST_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
 	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/fast_kythira_sf,$(KYTHIRA_SF_FAST_DIR)/6_final.odb,$(KYTHIRA_SF_RTL), \
 	  $(EQUIV_CELL_LIBS),--blackbox sf_bank,,0)
+
+# SIX-WAY DERIVATIVE
+# Each six-way level against the RTL elaborated with SF_WAYS at 6. Its spare
+# cells drive nothing, so no output sees them.
+.PHONY: equiv-sf_bank_w6 equiv-kythira_sf_w6
+equiv-sf_bank_w6: $(SF_BANK_W6_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/netlist.tcl tools/equiv/sf_bank.job
+	$(call equiv_prove,sf_bank,$(EQUIV_DIR)/w6_sf_bank,$(SF_BANK_W6_DIR)/6_final.odb,$(SF_BANK_RTL), \
+	  $(EQUIV_CELL_LIBS) $(SF_BANK_MACRO_LIBS),-D SF_WAYS=6,,0)
+
+equiv-kythira_sf_w6: $(KYTHIRA_SF_W6_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
+	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/w6_kythira_sf,$(KYTHIRA_SF_W6_DIR)/6_final.odb,$(KYTHIRA_SF_RTL), \
+	  $(EQUIV_CELL_LIBS),--blackbox sf_bank -D SF_WAYS=6,,0)

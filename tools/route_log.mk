@@ -2,9 +2,13 @@
 # The routed repair of laypnr warns (RSZ-9971) where switching neighbours
 # could flip a net ahead of set or reset pins. The fast top's floorplan gives
 # each reset a repeater halfway up its run, so its route log must have none.
-.PHONY: reset-nets-fast reset-nets-selftest
+.PHONY: reset-nets-fast reset-nets-w6 reset-nets-selftest
 reset-nets-fast: $(KYTHIRA_SF_FAST_DIR)/5_2_route.odb
 	tools/check_reset_nets.sh $(KYTHIRA_SF_FAST_DIR)/5_2_route.log
+
+# The six-way top holds the same repeaters from its first floorplan.
+reset-nets-w6: $(KYTHIRA_SF_W6_DIR)/5_2_route.odb
+	tools/check_reset_nets.sh $(KYTHIRA_SF_W6_DIR)/5_2_route.log
 
 # The release 1.1 ECO's warning must fail, and so must a log cut short
 # before the repair kept a round. Both come from the excerpts in tools/logs.

@@ -2,6 +2,7 @@ XRESET_DIR := build/xreset
 XRESET_SEEDS ?= 1 2 3 4
 XRESET_TIME_LIMIT ?= 300
 XRESET_THREADS ?= 2
+XRESET_OPTIONS ?=
 
 # The clock gate and reset synchronizer wrappers instantiate kit cells, so
 # the simulator reads the kit's own models of them where they lie.
@@ -10,7 +11,7 @@ XRESET_CELLS ?= $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT
 
 # $(call xreset_run,FILELIST,TOP,SEED,SRAM_INIT,LOG)
 xreset_run = timeout $(XRESET_TIME_LIMIT) $(call simulate,$(1),$(2),$(3)) $(addprefix -v ,$(XRESET_CELLS)) \
-  --threads $(XRESET_THREADS) --build-threads $(XRESET_THREADS) +sram_init=$(4) > $(5) 2>&1
+  --threads $(XRESET_THREADS) --build-threads $(XRESET_THREADS) $(XRESET_OPTIONS) +sram_init=$(4) > $(5) 2>&1
 
 # $(call xreset_level,LEVEL,FILELIST,TOP)
 # A run passes only with exit 0 and the bench's own PASS line.
@@ -55,6 +56,11 @@ xreset-sf_bank:
 
 xreset-kythira_sf:
 	$(call xreset_level,kythira_sf,tb/reset_x_kythira_sf.f,reset_x_tb)
+
+# The six-way derivative's RTL, elaborated with SF_WAYS at 6.
+.PHONY: xreset-w6
+xreset-w6:
+	$(MAKE) --no-print-directory xreset XRESET_DIR=build/xreset_w6 XRESET_OPTIONS="-D SF_WAYS=6"
 
 # BROKEN COPIES
 xreset-selftest: xreset-selftest-sf_bank xreset-selftest-kythira_sf
