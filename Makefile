@@ -22,7 +22,8 @@ include model/model.mk
 
 LEVELS := sf_bank kythira_sf
 
-.PHONY: help ci bench bench-sf_bank bench-kythira_sf bench-sf_bank_fast bench-kythira_sf_fast
+.PHONY: help ci bench bench-sf_bank bench-kythira_sf bench-sf_bank_fast bench-kythira_sf_fast \
+  bench-sf_bank_w6 bench-kythira_sf_w6
 
 help:
 	@echo "make ci            the landing checks (README, Tests)"
@@ -33,6 +34,7 @@ help:
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of each level"
 	@echo "make handoff-eco   the same for the ECO of each level on the updated kit"
 	@echo "make handoff-fast  the same for the 1.25 GHz grade"
+	@echo "make handoff-w6    the same for the six-way derivative"
 	@echo "make restamp       date unchanged results in build/ after a new checkout"
 
 # FUNCTION
@@ -57,6 +59,14 @@ bench-sf_bank_fast:
 
 bench-kythira_sf_fast:
 	signoff run signoff/kythira_sf_fast.toml --only $(FAST_BENCH_CHECKS) --out build/signoff_bench_kythira_sf_fast
+
+# The six-way derivative elaborates the RTL with SF_WAYS at 6, so its
+# coverage and mutants are its own.
+bench-sf_bank_w6:
+	signoff run signoff/sf_bank_w6.toml --only $(BENCH_CHECKS) --out build/signoff_bench_sf_bank_w6
+
+bench-kythira_sf_w6:
+	signoff run signoff/kythira_sf_w6.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf_w6
 
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_STAGE_setup_slack or _hold_slack
@@ -87,11 +97,12 @@ selftest:
 	  abstract-selftest spares-selftest
 
 # SIGN-OFF
-# Every level to GDS and its views, the late kit update's ECO of each level
-# and the 1.25 GHz grade, then the whole sign-off of each frozen level, each
-# ECO and each fast level, partition first and one run at a time, then the
-# project's own checks on the frozen levels, the ECO pair and the fast pair. Every step runs, and the target fails if any of them
-# failed; outside CI. The four-state reset run is on the RTL, which the ECO
+# Every level to GDS and its views, the late kit update's ECO of each level,
+# the 1.25 GHz grade and the six-way derivative, then the whole sign-off of
+# each frozen level, each ECO, each fast level and each six-way level,
+# partition first and one run at a time, then the project's own checks on
+# the frozen levels, the ECO pair, the fast pair and the six-way pair. Every
+# step runs, and the target fails if any of them failed; outside CI. The four-state reset run is on the RTL, which the ECO
 # leaves as it is, so one run serves both.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs. A release run
 # (SIGNOFF_ARGS=--release) compares its figures with that file and cannot
@@ -102,7 +113,10 @@ SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank
   flat-timing-eco scan-eco-sf_bank scan-eco-kythira_sf vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco \
   model-check model-check-selftest \
   flat-timing-fast scan-fast-sf_bank scan-fast-kythira_sf vt-fast-sf_bank vt-fast-kythira_sf ir-sum-fast \
-  banned-fast-sf_bank banned-fast-kythira_sf abstract-fast reset-nets-fast model-check-fast
+  banned-fast-sf_bank banned-fast-kythira_sf abstract-fast reset-nets-fast model-check-fast \
+  flat-timing-w6 scan-w6-sf_bank scan-w6-kythira_sf xreset-w6 vt-w6-sf_bank vt-w6-kythira_sf ir-sum-w6 \
+  banned-w6-sf_bank banned-w6-kythira_sf spares-w6-sf_bank spares-w6-kythira_sf macros-w6-sf_bank \
+  macros-w6-kythira_sf reset-nets-w6 model-check-w6
 
 .PHONY: signoff
 signoff:
@@ -110,8 +124,9 @@ signoff:
 	$(MAKE) gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
 	$(MAKE) eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf eco-mode-views-kythira_sf
 	$(MAKE) gds-sf_bank_fast views-sf_bank_fast gds-kythira_sf_fast views-kythira_sf_fast fast-mode-views-kythira_sf
+	$(MAKE) gds-sf_bank_w6 views-sf_bank_w6 gds-kythira_sf_w6 views-kythira_sf_w6 w6-mode-views-kythira_sf
 	status=0; \
-	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco sf_bank_fast kythira_sf_fast; do \
+	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco sf_bank_fast kythira_sf_fast sf_bank_w6 kythira_sf_w6; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -134,10 +149,11 @@ $(1): $(7)
 	cp $(6) build/handoff/$(5)/
 endef
 
-.PHONY: handoff handoff-eco handoff-fast
+.PHONY: handoff handoff-eco handoff-fast handoff-w6
 handoff: handoff-sf_bank handoff-kythira_sf
 handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
 handoff-fast: handoff-fast-sf_bank handoff-fast-kythira_sf
+handoff-w6: handoff-w6-sf_bank handoff-w6-kythira_sf
 
 # The constraints handed off are those of each mode, resolved on the level's
 # routed database, and the top adds a timing model of each mode.
@@ -163,6 +179,13 @@ $(eval $(call handoff_level,handoff-fast-kythira_sf,kythira_sf,$(KYTHIRA_SF_FAST
   $(KYTHIRA_SF_FAST_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_FAST_DIR)/kythira_sf.shift.sdc \
   $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_FAST_DIR)), \
   gds-kythira_sf_fast views-kythira_sf_fast fast-resolved-sdc-kythira_sf fast-mode-views-kythira_sf))
+$(eval $(call handoff_level,handoff-w6-sf_bank,sf_bank,$(SF_BANK_W6_DIR),6_final,sf_bank_w6, \
+  $(SF_BANK_W6_DIR)/sf_bank.func.sdc $(SF_BANK_W6_DIR)/sf_bank.shift.sdc, \
+  gds-sf_bank_w6 views-sf_bank_w6 w6-resolved-sdc-sf_bank))
+$(eval $(call handoff_level,handoff-w6-kythira_sf,kythira_sf,$(KYTHIRA_SF_W6_DIR),6_final,kythira_sf_w6, \
+  $(KYTHIRA_SF_W6_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_W6_DIR)/kythira_sf.shift.sdc \
+  $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_W6_DIR)), \
+  gds-kythira_sf_w6 views-kythira_sf_w6 w6-resolved-sdc-kythira_sf w6-mode-views-kythira_sf))
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
@@ -187,14 +210,28 @@ CI_FAST_STEPS ?= bench-kythira_sf_fast bench-sf_bank_fast \
   scan-fast-kythira_sf vt-fast-kythira_sf banned-fast-kythira_sf \
   equiv-sf_bank_fast equiv-kythira_sf_fast
 
-.PHONY: ci-released ci-fast
+# The six-way chain is a third make job. Its RTL elaborates with SF_WAYS at
+# 6, so it runs its own coverage and mutants.
+CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
+  place-sf_bank_w6 slack-sf_bank_w6 check-floorplan-sf_bank_w6 early-sf_bank_w6 \
+  route-sf_bank_w6 check-route-sf_bank_w6 slack-final-sf_bank_w6 gds-sf_bank_w6 views-sf_bank_w6 \
+  scan-w6-sf_bank vt-w6-sf_bank banned-w6-sf_bank spares-w6-sf_bank \
+  place-kythira_sf_w6 slack-kythira_sf_w6 check-floorplan-kythira_sf_w6 early-kythira_sf_w6 \
+  route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
+  scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
+  equiv-sf_bank_w6 equiv-kythira_sf_w6
+
+.PHONY: ci-released ci-fast ci-w6
 ci:
 	$(MAKE) --no-print-directory restamp
 	$(MAKE) --no-print-directory kit-update
-	$(MAKE) --no-print-directory -j2 ci-released ci-fast
+	$(MAKE) --no-print-directory -j3 ci-released ci-fast ci-w6
 
 ci-released:
 	MAKEFLAGS= CI_NAME=released CI_STEPS="$(CI_STEPS)" scripts/ci.sh
 
 ci-fast:
 	MAKEFLAGS= CI_NAME=fast CI_STEPS="$(CI_FAST_STEPS)" scripts/ci.sh
+
+ci-w6:
+	MAKEFLAGS= CI_NAME=w6 CI_STEPS="$(CI_W6_STEPS)" scripts/ci.sh

@@ -70,6 +70,14 @@ flat-timing-fast:
 	  FLAT_TOP_NETLIST=$(KYTHIRA_SF_FAST_DIR)/6_final.v FLAT_TOP_SPEF=$(KYTHIRA_SF_FAST_DIR)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(SF_BANK_FAST_DIR)/6_final.v FLAT_PARTITION_SPEF=$(SF_BANK_FAST_DIR)/6_final.spef
 
+# The six-way pair, on the updated kit, with the released constraints.
+.PHONY: flat-timing-w6
+flat-timing-w6:
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=kythira_sf_w6 FLAT_DIR=build/flat_w6 \
+	  PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) \
+	  FLAT_TOP_NETLIST=$(KYTHIRA_SF_W6_DIR)/6_final.v FLAT_TOP_SPEF=$(KYTHIRA_SF_W6_DIR)/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(SF_BANK_W6_DIR)/6_final.v FLAT_PARTITION_SPEF=$(SF_BANK_W6_DIR)/6_final.spef
+
 # SELF-TEST
 # A small top with two copies of one block. The whole case must pass, and
 # each broken one must fail for its own reason: a copy's SPEF missing, a copy

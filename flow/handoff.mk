@@ -23,6 +23,8 @@ $(eval $(call resolved_sdc,eco-resolved-sdc-sf_bank,sf_bank,ECO_SF_BANK,SF_BANK,
 $(eval $(call resolved_sdc,eco-resolved-sdc-kythira_sf,kythira_sf,ECO_KYTHIRA_SF,KYTHIRA_SF,7_eco,mclk fclk))
 $(eval $(call resolved_sdc,fast-resolved-sdc-sf_bank,sf_bank,SF_BANK_FAST,SF_BANK_FAST,6_final,mclk))
 $(eval $(call resolved_sdc,fast-resolved-sdc-kythira_sf,kythira_sf,KYTHIRA_SF_FAST,KYTHIRA_SF_FAST,6_final,mclk fclk))
+$(eval $(call resolved_sdc,w6-resolved-sdc-sf_bank,sf_bank,SF_BANK_W6,SF_BANK_W6,6_final,mclk))
+$(eval $(call resolved_sdc,w6-resolved-sdc-kythira_sf,kythira_sf,KYTHIRA_SF_W6,KYTHIRA_SF_W6,6_final,mclk fclk))
 
 # A file that sources another and lacks the fabric clock must fail.
 .PHONY: resolved-sdc-selftest
@@ -64,13 +66,15 @@ $(eval $(call mode_views,eco-mode-views-kythira_sf,kythira_sf,ECO_KYTHIRA_SF, \
   $(ECO_SF_BANK_DIR)/sf_bank_slow.lib,$(ECO_SF_BANK_DIR)/sf_bank_typical.lib,$(ECO_SF_BANK_DIR)/sf_bank_fast.lib))
 $(eval $(call mode_views,fast-mode-views-kythira_sf,kythira_sf,KYTHIRA_SF_FAST, \
   $(SF_BANK_FAST_DIR)/sf_bank_slow.lib,$(SF_BANK_FAST_DIR)/sf_bank_typical.lib,$(SF_BANK_FAST_DIR)/sf_bank_fast.lib))
+$(eval $(call mode_views,w6-mode-views-kythira_sf,kythira_sf,KYTHIRA_SF_W6, \
+  $(SF_BANK_W6_DIR)/sf_bank_slow.lib,$(SF_BANK_W6_DIR)/sf_bank_typical.lib,$(SF_BANK_W6_DIR)/sf_bank_fast.lib))
 
 # TIMING MODEL AGAINST FLAT TIMING
 # The top's timing model of each mode, linked as one cell, and the flat
 # routed top are timed with the same constraints in that mode at each
 # corner, and the times at every port must agree. The ECO is checked
-# unless MODEL_CHECK_DESIGN names the frozen design or the 1.25 GHz grade
-# (frozen, fast). The layouts and models are checked, not
+# unless MODEL_CHECK_DESIGN names the frozen design, the 1.25 GHz grade or
+# the six-way derivative (frozen, fast, w6). The layouts and models are checked, not
 # built, so that a missing one fails here instead of starting a flow run.
 MODEL_CHECK_DESIGN ?= eco
 ifeq ($(MODEL_CHECK_DESIGN),frozen)
@@ -86,6 +90,12 @@ MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_FAST_DIR)
 MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_FAST_DIR)
 MODEL_CHECK_STAGE ?= 6_final
 MODEL_CHECK_SDC ?= $(KYTHIRA_SF_FAST_SDC)
+else ifeq ($(MODEL_CHECK_DESIGN),w6)
+MODEL_CHECK_DIR ?= build/model_check_w6
+MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
+MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_W6_DIR)
+MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_W6_DIR)
+MODEL_CHECK_STAGE ?= 6_final
 else
 MODEL_CHECK_DIR ?= build/model_check
 MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)

@@ -141,7 +141,7 @@ $(KYTHIRA_SF_W6_DIR)/3_place.odb: $(KYTHIRA_SF_W6_DIR)/2_floorplan.odb $(KYTHIRA
 
 cts-kythira_sf_w6: $(KYTHIRA_SF_W6_DIR)/4_cts.odb
 $(KYTHIRA_SF_W6_DIR)/4_cts.odb: $(KYTHIRA_SF_W6_DIR)/3_place.odb $(KYTHIRA_SF_W6_LIB) flow/lib/cts.tcl \
-    flow/kythira_sf/cts.tcl flow/kythira_sf_w6/cts.tcl
+    flow/kythira_sf/cts.tcl flow/kythira_sf_w6/cts.tcl flow/kythira_sf_fast/cts.tcl
 	$(KYTHIRA_SF_W6_ENV) $(call pnr_step,flow/lib/cts.tcl,$(KYTHIRA_SF_W6_DIR)/4_cts.log)
 	$(KYTHIRA_SF_W6_ENV) $(call pnr_step,flow/kythira_sf/clock_report.tcl,$(KYTHIRA_SF_W6_DIR)/4_cts.clock_report.log)
 	$(call record_inputs,$@,$(KYTHIRA_SF_W6_ENV))

@@ -161,3 +161,46 @@ spares-selftest:
 	grep -q '^FAIL: spare_case has no spare cell' $(SPARES_SELFTEST_DIR)/no_spares.log
 	! $(call SPARES_SELFTEST_CHECK,$(SPARES_SELFTEST_DIR)/missing.odb,missing)
 	grep -q '^FAIL: cannot read' $(SPARES_SELFTEST_DIR)/missing.log
+
+# SIX-WAY PAIR
+# The same checks on the six-way derivative's layouts, netlists and sign-off
+# runs, with its spare cells and the placement of its macros.
+.PHONY: vt-w6-sf_bank vt-w6-kythira_sf ir-sum-w6 scan-w6-sf_bank scan-w6-kythira_sf \
+  banned-w6-sf_bank banned-w6-kythira_sf macros-w6-sf_bank macros-w6-kythira_sf model-check-w6
+
+vt-w6-sf_bank:
+	tclsh scripts/check_vt.tcl $(SF_BANK_W6_DIR)/final.def sf_bank_w6 $(VT_SLVT_LIMIT)
+
+vt-w6-kythira_sf:
+	tclsh scripts/check_vt.tcl $(KYTHIRA_SF_W6_DIR)/final.def kythira_sf_w6 $(VT_SLVT_LIMIT)
+
+ir-sum-w6:
+	tclsh scripts/check_ir_sum.tcl build/signoff/sf_bank_w6/report.json build/signoff/kythira_sf_w6/report.json \
+	  $(IR_LIMIT_PCT)
+
+banned-w6-sf_bank:
+	tclsh scripts/check_banned.tcl $(SF_BANK_W6_DIR)/final.def $(KIT_UPDATE_BANNED)
+
+banned-w6-kythira_sf:
+	tclsh scripts/check_banned.tcl $(KYTHIRA_SF_W6_DIR)/final.def $(KIT_UPDATE_BANNED)
+
+scan-w6-sf_bank:
+	$(MAKE) --no-print-directory scan-sf_bank SCAN_DIR=build/scan_w6 SCAN_NETLIST_sf_bank=$(SF_BANK_W6_DIR)/6_final.v
+
+scan-w6-kythira_sf:
+	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_w6 \
+	  SCAN_NETLIST_sf_bank=$(SF_BANK_W6_DIR)/6_final.v SCAN_NETLIST_kythira_sf=$(KYTHIRA_SF_W6_DIR)/6_final.v
+
+# Every macro and partition of the routed layout stands where the floorplan
+# placed it, with the same orientation.
+macros-w6-sf_bank:
+	tclsh scripts/check_macros.tcl $(SF_BANK_W6_DIR)/2_floorplan.def $(SF_BANK_W6_DIR)/final.def sf_bank_w6 8
+
+macros-w6-kythira_sf:
+	tclsh scripts/check_macros.tcl $(KYTHIRA_SF_W6_DIR)/2_floorplan.def $(KYTHIRA_SF_W6_DIR)/final.def kythira_sf_w6 8
+
+$(eval $(call spares_check,spares-w6-sf_bank,$(SF_BANK_W6_DIR)/6_final.odb,$(SF_BANK_W6_ENV)))
+$(eval $(call spares_check,spares-w6-kythira_sf,$(KYTHIRA_SF_W6_DIR)/6_final.odb,$(KYTHIRA_SF_W6_ENV)))
+
+model-check-w6:
+	$(MAKE) --no-print-directory model-check MODEL_CHECK_DESIGN=w6
