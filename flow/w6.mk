@@ -191,13 +191,25 @@ KYTHIRA_SF_W6_VIEW_STAGE ?= 6_final
 $(eval $(call view_stages,kythira_sf,KYTHIRA_SF_W6,views-kythira_sf_w6,$(KYTHIRA_SF_W6_SETTINGS)))
 
 # PICTURES
-# The routed six-way pair, and a close-up of the reset repeaters' rows in the
+# The routed six-way pair, a close-up of the reset repeaters' rows in the
 # channel between u_bank1 and u_bank2, with the layers up to M5 that hold
-# their rails, supply stacks and pins.
+# their rails, supply stacks and pins, and the spread of the spare cells at
+# each level, the top's in its spine.
 .PHONY: w6-images
-W6_REPEATER_AREA := 311.6 77.7 314.7 79.4
-w6-images: $(SF_BANK_W6_DIR)/routed.png $(KYTHIRA_SF_W6_DIR)/routed.png $(KYTHIRA_SF_W6_DIR)/reset_repeaters.png
+W6_REPEATER_AREA := 259.2 56.6 262.5 58.4
+W6_SPINE_AREA := 0 110.7 520.8 147.4
+w6-images: $(SF_BANK_W6_DIR)/routed.png $(KYTHIRA_SF_W6_DIR)/routed.png $(KYTHIRA_SF_W6_DIR)/reset_repeaters.png \
+  $(SF_BANK_W6_DIR)/spares.png $(KYTHIRA_SF_W6_DIR)/spares.png
 
 $(KYTHIRA_SF_W6_DIR)/reset_repeaters.png: $(KYTHIRA_SF_W6_DIR)/6_final.odb flow/lib/closeup.tcl
 	$(call closeup,$(KYTHIRA_SF_W6_ENV),$(KYTHIRA_SF_W6_DIR),reset_repeaters,$(W6_REPEATER_AREA),0.004, \
 	  FLOW_IMAGE_HIDDEN="M6 M7 M8 M9 V6 V7 V8")
+
+$(SF_BANK_W6_DIR)/spares.png: $(SF_BANK_W6_DIR)/6_final.odb flow/lib/spares_image.tcl
+	$(SF_BANK_W6_ENV) FLOW_IMAGE_DEF=$(SF_BANK_W6_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/spares_image.tcl > $(SF_BANK_W6_DIR)/image_spares.log 2>&1
+
+$(KYTHIRA_SF_W6_DIR)/spares.png: $(KYTHIRA_SF_W6_DIR)/6_final.odb flow/lib/spares_image.tcl
+	$(KYTHIRA_SF_W6_ENV) FLOW_IMAGE_DEF=$(KYTHIRA_SF_W6_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.1 \
+	  FLOW_IMAGE_AREA="$(W6_SPINE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/spares_image.tcl > $(KYTHIRA_SF_W6_DIR)/image_spares.log 2>&1
