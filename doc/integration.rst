@@ -276,6 +276,56 @@ The reset inputs of the fast part each meet a BUFx4 repeater halfway up the chan
 The rows lie inside the outline and 1.08 um from the partitions, so the part still needs no halo from the chip.
 The request for a driver beside the pins stays for the released part; the fast part needs no more than the BUFx4 that its constraints assume.
 
+The six-way part
+----------------
+
+The chip's 1 MB part takes ``kythira_sf_w6``, the six-way derivative, built from the same RTL with ``SF_WAYS`` at 6 on the updated kit, at 1.15 GHz (plan, section Six-way derivative).
+``make handoff-w6`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF, resolved SDC of each mode and the timing models of each mode under ``build/handoff/kythira_sf_w6``, and the partition's under ``build/handoff/sf_bank_w6``.
+The ports, their budgets, the clocks, resets, scan chains, drivers and loads are those of the sections above, and CONFIG reads 6 in its WAYS field.
+
+The derivative has its own abstract:
+
+* Die 520.776 x 258.120 um, with the eight partitions (126.36 x 110.70 um) in two rows of four about a 32.4 um spine and 3.24 um channels.
+* Pins on the released edges and in the released order: 164 request and notice pins on the west edge (M4, y = 128.5 to 144.2 um), 130 response pins on the east edge (M4, y = 120.5 to 132.9 um), 86 AHB-Lite pins on the north edge (M7, x = 255.3 to 266.2 um) and 214 clock, reset and scan pins on the south edge (M7, x = 23.5 to 498.5 um), each column's partition chains below that column.
+* Supply pins on M9, 25 straps each of VDD and VSS across the die, as the released part has them.
+* Nothing of the block lies outside its rows and partitions closer than 1.08 um to the outline, so it needs no halo from the chip.
+
+======================  ======  ===================  ===================
+View                    Corner  mclk minimum period  fclk minimum period
+======================  ======  ===================  ===================
+``kythira_sf_slow``     SS      818.3 ps             860.8 ps
+``kythira_sf_typical``  TT      576.0 ps             593.1 ps
+``kythira_sf_fast``     FF      463.9 ps             444.4 ps
+======================  ======  ===================  ===================
+
+The reset inputs each meet a BUFx4 repeater halfway up the channel between ``u_bank1`` and ``u_bank2``, as in the 1.25 GHz part, so the part needs no more than the BUFx4 driver that its constraints assume.
+
+Static IR drop is shared as in the released part, 1% to a partition and 2% to the top.
+The six-way partitions hold 6 tag and 2 predictor macros each, 64 in all, so the analysis figures come to 14 mW of macros a partition.
+
+Spare cells for metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry spare cells, in groups of eight named ``spare_COLUMN_BAND_KIND``, where COLUMN and BAND count the group's place on a grid over the level's free rows from the west and south.
+
+======  ===============================  ==========================================
+Kind    Cell                             Pins free for a change
+======  ===============================  ==========================================
+inv     ``INVx2_ASAP7_75t_L``            A, Y
+buf     ``BUFx2_ASAP7_75t_L``            A, Y
+nand2   ``NAND2x2_ASAP7_75t_L``          A, B, Y
+nor2    ``NOR2x2_ASAP7_75t_L``           A, B, Y
+aoi22   ``AOI22x1_ASAP7_75t_L``          A1, A2, B1, B2, Y
+oai22   ``OAI22x1_ASAP7_75t_L``          A1, A2, B1, B2, Y
+flop    ``SDFHx1_ASAP7_75t_R``           CLK, D, SI, SE, QN
+tie     ``TIELOx1_ASAP7_75t_L``          L, which holds every input of its group low
+======  ===============================  ==========================================
+
+A metal-only change disconnects the inputs that it uses from the group's tie net (``spare_COLUMN_BAND_low``) and connects them and the output to the logic.
+A spare flop taken into use must be added to a scan chain or excluded from scan, and hung on the clock tree.
+The partition holds 28 groups (224 cells) over its channels and the band at the spine end, and the top 19 groups (152 cells) along the spine, at most 28 um from any row point along the rows (``make spares-w6-sf_bank spares-w6-kythira_sf`` prints each group's count by region).
+The pictures ``runs/sf_bank_w6_spares.png`` and ``runs/kythira_sf_w6_spares.png`` show their spread.
+
 Known limits
 ------------
 

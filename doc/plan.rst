@@ -1029,6 +1029,130 @@ The fast design files give ``mclk`` as 0.8 ns, so sign-off passes the testbench 
 The project's own scan shift runs of the fast levels pass ``+period_ns=0.8`` as well, but the scan bench shifts at 100 MHz and does not read it.
 The four-state reset bench runs the RTL with clocks of its own and reads no period either, so its one run serves both grades, as it serves the ECO.
 
+Six-way derivative
+------------------
+
+The chip's cost-down part halves each module's L2 to 1 MB.
+We build its snoop filter as two more levels, ``sf_bank_w6`` (placed eight times) and ``kythira_sf_w6``, from the frozen RTL with the number of ways set to 6 by a define.
+They are built on the updated kit from synthesis on, at 1.15 GHz, and form a new tape-out with its own outline, pins and abstract, so the derivative has no ECO.
+Releases 1.1 and 2.0 stay as they are, and their six configurations must keep rebuilding byte for byte and passing.
+
+Coverage
+~~~~~~~~
+
+With 32 modules of 1 MB and 64-byte lines, the chip holds 524,288 lines in its L2s, and each of the 32 slices tracks 16,384 of them.
+A bank holds 256 sets of WAYS entries, so a slice holds 2,048 entries a way::
+
+   8 banks x 256 sets x 6 ways = 12,288 entries,
+   12,288 / 16,384 = 0.75 of the tracked lines.
+
+This is the coverage of the main part (24,576 entries for 32,768 lines at 12 ways), and 6 lies within the specification's range of 4 to 12.
+Throughput and latency do not depend on the ways.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These stay as released: the interfaces, their edges and budgets, the clocks and modes with their uncertainties, the 8-cycle latency, one lookup and one notice a clock, same-set forwarding, full scan with 12 chains a partition and 8 at the top, clock gating, the entry word, the predictor with its two ``fakeram7_256x32`` macros a bank, the pipeline and every target of the specification that does not follow the size.
+The constraints are the released ones (``constraints/sf_bank.sdc``, ``constraints/kythira_sf.sdc``).
+
+What changes follows from the ways:
+
+* Each bank has 6 ``fakeram_256x64`` tag macros and 2 predictor macros, 64 macros in the slice. The read data that converges on the compare and victim choice halves to 384 bits.
+* CONFIG reads 6 in its WAYS field. INJECT's way mask and ENTRY_CMD's way field keep their widths, mask bits of absent ways select nothing, and a way number of 6 or more gets the ERROR response.
+* The victim pointer counts modulo 6 and the write buffer's way mask has 6 bits.
+* Both levels carry spare cells, below.
+
+Sizes at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+About 55% of the 12-way partition's 37,235 placed cells scale with the ways, so we expected about 27,000 placed cells a partition and an unchanged top.
+The first synthesis at six ways, on the updated kit, counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Placed standard cells
+     - 12 ways, synthesized
+   * - ``sf_bank_w6``
+     - 21,682 (3,283 um2)
+     - 5,899
+     - 25,980 and 224 spares
+     - 30,903 (4,631 um2)
+   * - ``kythira_sf_w6``
+     - 12,068
+     - 5,378
+     - 17,833 and 152 spares
+     - 12,321
+
+The placed counts include taps and come from the placement of the commit that introduced the derivative's levels.
+The slice holds about 227,600 placed standard cells (spares included) and 64 SRAM macros, against the estimate of 233,000.
+Both levels lie within their locked cell ceilings (54,000 and 60,000).
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The macros take 4,915 um2::
+
+   6 x 16.72 x 42 + 2 x 8.36 x 42 = 4,213 + 702 = 4,915 um2.
+
+The first floorplan counted 3,887 um2 of standard cells after the scan swap, taps included, so at 63%::
+
+   (4,915 + 3,887) / 0.63 = 13,972 um2.
+
+The outline is 126.36 x 110.70 um (2,340 sites by 410 rows), 13,988 um2, at 62.9% at the floorplan stage.
+It is wider than tall because the top's aspect follows the partition's, below.
+The tag macros stand in three columns of two along the south edge, away from the spine, so they are at most two high (85 um with the 1 um gap).
+The west column faces east and the east column west, and the middle column turns its lower macro west and its upper macro east, so each of the two logic channels (38.1 um) sees three pin edges and holds the compare logic of its three ways.
+The predictor macros stand at the spine end of the two channels, with their pins towards the middle, and the victim logic and the port flops take the band at the spine end.
+The partition's pins are on the north edge, which faces the spine, in the released order (``flow/sf_bank_w6/floorplan.tcl``).
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps the released arrangement: two rows of four partitions about a 32.4 um spine, the north row mirrored.
+For a partition s um wide and h um tall, with channels c um wide, the die is about (4s + 3c + 5.6) by (2h + 36.8) um.
+The partition columns stand on the 1.728 um placement grid, with a column step of the partition width plus at most 4.32 um, rounded down to the grid.
+With s = 126.36 um the step is 129.60 um, so every channel is 3.24 um, between the 2.70 um that the reset repeaters' rows need inside the halos and the specification's 12 um.
+The die is 520.776 x 258.120 um, 2.02:1, 134,423 um2 against the locked goal of 158,000 um2.
+The west-to-east merge is about 104 um shorter than the released one.
+
+The spine's wire count does not depend on the ways, so its height stays 32.4 um.
+The pins keep the released edges and order: requests and notices west, the response east, AHB-Lite north, clocks, resets and the top's chains south in the middle, and each partition column's chains south below it.
+They are placed by region on the new edges (``flow/kythira_sf/pins.tcl``), so the derivative has its own abstract, which the integration notes give.
+
+Reset repeaters and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan holds the 1.25 GHz part's reset repeaters from the start: a row piece halfway up the channel between ``u_bank1`` and ``u_bank2``, with a tap and a BUFx4 repeater on each of ``mrst_n`` and ``frst_n`` (``flow/kythira_sf_fast/pdn.tcl``).
+In this channel no spine M5 strap crosses the piece, so both rails get new M5 straps, which must stand 0.18 um apart.
+The piece therefore grows from 9 to 10 sites, x = 260.496 to 261.036 um at y = 57.24 um, with VDD at x = 260.604 um and VSS at x = 260.940 um.
+Sign-off's early check passed on this floorplan.
+Its placement check on the placed top gave no verdict while the port flops' fences stood, as on the 1.25 GHz top, so the fences are dropped after placement there too (``runs/w6.rst``).
+
+Spare cells serve later metal-only changes, about 1% of each level's cells.
+A group holds an inverter, a buffer, NAND2, NOR2, AOI22 and OAI22 (LVT, x2 or x1), a scan flop (``SDFHx1``, RVT) and a tie-low cell that drives every input of the group, the flop's clock, data, scan input and scan enable included.
+The groups stand on a regular grid over the free rows, placed after the scan chains are stitched and the ports buffered, so that neither the stitcher nor the clean-up of unloaded drivers takes them (``flow/lib/spares.tcl``).
+Every spare carries the prefix ``spare_``.
+The combinational spares and the tie nets are dont_touch so that the repairs leave them alone, and the spare flops are not, since a dont_touch flop stops the clock tree builder.
+The floorplan and scan checks count spares apart from the logic, and ``scripts/check_spares.tcl`` fails on a spare whose input is not tied, whose output is loaded, or whose flop is dont_touch.
+The partition holds 28 groups (224 cells) and the top 19 groups (152 cells), all in the spine.
+
+Timing and repair
+~~~~~~~~~~~~~~~~~
+
+The period and uncertainties are the released ones.
+The routed repair aims at 20 ps in the partition and 40 ps at the top, as the 1.25 GHz grade's does, since sign-off's extraction read spine paths up to 27 ps slower than the repair's own, and paths out of a partition end in the top's merge in the same cycle.
+The paths by class and the figures of each run are in ``runs/w6.rst``.
+
+Testbench
+~~~~~~~~~
+
+The testbench takes WAYS from the package, so every way number, line index and injection mask follows it, and it runs unchanged at 12 and at 6 ways.
+The design files of the derivative pass ``SF_WAYS=6`` to the RTL and the bench.
+
 Measured sizes
 --------------
 
@@ -1077,6 +1201,11 @@ The RTL is frozen at commit be270ed.
 Its last two changes built the reset synchronizers' scan bypass from kit cells, so that timing sees it closed in the functional mode, and rewrote the predictor's training write with constant selects, which leaves the netlist unchanged.
 Both levels are routed to GDS from that RTL, and each has had a whole sign-off run (``runs/signoff_full.rst``).
 From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+
+One change to the frozen RTL followed for the six-way derivative.
+The package takes WAYS from the define ``SF_WAYS``, and 12 when it is absent, so that one RTL builds both parts.
+The reason is the derivative's size, which the architects set at six ways for the 1 MB part, and the specification's WAYS parameter could otherwise be changed only by editing the package.
+The released levels build without the define, and their DEF files rebuilt byte for byte from the changed package (commit e4472c3).
 
 .. list-table::
    :header-rows: 1
