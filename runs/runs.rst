@@ -316,6 +316,36 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass on 441 of 2,205 windows
      - 625.0 x 342.4 um
      - 7beb2e1
+   * - six-way partition, first run, no spares
+     - sf_bank_w6
+     - routed, flow timing
+     - +33.4
+     - 0
+     - +13.4
+     - not recorded
+     - 0 router violations
+     - 126.36 x 110.70 um, 66.7%
+     - after e518c0b, working tree
+   * - six-way partition with spares
+     - sf_bank_w6
+     - GDS; sign-off's layout, timing and IR checks (``--only``), all passed
+     - +32.9
+     - 0
+     - +14.5
+     - 0 (3)
+     - 0 router violations, DRC pass
+     - 126.36 x 110.70 um, 66.7%
+     - c6323f5
+   * - six-way top with spares, fences dropped after placement
+     - kythira_sf_w6
+     - GDS, flow timing; flat +46.1 / +14.8
+     - +60.3
+     - 0
+     - +14.5
+     - 0 (15)
+     - 0 router violations
+     - 520.776 x 258.120 um
+     - c6323f5
 
 Records
 -------
@@ -331,4 +361,5 @@ Records
 * `extraction_correlation.rst`: why sign-off read the top's merge path slower than the flow, and the flow's timing on sign-off's parasitics.
 * `crosstalk.rst`: the reset inputs' crosstalk warning, the tests of what the router's estimate follows, the change of release 1.1 and the partition pins' slack.
 * `fast.rst`: the 1.25 GHz grade, its worst paths by class, the repair aim and the reset repeaters' rows.
+* `w6.rst`: the six-way derivative, its floorplans, the reset repeaters' rows in its channel, the spare cells and its worst paths by class.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.
