@@ -879,9 +879,10 @@ module kythira_sf_tb;
     for (int w = 0; w < WAYS; w++) check_entry(bank, set, w);
   endtask
 
-  task automatic arm_injection(int bank, logic [WAYS-1:0] mask);
+  // The mask has the register's twelve bits, and bits of absent ways select nothing.
+  task automatic arm_injection(int bank, logic [11:0] mask);
     expect_write(A_INJECT, (32'd1 << 31) | (32'(mask) << 4) | 32'(bank));
-    model.arm_injection(bank, mask);
+    model.arm_injection(bank, mask[WAYS-1:0]);
   endtask
 
   // ADDRESSES
@@ -984,13 +985,29 @@ module kythira_sf_tb;
     check_counters("after victims in every set");
   endtask
 
-  // Twelve misses and one victim in every set of every bank, sets in increasing order and the
-  // banks interleaved. Ways 0 to 7 then hold count 7, so the victim shows the set's pointer,
-  // and a pointer write that also lands in a higher set moves that set's victim off way 0.
+  // A fill and one victim in every set of every bank, sets in increasing order and the banks
+  // interleaved. Ways 0 and 1 then hold count 7, so the victim shows the set's pointer, and a
+  // pointer write that also lands in a higher set moves that set's victim off way 0. Below six
+  // ways the newest line is dropped and replaced until way 1 has aged to 7.
   task automatic victims_in_every_set();
     for (int set = 0; set < SETS; set++) begin
+      logic [41:0] newest[BANKS];
       for (int i = 0; i <= WAYS; i++) begin
-        for (int b = 0; b < BANKS; b++) plan_lookup(line_at(b, set, random_tag()), (i + b) % MODULES, 0);
+        if (i == WAYS) begin
+          for (int round = WAYS; round < 6; round++) begin
+            wait_answers();
+            for (int b = 0; b < BANKS; b++) plan_notice(newest[b], (WAYS - 1 + b) % MODULES);
+            wait_quiet(16);
+            for (int b = 0; b < BANKS; b++) begin
+              newest[b] = line_at(b, set, random_tag());
+              plan_lookup(newest[b], (WAYS - 1 + b) % MODULES, 0);
+            end
+          end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          newest[b] = line_at(b, set, random_tag());
+          plan_lookup(newest[b], (i + b) % MODULES, 0);
+        end
       end
       wait_answers();
     end
@@ -1054,7 +1071,7 @@ module kythira_sf_tb;
     // victims: dead ways first, from the pointer on
     for (int distance = 1; distance <= 4; distance++) fill_and_victims(bank, set_base + 8 + distance, distance, 6);
 
-    // victims mixed with notices that free ways
+    // victims mixed with notices that free ways, four different ways at any size
     for (int distance = 1; distance <= 4; distance++) begin
       int set = set_base + 16 + distance;
       logic [41:0] line[$];
@@ -1066,9 +1083,10 @@ module kythira_sf_tb;
       wait_quiet(16);
       start = mcycle + 2;
       for (int i = 0; i < 8; i++) begin
+        int freed = i * WAYS / 4 % WAYS;
         line.push_back(line_at(bank, set, random_tag()));
         plan_lookup(line[WAYS + i], 20 + i, 0, start + 2 * i * distance);
-        plan_notice(line[3 * i % WAYS], 3 * i % WAYS, start + (2 * i + 1) * distance);
+        plan_notice(line[freed], freed, start + (2 * i + 1) * distance);
       end
       wait_quiet(16);
       check_set(bank, set);
@@ -1084,34 +1102,72 @@ module kythira_sf_tb;
       renewed_victims(b, (set_base + 200 + 7 * b) % SETS);
     end
 
-    // victims among low counts: ways 0 and 1 tied at 2, or way 7 alone in bank 3
+    // victims among low counts: ways 0 and 1 tied at 2, or the last dead way alone in bank 3
     for (int b = 0; b < BANKS; b++) begin
-      low_count_victims(b, set_base + 21 + b, b == 3 ? WAYS'(1) << 7 : WAYS'(3));
+      low_count_victims(b, set_base + 21 + b, b == 3 ? 12'(1) << last_dead_way() : 12'd3);
     end
     forwarded_zero_count(5, set_base + 48);
     check_counters("after the same-set run");
+
+    // every way of every bank: forwarded counts of 0, and both predictor macros' addresses
+    for (int b = 0; b < BANKS; b++) begin
+      forwarded_zero_every_way(b);
+      predictor_addresses(b);
+    end
+    check_counters("after every way and predictor address");
   endtask
 
-  // Counts below 3 take a region whose entries were stepped up. After a fill, ways 0 to 7 of
-  // the set hold 7, so a hit on a kept way (and on way 7) trains its region and a second hit
-  // renews it to 1. A miss then fails every other way and ages the kept ones to 2; the last
-  // miss must choose among them by count and pointer alone.
-  task automatic low_count_victims(int bank, int set, logic [WAYS-1:0] keep);
-    logic [41:0] line[WAYS];
-    for (int i = 0; i < WAYS; i++) begin
-      line[i] = line_at(bank, set, random_tag());
-      plan_lookup(line[i], i, 0);
+  // The highest way that a fill leaves at count 7, with a fresh predictor (D = 4).
+  function automatic int last_dead_way();
+    return WAYS > 6 ? WAYS - 5 : 1;
+  endfunction
+
+  // Plans lines[i] into way i of an empty set, from module i, so that ways 0 to last_dead_way()
+  // reach count 7. Fewer than six ways leave way 1 short of 7, so the newest line is then dropped
+  // by a notice and its way refilled until the older lines have aged enough.
+  task automatic fill_dead(int bank, int set, ref logic [41:0] lines[$]);
+    for (int i = 0; i < WAYS; i++) plan_lookup(lines[i], i, 0);
+    for (int round = WAYS; round < 6; round++) begin
+      wait_quiet(16);
+      plan_notice(lines[WAYS - 1], WAYS - 1);
+      wait_quiet(16);
+      lines[WAYS - 1] = line_at(bank, set, random_tag());
+      plan_lookup(lines[WAYS - 1], WAYS - 1, 0);
     end
+  endtask
+
+  // A set that no earlier step of the run has touched, so its ways are empty and its pointer at 0.
+  function automatic int untouched_set(int bank);
+    int set = random_below(SETS);
+    while (model.sets.exists(bank * SETS + set)) set = random_below(SETS);
+    return set;
+  endfunction
+
+  // Both predictor entries of a line still at the sweep's value.
+  function automatic bit fresh_prediction(int bank, logic [41:0] la);
+    return model.banks[bank].prediction[0][t0_index(la)] == 8'b0000_0100
+           && model.banks[bank].prediction[1][t1_index(la)] == 8'b0000_0100;
+  endfunction
+
+  // Counts below 3 take a region whose entries were stepped up. After a fill, ways 0 to
+  // last_dead_way() of the set hold 7, so a hit on a kept way (and on the last dead way) trains
+  // its region and a second hit renews it to 1. A miss then fails every other way and ages the
+  // kept ones to 2; the last miss must choose among them by count and pointer alone.
+  task automatic low_count_victims(int bank, int set, logic [11:0] keep);
+    logic [41:0] line[$];
+    int last_dead = last_dead_way();
+    for (int i = 0; i < WAYS; i++) line.push_back(line_at(bank, set, random_tag()));
+    fill_dead(bank, set, line);
     wait_quiet(16);
     for (int round = 0; round < 2; round++) begin
       for (int w = 0; w < WAYS; w++) begin
-        if (keep[w] || w == 7) begin
+        if (keep[w] || w == last_dead) begin
           plan_lookup(line[w], 20 + round, 0);
           wait_quiet(16);
         end
       end
     end
-    check_entry(bank, set, 7);
+    check_entry(bank, set, last_dead);
     arm_injection(bank, ~keep);
     wait_mesh(8);
     plan_lookup(line_at(bank, set, random_tag()), 22, 0);
@@ -1130,27 +1186,35 @@ module kythira_sf_tb;
     return moved;
   endfunction
 
-  // Way 9 at count 0 (a region stepped up twice, D = 7) and way 10 at 1 (once), every other way
-  // failed. A hit renews way 9 in the cycle before a miss, which must then take way 10 from the
-  // forwarded image, although the pointer sits below way 9.
+  // The third way from the top at count 0 (a region stepped up twice, D = 7) and the next way at
+  // 1 (once), every other way failed. A hit renews the first in the cycle before a miss, which
+  // must then take the second from the forwarded image, although the pointer sits below both.
   task automatic forwarded_zero_count(int bank, int set);
+    int zero_way = WAYS - 3;
     logic [41:0] zero_line, one_line;
+    logic [41:0] region_fill[$];
     logic [41:0] line[WAYS];
     longint start;
 
-    // two lines in one set of the bank, in regions with their own predictor entries
-    zero_line = line_at(bank, set, random_tag());
-    one_line = zero_line;
-    one_line[32] = ~one_line[32];
-    one_line[7:5] = 3'b000;
-    one_line[7:5] = 3'(bank) ^ bank_of(one_line);
+    // Two lines in one set of the bank, in regions with their own predictor entries. Entries
+    // that an earlier step happened to train would leave both lines at 0 and hide the forward.
+    do begin
+      zero_line = line_at(bank, set, random_tag());
+      one_line = zero_line;
+      one_line[32] = ~one_line[32];
+      one_line[7:5] = 3'b000;
+      one_line[7:5] = 3'(bank) ^ bank_of(one_line);
+    end while (!fresh_prediction(bank, zero_line) || !fresh_prediction(bank, one_line));
 
     // step both regions up in a set of their own, then the first region again in another
-    plan_lookup(region_line(zero_line, bank, 4'h1), 0, 0);
-    plan_lookup(region_line(one_line, bank, 4'h1), 1, 0);
-    for (int i = 2; i < WAYS; i++) plan_lookup(line_at(bank, set ^ 8'h01, random_tag()), i, 0);
-    plan_lookup(region_line(zero_line, bank, 4'h2), 0, 0);
-    for (int i = 1; i < WAYS; i++) plan_lookup(line_at(bank, set ^ 8'h02, random_tag()), i, 0);
+    region_fill.push_back(region_line(zero_line, bank, 4'h1));
+    region_fill.push_back(region_line(one_line, bank, 4'h1));
+    for (int i = 2; i < WAYS; i++) region_fill.push_back(line_at(bank, set ^ 8'h01, random_tag()));
+    fill_dead(bank, set ^ 8'h01, region_fill);
+    region_fill.delete();
+    region_fill.push_back(region_line(zero_line, bank, 4'h2));
+    for (int i = 1; i < WAYS; i++) region_fill.push_back(line_at(bank, set ^ 8'h02, random_tag()));
+    fill_dead(bank, set ^ 8'h02, region_fill);
     wait_quiet(16);
     plan_lookup(region_line(zero_line, bank, 4'h1), 20, 0);
     wait_quiet(16);
@@ -1159,13 +1223,13 @@ module kythira_sf_tb;
     plan_lookup(region_line(zero_line, bank, 4'h2), 20, 0);
     wait_quiet(16);
 
-    // the set: fillers in ways 0 to 8, the two lines in ways 9 and 10
+    // the set: fillers around the two lines
     for (int i = 0; i < WAYS; i++) begin
-      line[i] = i == 9 ? zero_line : i == 10 ? one_line : line_at(bank, set, random_tag());
+      line[i] = i == zero_way ? zero_line : i == zero_way + 1 ? one_line : line_at(bank, set, random_tag());
       plan_lookup(line[i], i, 0);
     end
     wait_quiet(16);
-    arm_injection(bank, ~(WAYS'(3) << 9));
+    arm_injection(bank, ~(12'd3 << zero_way));
     wait_mesh(8);
     plan_lookup(line_at(bank, set, random_tag()), 22, 0);
     wait_quiet(16);
@@ -1176,25 +1240,116 @@ module kythira_sf_tb;
     plan_lookup(zero_line, 24, 0, start);
     plan_lookup(line_at(bank, set, random_tag()), 25, 0, start + 1);
     wait_quiet(16);
-    check_entry(bank, set, 9);
-    check_entry(bank, set, 10);
+    check_entry(bank, set, zero_way);
+    check_entry(bank, set, zero_way + 1);
+  endtask
+
+  // Every way at count 0, from lines whose regions share both predictor entries, which are
+  // stepped up twice (D = 7). A miss in the cycle after a hit of the set then finds every way
+  // tied and takes the way at the pointer, so a forwarded count that reads above 0 in any other
+  // way moves the victim. Two rounds, with the pointer at way 0 and then at way 1, cover every way.
+  task automatic forwarded_zero_every_way(int bank);
+    // Region bits that change neither table index nor the high half of the set, so the sixteen
+    // regions that they span share both entries and can meet in one set.
+    localparam logic [29:0] SHARING[4] = '{30'h0600_0018, 30'h0900_0024, 30'h1080_0042, 30'h2040_0081};
+    int set;
+    logic [41:0] base;
+    logic [41:0] family[16];
+    logic [41:0] stepping[$];
+    int low, high;
+    longint start;
+
+    do begin
+      set = untouched_set(bank);
+      base = line_at(bank, set, random_tag());
+    end while (model.sets.exists(bank * SETS + (set ^ 1)) || !fresh_prediction(bank, base));
+    for (int n = 0; n < 16; n++) begin
+      logic [41:0] la = base;
+      for (int j = 0; j < 4; j++)
+        if (n[j]) la[41:12] ^= SHARING[j];
+      la[11:5] = 7'd0;
+      la[11:8] = 4'(set) ^ set_of(la)[3:0];
+      la[7:5] = 3'(bank) ^ bank_of(la);
+      if (set_of(la) != 8'(set) || t0_index(la) != t0_index(base) || t1_index(la) != t1_index(base))
+        fail($sformatf("bench: line %011h does not share the predictor entries of %011h in set %02h", la, base, set));
+      family[n] = la;
+    end
+
+    // two lines of the family reach count 7 in the next set, and their hits step the entries up
+    stepping.push_back(region_line(family[0], bank, 4'h1));
+    stepping.push_back(region_line(family[1], bank, 4'h1));
+    for (int i = 2; i < WAYS; i++) stepping.push_back(line_at(bank, set ^ 1, random_tag()));
+    fill_dead(bank, set ^ 1, stepping);
+    wait_quiet(16);
+    for (int i = 0; i < 2; i++) begin
+      plan_lookup(stepping[i], 20, 0);
+      wait_quiet(16);
+    end
+    model.banks[bank].distance_range(base, low, high);
+    if (low != 7) fail($sformatf("bench: the shared predictor entries of bank %0d give D = %0d..%0d, not 7", bank, low, high));
+
+    // fill, renew every way to 0, and miss right behind a hit
+    for (int i = 0; i < WAYS; i++) plan_lookup(family[i], i, 0);
+    wait_quiet(16);
+    for (int round = 0; round < 2; round++) begin
+      for (int w = 0; w < WAYS; w++) plan_lookup(family[w == 0 && round == 1 ? WAYS : w], 21 + round, 0);
+      wait_quiet(16);
+      start = mcycle + 2;
+      plan_lookup(family[round], 23 + round, 0, start);
+      plan_lookup(family[WAYS + round], 25 + round, 0, start + 1);
+      wait_quiet(16);
+    end
+  endtask
+
+  // Each address bit of both predictor macros. A region is stepped down by a notice, then one line
+  // from each of eight regions whose table words differ from its words in one address bit (region
+  // bit 14 + k flips bit k of both word addresses). A stuck or bridged address bit lets one of
+  // them read the stepped entry, which shows in the count of its new entry.
+  task automatic predictor_addresses(int bank);
+    logic [41:0] stepped;
+    logic [41:0] probe[8];
+    bit fresh;
+
+    do begin
+      stepped = line_at(bank, random_below(SETS), random_tag());
+      fresh = fresh_prediction(bank, stepped);
+      for (int k = 0; k < 8; k++) begin
+        probe[k] = stepped;
+        probe[k][26 + k] = ~probe[k][26 + k];
+        probe[k][7:5] = 3'b000;
+        probe[k][7:5] = 3'(bank) ^ bank_of(probe[k]);
+        fresh &= fresh_prediction(bank, probe[k]);
+      end
+    end while (!fresh);
+
+    plan_lookup(stepped, 7, 0);
+    wait_quiet(32);
+    plan_notice(stepped, 7);
+    wait_quiet(32);
+    for (int k = 0; k < 8; k++) plan_lookup(probe[k], 8 + k, 0);
+    wait_quiet(32);
+    for (int k = 0; k < 8; k++) begin
+      int way = model.way_of(bank, set_of(probe[k]), tag_of(probe[k]));
+      if (way < 0) fail($sformatf("bench: line %011h has no single way in bank %0d", probe[k], bank));
+      else check_entry(bank, set_of(probe[k]), way);
+    end
   endtask
 
   // Victims of a full set whose counts were renewed by hits. The steps below assume a fresh
   // predictor in the set's regions (D = 4, so a new or renewed line holds 3) and a pointer at 0.
   task automatic renewed_victims(int bank, int set);
-    logic [41:0] line[WAYS];
+    int renewed = WAYS > 6 ? 6 : WAYS - 1;
+    logic [41:0] line[$];
     logic [41:0] fresh[5];
     longint start;
     for (int i = 0; i < 5; i++) fresh[i] = line_at(bank, set, random_tag());
 
-    // ways 0 to 7 at 7, way 6 renewed to 3, then way 0 leaves for the first new line
-    for (int i = 0; i < WAYS; i++) begin
-      line[i] = line_at(bank, set, random_tag());
-      plan_lookup(line[i], i, 0);
-    end
+    // ways 0 to last_dead_way() at 7, the seventh way (or the last) renewed to 3, then way 0
+    // leaves for the first new line
+    for (int i = 0; i < WAYS; i++) line.push_back(line_at(bank, set, random_tag()));
+    fill_dead(bank, set, line);
     wait_quiet(16);
-    plan_lookup(line[6], 20, 0);
+    plan_lookup(line[renewed], 20, 0);
     wait_quiet(16);
     plan_lookup(fresh[0], 21, 0);
     wait_quiet(16);
@@ -1205,8 +1360,8 @@ module kythira_sf_tb;
     plan_lookup(fresh[1], 23, 0, start + 1);
     wait_quiet(16);
 
-    // way 6 fails in the aging write of the next victim, keeping a count of 6 in its word
-    arm_injection(bank, WAYS'(1) << 6);
+    // the renewed way fails in the aging write of the next victim, keeping a count of 6 in its word
+    arm_injection(bank, 12'(1) << renewed);
     wait_mesh(8);
     plan_lookup(fresh[2], 24, 0);
     wait_quiet(16);
@@ -1215,7 +1370,7 @@ module kythira_sf_tb;
     // age to 4 and the next victim comes from them, whatever count the failed word holds
     for (int w = 0; w < WAYS; w++) begin
       logic [41:0] held = w == 0 ? fresh[0] : w == 2 ? fresh[1] : w == 3 ? fresh[2] : line[w];
-      if (w != 6) plan_lookup(held, 25, 0);
+      if (w != renewed) plan_lookup(held, 25, 0);
     end
     wait_quiet(16);
     plan_lookup(fresh[3], 26, 0);
@@ -1410,7 +1565,7 @@ module kythira_sf_tb;
     wait_mesh(200);
     stream_start = notice_credits_back;
     plan_notice(quiet_line, 20);
-    plan_notice(full_line[5], 5);
+    plan_notice(full_line[WAYS > 6 ? 5 : WAYS - 1], WAYS > 6 ? 5 : WAYS - 1);
     wait_mesh(2);
     for (int i = 0; i < 8; i++) pool.push_back(line_at(bank, full_set, random_tag()));
     wait_mesh(100);
@@ -1514,6 +1669,16 @@ module kythira_sf_tb;
     wait_quiet(16);
     check_set(bank, set_one);
 
+    // mask bits of absent ways select nothing, and the write still disarms
+    if (WAYS < 12) begin
+      arm_injection(bank, 12'hfff << WAYS);
+      wait_mesh(8);
+      plan_lookup(line_one[3], 14, 0);
+      wait_quiet(16);
+      expect_read(A_INJECT, 32'h0000_0000, 32'h8000_0000);
+      check_set(bank, set_one);
+    end
+
     // several ways, some of them raised in the same write
     for (int i = 0; i < 4; i++) begin
       line_some.push_back(line_at(bank, set_some, random_tag()));
@@ -1542,7 +1707,7 @@ module kythira_sf_tb;
     // every way fails, one write each
     for (int i = 0; i < WAYS; i++) begin
       line_all.push_back(line_at(bank, set_all, random_tag()));
-      arm_injection(bank, WAYS'(1) << i);
+      arm_injection(bank, 12'(1) << i);
       wait_mesh(8);
       plan_lookup(line_all[i], i, 0);
       wait_quiet(16);
@@ -1554,6 +1719,7 @@ module kythira_sf_tb;
     wait_quiet(16);
     check_set(bank, set_all);
     for (int b = 0; b < BANKS; b++) parity_in_bank(b, set_one + 40 + b);
+    for (int b = 0; b < BANKS; b++) failed_then_forwarded(b, set_one + 60 + b);
     check_counters("after parity errors");
 
     // a mesh reset clears the failures
@@ -1568,19 +1734,22 @@ module kythira_sf_tb;
     check_counters("after the mesh reset");
   endtask
 
-  // Way 5 fails under a hit, then an exclusive line is allocated into way 8 of the failed set.
-  // Its notice leaves it exclusive to every other module, and the failed line misses.
+  // Two thirds of the ways filled and one of them failed under a hit, then an exclusive line is
+  // allocated into the next free way of the failed set. Its notice leaves it exclusive to every
+  // other module, and the failed line misses.
   task automatic parity_in_bank(int bank, int set);
+    int filled = 2 * WAYS / 3;
+    int failing = filled > 3 ? filled - 3 : 0;
     logic [41:0] line[$];
     logic [41:0] fresh;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < filled; i++) begin
       line.push_back(line_at(bank, set, random_tag()));
       plan_lookup(line[i], i + 1, 0);
     end
     wait_quiet(16);
-    arm_injection(bank, 12'b0000_0010_0000);
+    arm_injection(bank, 12'(1) << failing);
     wait_mesh(8);
-    plan_lookup(line[5], 20, 0);
+    plan_lookup(line[failing], 20, 0);
     wait_quiet(16);
     fresh = line_at(bank, set, random_tag());
     plan_lookup(fresh, 21, 1);
@@ -1588,9 +1757,25 @@ module kythira_sf_tb;
     plan_notice(fresh, 21);
     wait_quiet(16);
     plan_lookup(fresh, 22, 0);
-    plan_lookup(line[5], 23, 0);
+    plan_lookup(line[failing], 23, 0);
     wait_quiet(16);
     check_set(bank, set);
+  endtask
+
+  // A way that fails in one operation must read as failed to the next operation of its set,
+  // which takes the set from the forwarded image. One line is failed in each way in turn, and a
+  // lookup of it in the next cycle must miss and move it to the next way.
+  task automatic failed_then_forwarded(int bank, int set);
+    logic [41:0] line = line_at(bank, set, random_tag());
+    longint start;
+    for (int w = 0; w < WAYS; w++) begin
+      arm_injection(bank, 12'(1) << w);
+      wait_mesh(8);
+      start = mcycle + 2;
+      plan_lookup(line, 2 * w, 0, start);
+      plan_lookup(line, 2 * w + 1, 0, start + 1);
+      wait_quiet(16);
+    end
   endtask
 
   task automatic test_ahb();
@@ -1623,7 +1808,7 @@ module kythira_sf_tb;
     batch.push_back(ahb_request(A_INJECT, 1, 32'h0000_5553));
     batch.push_back(ahb_request(A_INJECT, 0));
     batch.push_back(ahb_request(A_ID, 0));
-    batch.push_back(ahb_request(A_ENTRY_CMD, 1, 32'h000B_0A75));
+    batch.push_back(ahb_request(A_ENTRY_CMD, 1, (32'(WAYS - 1) << 16) | 32'h0000_0A75));
     batch.push_back(ahb_request(A_ENTRY_CMD, 0));
     batch.push_back(ahb_request(A_SCRATCH, 1, 32'h3333_4444));
     batch.push_back(ahb_request(12'h001, 0));
@@ -1642,14 +1827,15 @@ module kythira_sf_tb;
           1: if (result.error || result.rdata != 32'h1111_2222) fail("back-to-back read of SCRATCH after its write");
           3: if (result.error || (result.rdata & 32'h8000_fff7) != 32'h0000_5553) fail($sformatf("INJECT read back %08h", result.rdata));
           4: if (result.error || result.rdata != ID_VALUE) fail("back-to-back read of ID");
-          6: if (result.error || (result.rdata & 32'h000F_0FF7) != 32'h000B_0A75) fail($sformatf("ENTRY_CMD read back %08h", result.rdata));
+          6: if (result.error || (result.rdata & 32'h000F_0FF7) != ((32'(WAYS - 1) << 16) | 32'h0000_0A75))
+               fail($sformatf("ENTRY_CMD read back %08h", result.rdata));
           8: if (!result.error) fail("unaligned read between back-to-back transfers should answer ERROR");
           9: if (result.error || result.rdata != 32'h3333_4444) fail("SCRATCH after an ERROR transfer");
           default: if (result.error) fail($sformatf("back-to-back transfer %0d answered ERROR", i));
         endcase
       end
     end
-    check_entry(0, 8'hA7, 11);
+    check_entry(0, 8'hA7, WAYS - 1);
 
     // transfers behind another slave that inserts wait states
     for (int i = 0; i < 8; i++) begin

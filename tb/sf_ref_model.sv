@@ -165,7 +165,8 @@ package sf_ref_pkg;
     logic [10:0] index1;
     logic [7:0]  old0;
     logic [7:0]  old1;
-    bit          widened;
+    bit          widened_up;     // the predictor already holds the step up as possible
+    bit          widened_down;
     bit          happened;       // trained in at least one possible order
     bit          skipped;        // did not train in at least one possible order
     bit          up;
@@ -320,7 +321,7 @@ package sf_ref_pkg;
         for (int i = 0; i < WAYS; i++) begin
           int u = (pointer + i) % WAYS;
           if (u == victim || !way_valid(way[u])) continue;
-          if (i < position_of_victim && way[u].count_low > c - 1) possible = 0;
+          if (i < position_of_victim && way[u].count_low >= c) possible = 0;
           if (i > position_of_victim && way[u].count_low > c) possible = 0;
         end
         if (possible) return 1;
@@ -400,6 +401,9 @@ package sf_ref_pkg;
     endfunction
 
     function void widen(train_rec t, bit up, bit down);
+      up &= !t.widened_up;
+      down &= !t.widened_down;
+      if (!up && !down) return;
       for (int table_id = 0; table_id < 2; table_id++) begin
         logic [10:0] e = table_id == 0 ? t.index0 : t.index1;
         logic [7:0] values = prediction[table_id][e];
@@ -407,7 +411,8 @@ package sf_ref_pkg;
         if (down) values |= step_down(values);
         prediction[table_id][e] = values;
       end
-      t.widened = 1;
+      t.widened_up |= up;
+      t.widened_down |= down;
     endfunction
 
     // Once the bank has been idle, a lone training is known to be written exactly.
@@ -430,6 +435,8 @@ package sf_ref_pkg;
           prediction[0][only.index0] = only.up ? step_up(only.old0) : step_down(only.old0);
           prediction[1][only.index1] = only.up ? step_up(only.old1) : step_down(only.old1);
         end else begin
+          only.widened_up = 0;
+          only.widened_down = 0;
           widen(only, only.up, only.down);
         end
       end
@@ -580,7 +587,7 @@ package sf_ref_pkg;
           n.training.happened = 1;
           n.training.up |= up;
           n.training.down |= down;
-          if (!n.training.widened) bm.widen(n.training, up, down);
+          bm.widen(n.training, up, down);
         end else begin
           n.training.skipped = 1;
         end
@@ -889,6 +896,15 @@ package sf_ref_pkg;
         t.up = 1;
         bm.widen(t, 1, 0);
       end
+
+      // A miss can age the way of a notice still waiting to 7, or a hit renew it below 7, which
+      // turns the direction in which that notice trains.
+      foreach (sm.pending[j])
+        foreach (next[i])
+          if (next[i].applied <= sm.pending[j].seq) begin
+            int w = next[i].find_clean(sm.pending[j].tag);
+            if (w >= 0) bm.widen(sm.pending[j].training, next[i].way[w].count_high == 3'd7, next[i].way[w].count_low < 3'd7);
+          end
 
       sm.views = next;
       tidy(bm, sm);
