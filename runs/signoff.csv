@@ -54,6 +54,24 @@ kythira_sf_fast,setup_slack_ns,0.040164
 kythira_sf_fast,synth_cells,12068
 kythira_sf_fast,timed_endpoints,24346
 kythira_sf_fast,wire_length_um,479396
+kythira_sf_w6,bench_dead_victims,1360
+kythira_sf_w6,bench_latency_cycles,8
+kythira_sf_w6,bench_live_victims,144
+kythira_sf_w6,bench_lookups_per_cycle,1
+kythira_sf_w6,bench_notices_per_cycle,1
+kythira_sf_w6,cell_area_um2,3884.01
+kythira_sf_w6,core_area_um2,44900.7
+kythira_sf_w6,die_area_um2,134423
+kythira_sf_w6,excepted_endpoints,503
+kythira_sf_w6,exceptions,7
+kythira_sf_w6,hold_slack_ns,0.014464
+kythira_sf_w6,max_delays_ns,13.3695
+kythira_sf_w6,period_ns,0.8695
+kythira_sf_w6,power_mw,377.721
+kythira_sf_w6,setup_slack_ns,0.060379
+kythira_sf_w6,synth_cells,12035
+kythira_sf_w6,timed_endpoints,24250
+kythira_sf_w6,wire_length_um,421902
 sf_bank,bench_dead_victims,124
 sf_bank,bench_latency_cycles,8
 sf_bank,bench_live_victims,0
@@ -106,3 +124,20 @@ sf_bank_fast,setup_slack_ns,0.027121
 sf_bank_fast,synth_cells,31057
 sf_bank_fast,timed_endpoints,34034
 sf_bank_fast,wire_length_um,351120
+sf_bank_w6,bench_dead_victims,1360
+sf_bank_w6,bench_latency_cycles,8
+sf_bank_w6,bench_live_victims,144
+sf_bank_w6,bench_lookups_per_cycle,1
+sf_bank_w6,bench_notices_per_cycle,1
+sf_bank_w6,cell_area_um2,4335.01
+sf_bank_w6,core_area_um2,13988.1
+sf_bank_w6,die_area_um2,13988.1
+sf_bank_w6,excepted_endpoints,0
+sf_bank_w6,exceptions,2
+sf_bank_w6,hold_slack_ns,0.014486
+sf_bank_w6,period_ns,0.8695
+sf_bank_w6,power_mw,46.5296
+sf_bank_w6,setup_slack_ns,0.032948
+sf_bank_w6,synth_cells,21674
+sf_bank_w6,timed_endpoints,25100
+sf_bank_w6,wire_length_um,198441
