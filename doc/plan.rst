@@ -1145,13 +1145,16 @@ Timing and repair
 
 The period and uncertainties are the released ones.
 The routed repair aims at 20 ps in the partition and 40 ps at the top, as the 1.25 GHz grade's does, since sign-off's extraction read spine paths up to 27 ps slower than the repair's own, and paths out of a partition end in the top's merge in the same cycle.
+The first routed pair met every class: sign-off read +32.9 ps in the partition and +60.4 ps at the top, and flat timing +46.1 ps, with hold at +14.5 ps and +14.8 ps flat.
 The paths by class and the figures of each run are in ``runs/w6.rst``.
 
 Testbench
 ~~~~~~~~~
 
-The testbench takes WAYS from the package, so every way number, line index and injection mask follows it, and it runs unchanged at 12 and at 6 ways.
+The testbench takes WAYS from the package, so every way number, line index and injection mask follows it, and one bench serves both parts.
+Where a case needs lines predicted dead, it fills the set and, below six ways, evicts and refills the newest line until the older ones have aged to count 7.
 The design files of the derivative pass ``SF_WAYS=6`` to the RTL and the bench.
+The revision also added directed tests for every predictor address bit, a forwarded count of zero in every way, and a failed way looked up again in the next cycle, which catch the two mutants that survived at the 1.25 GHz top (``runs/w6.rst``, section Survivors of the 1.25 GHz top).
 
 Measured sizes
 --------------
