@@ -171,3 +171,4 @@ the clock gate's ``scan_mode`` pin in bank 7, as in release 1.1, a predictor mac
 The ECO top's last whole run at 0.8695 ns caught the last two, with the workload and the same-set runs, and the same testbench at 0.8 ns did not.
 Why the shorter period hides them was not investigated.
 The testbench is locked with the release, so no test was added, and the two survivors are listed for its next revision.
+The testbench revision for the six-way derivative found the cause and added tests that catch both at either period (``runs/w6.rst``, section Survivors of the 1.25 GHz top).

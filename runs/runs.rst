@@ -346,6 +346,26 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations
      - 520.776 x 258.120 um
      - c6323f5
+   * - six-way partition, revised testbench, record for release 3.0
+     - sf_bank_w6
+     - GDS, whole sign-off run (PASS), ``--record``
+     - +32.9
+     - 0
+     - +14.5
+     - 0 (3)
+     - 0 router violations, DRC pass
+     - 126.36 x 110.70 um, 66.7%
+     - 85dacf3
+   * - six-way top, revised testbench, record for release 3.0
+     - kythira_sf_w6
+     - GDS, whole sign-off run (PASS), ``--record``; flat +46.1 / +14.8
+     - +60.4
+     - 0
+     - +14.5
+     - 0 (15)
+     - 0 router violations, DRC pass
+     - 520.776 x 258.120 um
+     - 85dacf3
 
 Records
 -------
