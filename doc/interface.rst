@@ -413,6 +413,7 @@ A write to a read-only register gets the ERROR response.
 
 INJECT arms a parity error.
 The next update of the chosen bank (the next lookup or notice that writes its set) makes every way that it writes and that the mask selects fail, and the armed bit then clears, also when the update writes none of the selected ways.
+Mask bits of way WAYS and above select nothing, and the register keeps all 12 bits at any WAYS.
 Every later operation of that bank sees those ways failed, and the stored word has its parity bit inverted.
 A write with [31] low disarms.
 
