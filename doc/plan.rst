@@ -1087,7 +1087,7 @@ The first synthesis at six ways, on the updated kit, counted:
      - 17,833 and 152 spares
      - 12,321
 
-The placed counts include taps and come from the placement of the commit that introduced the derivative's levels.
+The placed counts include taps and come from the placement stage of commit 995f6dd, which introduced the derivative's levels.
 The slice holds about 227,600 placed standard cells (spares included) and 64 SRAM macros, against the estimate of 233,000.
 Both levels lie within their locked cell ceilings (54,000 and 60,000).
 
