@@ -366,6 +366,26 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass
      - 520.776 x 258.120 um
      - 85dacf3
+   * - release 3.0 run, six-way partition
+     - sf_bank_w6
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS)
+     - +32.9
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations, DRC pass
+     - 126.36 x 110.70 um, 66.7%
+     - 073efb9
+   * - release 3.0 run, six-way top
+     - kythira_sf_w6
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS); flat +46.1 / +14.8
+     - +60.4
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations, DRC pass
+     - 520.776 x 258.120 um
+     - 073efb9
 
 Records
 -------

@@ -425,3 +425,49 @@ After the fast pair's record runs, ``.ci/run`` alone on a fresh clone of 5fe7be2
 The fast chain finished first; the released chain's mutant and coverage runs set the time.
 Commit 7beb2e1 differs from 5fe7be2 in documents only.
 Two later commits share code that had been copied (the close-up command in make, and the banned-cell list of the fast configurations); the fast levels rebuilt to the release's DEF, LEF and Liberty byte for byte, and ``.ci/run`` alone on a fresh clone of 1d20c4c passed 68 of 68 steps in 1,232 s.
+
+Release 3.0 run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit 073efb9, with an empty home folder, in 8,005 s (133 minutes), and ended with exit 0.
+It rebuilt both released levels to GDS, took the updated kit and the ECO of both levels, built the 1.25 GHz grade and the six-way derivative, ran the eight whole sign-off runs one at a time, and then the project's own checks on the frozen levels, the ECO pair, the fast pair and the six-way pair.
+The frozen, ECO and fast DEF files of both levels equal those of release 2.0 byte for byte, with the define ``SF_WAYS`` and the revised testbench in, and the six-way DEF files equal those of the pair's record runs.
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_w6: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_w6: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every record item passed at all eight configurations; the six released ones kept the figures of their earlier records, since the revised testbench leaves the workload run as it was.
+With the revised testbench every partition configuration caught 28 of 30 mutants (two others proved equivalent) and every top 29 of 30, 20 of 20 in the control set at each, with line coverage of 100% and 99.66%.
+
+Our own checks on the six-way pair in the same run:
+
+::
+
+    PASS kythira_sf_w6 wns_ps 46.1419677734375       (flat, func SS; hold at FF +14.82 ps, shift hold +14.82 ps)
+    SCAN PASS: 12 chains, longest 492 flops, 556 mclk and 0 fclk cycles shifted
+    SCAN PASS: 104 chains, longest 753 flops, 817 mclk and 166 fclk cycles shifted
+    PASS sf_bank_w6: SLVT 2.0% of 26889 cells, limit 35%
+    PASS kythira_sf_w6: SLVT 10.0% of 25610 cells, limit 35%
+    PASS VDD: partition 0.304% + top 1.184% = 1.488% (limit 3%)
+    PASS final.def: no banned cell among 148455 components   (partition; top 432922)
+    check_spares sf_bank: 0 failed        (224 cells)
+    check_spares kythira_sf: 0 failed     (152 cells)
+    PASS sf_bank_w6: 8 macros at the same location and orientation in both layouts
+    PASS kythira_sf_w6: 8 macros at the same location and orientation in both layouts
+    PASS: no set or reset net flagged in build/kythira_sf_w6/5_2_route.log
+    PASS model check
+
+The four-state reset run at ``SF_WAYS=6`` passed at both levels from unknown and random SRAM contents with four seeds each, as did the released run.
+The checks on the frozen, ECO and fast pairs gave the lines of the release 2.0 run.
+
+Before the release run, ``.ci/run`` alone on a fresh clone of 9b859a9, with an empty home folder and ``CI=true``, passed 98 of 98 steps (39 in the released chain, 29 in the fast chain and 30 in the six-way chain, three make jobs) in 1,270 s (21 minutes).
+The released chain's coverage and mutant runs set the time; the six-way chain's bench steps with its own coverage and mutants took 406 s and 112 s.
+Commit 073efb9 differs from 9b859a9 in documents only.
