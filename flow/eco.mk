@@ -6,7 +6,7 @@
 ECO_DIR := build/eco
 ECO_SF_BANK_DIR := $(ECO_DIR)/sf_bank
 ECO_KYTHIRA_SF_DIR := $(ECO_DIR)/kythira_sf
-ECO_DEPS := flow/lib/common.tcl flow/lib/eco.tcl $(KIT_UPDATE_DIR)/manifest.txt $(FLOW_ROUTE_HOOK) $(FLOW_EDIT_HOOK)
+ECO_DEPS := flow/lib/common.tcl flow/lib/eco.tcl flow/lib/banned.tcl $(KIT_UPDATE_DIR)/manifest.txt $(FLOW_ROUTE_HOOK) $(FLOW_EDIT_HOOK)
 
 ECO_SF_BANK_SDC := $(SF_BANK_SDC)
 ECO_SF_BANK_ENV = PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) FLOW_LEVEL=sf_bank FLOW_RESULTS=$(ECO_SF_BANK_DIR) \

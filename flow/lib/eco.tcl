@@ -23,15 +23,13 @@ if {[info exists ::env(FLOW_EDIT_HOOK)] && $::env(FLOW_EDIT_HOOK) ne ""} {
 # BANNED CELLS
 # Each banned SLVT cell becomes its LVT twin, which has the same footprint and
 # pins, so no wire moves. LVT is unrestricted.
-set banned {}
-set handle [open $::env(FLOW_BANNED_CELLS)]
-foreach line [split [read $handle] "\n"] {
-  set name [string trim $line]
-  if {$name ne "" && ![string match "#*" $name]} {
-    lappend banned $name
-  }
-}
-close $handle
+# The shared reader appends the list to dont_use, so it is given an empty
+# one here and the level's own list is put back.
+set level_dont_use $dont_use
+set dont_use {}
+source flow/lib/banned.tcl
+set banned $dont_use
+set dont_use $level_dont_use
 if {![llength $banned]} {
   error "eco: no banned cells listed in $::env(FLOW_BANNED_CELLS)"
 }
