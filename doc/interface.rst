@@ -364,7 +364,7 @@ A write to a read-only register gets the ERROR response.
      - CONFIG
      - fclk
      - RO
-     - [3:0] WAYS, [7:4] banks (8), [15:8] request credits (16), [23:16] notice credits (16)
+     - [3:0] WAYS, [7:4] banks (8), [15:8] request credits (16), [23:16] notice credits (16), [27:24] REVISION (A1 only: 1; 0 in every other part)
    * - 0x008
      - STATUS
      - fclk
@@ -379,7 +379,7 @@ A write to a read-only register gets the ERROR response.
      - CTRL
      - mclk
      - RW
-     - write 1 to [0] to clear every event counter; reads 0
+     - write 1 to [0] to clear every event counter, reads 0; [1] FREEZE (A1 only, below)
    * - 0x104
      - INJECT
      - mclk
@@ -451,6 +451,34 @@ A way number of WAYS or more gets the ERROR response.
 
 Counters are cleared by a mesh reset and by CTRL.
 Events reach the counters a few cycles after their operation issues, so a count read just after a CTRL clear may include operations that issued up to four cycles before it.
+
+Revision A1: counter freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 of the six-way part adds FREEZE as CTRL[1] and reads 1 in CONFIG[27:24] (REVISION).
+Every other part reads 0 there, and in those parts CTRL[1] is ignored and reads 0.
+Firmware reads REVISION before it uses FREEZE.
+
+FREEZE is a mesh-domain register, read and write, and 0 after a mesh reset.
+A write to CTRL sets FREEZE to bit [1] of the written data, and a 1 in [0] of the same write clears the counters as before, so one write can clear and freeze together.
+A read of CTRL returns FREEZE in [1] and 0 in every other bit.
+
+While FREEZE is 1, no counter changes except by a clear.
+Events that reach the counters' input stage in those cycles are not counted and are lost.
+A counter's pending carry into its upper half is held too, and a read adds it as always.
+The behaviour at the ports is therefore:
+
+- While FREEZE reads 1, every read of a counter returns the same value, whatever the traffic, until FREEZE is written 0 or the counters are cleared.
+- A clear while FREEZE is 1 sets every counter to 0, and every later read while frozen returns 0.
+- After FREEZE is written 0, counting resumes.
+  Operations that issue, and stall cycles that occur, from four mesh cycles before the address phase of that write to the end of its data phase may or may not be counted.
+  Every later one is counted.
+  The same window applies to the write that sets FREEZE: operations that issue before the window are counted, those after it are not.
+- A mesh reset clears FREEZE and every counter.
+  A fabric reset leaves FREEZE and the counters as they are, so the counters stay frozen through it.
+- A write to CTRL while the mesh domain is in reset or sweeping gets the ERROR response, as for every mesh register, and leaves FREEZE at 0.
+
+The clock of each counter is still opened by ``scan_mode`` in test, whatever FREEZE holds.
 
 Clocks, resets and test
 -----------------------
