@@ -1,6 +1,21 @@
 set level $::env(FLOW_LEVEL)
 source flow/$level/config.tcl
-source flow/$level/targets.tcl
+
+# A metal revision has no floorplan of its own and is held to its base
+# level's targets, which FLOW_CHECK_TARGETS names.
+if {[info exists ::env(FLOW_CHECK_TARGETS)]} {
+  source $::env(FLOW_CHECK_TARGETS)
+} else {
+  source flow/$level/targets.tcl
+}
+
+source [file join [file dirname [info script]] used_spares.tcl]
+if {[catch {read_used_spares} listed]} {
+  puts "FAIL: $listed"
+  exit 1
+}
+lassign $listed used_list used_names
+
 read_db $::env(FLOW_CHECK_DB)
 
 set block [ord::get_db_block]
@@ -18,6 +33,12 @@ proc check {ok message} {
 
 proc microns {value} {
   format %.2f [expr {double($value) / $::dbu}]
+}
+
+# Spares in the used list count as logic.
+proc is_spare {inst} {
+  set name [$inst getName]
+  expr {[string match spare_* $name] && $name ni $::used_names}
 }
 
 set core [$block getCoreArea]
@@ -41,15 +62,26 @@ foreach inst [$block getInsts] {
 }
 check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
+# USED SPARES
+if {$used_list ne ""} {
+  set absent [lmap name $used_names {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  check [expr {[llength $absent] == 0}] "every used spare in [$block getName] ([llength $absent] absent)"
+  foreach name [lrange $absent 0 4] {
+    puts "  $name"
+  }
+}
+
 # UTILIZATION
-# Spare cells (prefix spare_) are counted apart from the logic.
+# Spare cells (prefix spare_) are counted apart from the logic. Fillers of a
+# routed layout are left out.
 set used 0.0
 set spare_cells 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[string match spare_* [$inst getName]]} {
+  if {[is_spare $inst]} {
     incr spare_cells
     set spare_area [expr {$spare_area + $area}]
   } else {
@@ -247,7 +279,7 @@ if {![info exists unscanned_masters]} {
 set scan_flops 0
 set plain_flops 0
 foreach cell $cells {
-  if {[string match spare_* [$cell getName]]} continue
+  if {[is_spare $cell]} continue
   set name [[$cell getMaster] getName]
   if {[string match SDFH* $name]} {
     incr scan_flops
@@ -294,7 +326,7 @@ foreach chain $scan_chain_ports {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
-        if {[string match spare_* [$inst getName]]} {
+        if {[is_spare $inst]} {
           incr spares_chained
         } else {
           incr length
@@ -328,6 +360,11 @@ if {$spare_cells > 0} {
   check [expr {$spares_chained == 0}] "no spare flop on a chain ($spares_chained found)"
   puts [format "spares: %d cells, %.1f um2 (%.2f%% of the core), left off the counts above" \
     $spare_cells [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / (double([$core dx]) * [$core dy])}]]
+}
+if {$used_list eq ""} {
+  puts "used spares: none listed"
+} else {
+  puts "used spares: [llength $used_names] listed in $used_list, counted with the logic"
 }
 puts "check_floorplan $level: $failures failed"
 if {$failures > 0} {

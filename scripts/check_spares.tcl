@@ -14,6 +14,12 @@ proc stop {message} {
   exit 1
 }
 
+source [file join [file dirname [info script]] used_spares.tcl]
+if {[catch {read_used_spares} listed]} {
+  stop $listed
+}
+lassign $listed used_list used_names
+
 # DATABASE
 # A DEF is read over the platform's cell LEFs and those named in
 # FLOW_CHECK_LEFS, for macros and partitions. It holds no dont_touch, so the
@@ -56,6 +62,8 @@ if {$block eq "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 
 # SPARES
+# Spares in the used list are logic, checked only for driving it. Every
+# other spare stays tied and open.
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
@@ -64,6 +72,17 @@ foreach inst [$block getInsts] {
 }
 if {![llength $spares]} {
   stop "[$block getName] has no spare cell"
+}
+
+set absent [lmap name $used_names {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+set used {}
+set unused {}
+foreach inst $spares {
+  if {[$inst getName] in $used_names} {
+    lappend used $inst
+  } else {
+    lappend unused $inst
+  }
 }
 
 proc kind {inst} {
@@ -78,15 +97,21 @@ proc is_tie {inst} {
   expr {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}}
 }
 
+proc kind_counts {insts} {
+  set kinds {}
+  foreach inst $insts {
+    dict incr kinds [kind $inst]
+  }
+  join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {string cat $kind " " $count}] {, }
+}
+
 # COUNTS BY KIND AND REGION
 # The core is cut into three columns and three bands, printed north first.
 set core [$block getCoreArea]
-set kinds {}
 set area 0.0
 set grid {}
 set ties {}
 foreach inst $spares {
-  dict incr kinds [kind $inst]
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set box [$inst getBBox]
@@ -95,12 +120,18 @@ foreach inst $spares {
   set column [expr {min(2, max(0, 3 * ($x - [$core xMin]) / [$core dx]))}]
   set band [expr {min(2, max(0, 3 * ($y - [$core yMin]) / [$core dy]))}]
   dict incr grid $column,$band
-  if {[is_tie $inst]} {
+  if {[is_tie $inst] && [$inst getName] ni $used_names} {
     lappend ties [list $x $y]
   }
 }
 puts [format "spares: %d cells, %.1f um2 in %s" [llength $spares] $area [$block getName]]
-puts "  by kind: [join [lmap {kind count} [lsort -stride 2 -index 0 $kinds] {string cat $kind " " $count}] {, }]"
+puts "  by kind: [kind_counts $spares]"
+if {$used_list eq ""} {
+  puts "  used: none listed"
+} else {
+  puts "  used: [llength $used] from $used_list[expr {[llength $used] ? ": [kind_counts $used]" : ""}]"
+  puts "  unused: [llength $unused][expr {[llength $unused] ? ": [kind_counts $unused]" : ""}]"
+}
 puts [format "  by region %8s %8s %8s" west middle east]
 foreach band {2 1 0} label {north middle south} {
   set line [format "  %-9s" $label]
@@ -136,6 +167,31 @@ if {$samples && [llength $ties]} {
     [expr {$total / $samples / $dbu}] [expr {$worst / $dbu}] $samples]
 }
 
+# USED SPARES IN LOGIC
+# A listed spare must be in the layout and drive at least one pin.
+if {$used_list ne ""} {
+  check [expr {[llength $absent] == 0}] "every used spare in [$block getName] ([llength $absent] absent)"
+  foreach name [lrange $absent 0 4] {
+    puts "  $name"
+  }
+  set open {}
+  foreach inst $used {
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      incr drives [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$drives == 0} {
+      lappend open [$inst getName]
+    }
+  }
+  check [expr {[llength $open] == 0}] "every used spare drives logic ([llength $open] open)"
+  foreach name [lrange $open 0 4] {
+    puts "  $name"
+  }
+}
+
 # PLACEMENT
 set unplaced {}
 foreach inst $spares {
@@ -151,7 +207,7 @@ foreach name [lrange $unplaced 0 4] {
 # TIED INPUTS
 # Every input must sit on a net whose only driver is a spare tie cell.
 set untied {}
-foreach inst $spares {
+foreach inst $unused {
   if {[is_tie $inst]} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -187,7 +243,7 @@ foreach line [lrange $untied 0 4] {
 
 # OPEN OUTPUTS
 set loaded {}
-foreach inst $spares {
+foreach inst $unused {
   if {[is_tie $inst]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
@@ -209,7 +265,7 @@ if {$from_def} {
   puts "note: a DEF holds no dont_touch, so the spare flops were not checked for it"
 } else {
   set held {}
-  foreach inst $spares {
+  foreach inst $unused {
     if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
       lappend held [$inst getName]
     }

@@ -9,6 +9,10 @@ SCAN_DIR ?= build/scan
 SCAN_SEED ?= 1
 SCAN_PLUSARGS ?=
 
+# Spares of the top that a metal revision wired into logic, one a line. The
+# trace takes them as scan flops of the logic.
+SCAN_USED_SPARES ?=
+
 # Seconds allowed to the trace and to the simulation, each.
 SCAN_TIME_LIMIT ?= 120
 
@@ -39,7 +43,8 @@ $(addprefix scan-,$(SCAN_LEVELS)): scan-%:
 	mkdir -p $(SCAN_DIR)/$*
 
 	@echo "tracing chains in $(SCAN_NETLISTS_$*)"
-	timeout $(SCAN_TIME_LIMIT) tclsh scripts/scan_chains.tcl -top $* -clocks $(SCAN_CLOCKS_$*) \
+	FLOW_USED_SPARES=$(SCAN_USED_SPARES) timeout $(SCAN_TIME_LIMIT) \
+	  tclsh scripts/scan_chains.tcl -top $* -clocks $(SCAN_CLOCKS_$*) \
 	  -table $(SCAN_DIR)/$*/chains.txt $(SCAN_NETLISTS_$*) \
 	  || { echo "SCAN FAIL $*: chains not traced"; exit 1; }
 
@@ -60,7 +65,8 @@ $(addprefix scan-,$(SCAN_LEVELS)): scan-%:
 # SELF-TEST
 # Each broken netlist must fail in the step meant to catch it: an open scan
 # input in the trace, a scan enable tied low in the simulation, where the other
-# eleven chains must still pass.
+# eleven chains must still pass. A used list that cannot be read or names a
+# spare not in the netlist fails the trace.
 SCAN_SELFTEST_DIR ?= build/scan_selftest
 SCAN_SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -75,3 +81,27 @@ selftest-scan:
 	grep -E '^chain +4 .* FAIL$$' $(SCAN_SELFTEST_DIR)/stuck_enable.log
 	test $$(grep -c ' pass$$' $(SCAN_SELFTEST_DIR)/stuck_enable.log) -eq 11
 	grep '^SCAN FAIL' $(SCAN_SELFTEST_DIR)/stuck_enable.log
+	! $(SCAN_SELFTEST_MAKE) scan-sf_bank SCAN_DIR=$(SCAN_SELFTEST_DIR)/no_list SCAN_USED_SPARES=$(SCAN_SELFTEST_DIR)/no_list.txt \
+	  SCAN_NETLIST_sf_bank=tests/cases/scan_stuck_enable.v > $(SCAN_SELFTEST_DIR)/no_list.log 2>&1
+	grep 'ERROR cannot read the used spares list' $(SCAN_SELFTEST_DIR)/no_list.log
+	printf 'spare_0_0_flop\n' > $(SCAN_SELFTEST_DIR)/absent.txt
+	! $(SCAN_SELFTEST_MAKE) scan-sf_bank SCAN_DIR=$(SCAN_SELFTEST_DIR)/absent SCAN_USED_SPARES=$(SCAN_SELFTEST_DIR)/absent.txt \
+	  SCAN_NETLIST_sf_bank=tests/cases/scan_stuck_enable.v > $(SCAN_SELFTEST_DIR)/absent.log 2>&1
+	grep 'names 1 spares not in sf_bank: spare_0_0_flop' $(SCAN_SELFTEST_DIR)/absent.log
+
+# The A1 top, whose used spare flop sits on a mesh chain, passes with its used
+# list and fails the trace with that flop left off.
+SCAN_A1_ARGS = SCAN_NETLIST_sf_bank=$(SF_BANK_W6_DIR)/6_final.v SCAN_NETLIST_kythira_sf=$(A1_TOP_DIR)/6_final.v
+
+.PHONY: selftest-scan-a1
+selftest-scan-a1:
+	rm -rf $(SCAN_SELFTEST_DIR)_a1
+	mkdir -p $(SCAN_SELFTEST_DIR)_a1
+	test -n "$(A1_USED_FLOP)"
+	$(SCAN_SELFTEST_MAKE) scan-kythira_sf SCAN_DIR=$(SCAN_SELFTEST_DIR)_a1/full SCAN_USED_SPARES=$(A1_USED) $(SCAN_A1_ARGS) \
+	  > $(SCAN_SELFTEST_DIR)_a1/full.log 2>&1
+	grep '^SCAN PASS' $(SCAN_SELFTEST_DIR)_a1/full.log
+	grep -v -x $(A1_USED_FLOP) $(A1_USED) > $(SCAN_SELFTEST_DIR)_a1/less_flop.txt
+	! $(SCAN_SELFTEST_MAKE) scan-kythira_sf SCAN_DIR=$(SCAN_SELFTEST_DIR)_a1/less_flop \
+	  SCAN_USED_SPARES=$(SCAN_SELFTEST_DIR)_a1/less_flop.txt $(SCAN_A1_ARGS) > $(SCAN_SELFTEST_DIR)_a1/less_flop.log 2>&1
+	grep 'kythira_sf chain [0-9]* passes through the spare flop $(A1_USED_FLOP)' $(SCAN_SELFTEST_DIR)_a1/less_flop.log

@@ -26,6 +26,14 @@ proc fail {message} {
   exit 1
 }
 
+# Spares of the top in the used list are logic and join the chains as any
+# scan flop does.
+source [file join [file dirname [info script]] used_spares.tcl]
+if {[catch {read_used_spares} listed]} {
+  fail $listed
+}
+lassign $listed used_list used_names
+
 # CELL CLASSES
 # ASAP7 cells drive Y, QN, Q, GCLK, CON, SN, H or L, and the SRAM macros rd_out.
 set cell_outputs {Y QN Q GCLK CON SN H L rd_out}
@@ -464,13 +472,18 @@ proc trace_module {module} {
 
   # FLOPS OFF THE CHAINS
   # Spare cells (prefix spare_) stay off the chains and are counted apart.
+  global top used_list used_names master_of
+  set used [expr {$module eq $top ? $used_names : {}}]
   set scan_flops 0
   set unchained {}
   set storage {}
   set spares 0
   set spare_flops 0
+  set used_flops 0
   foreach {name master connections} $instances($module) {
-    if {[string match spare_* $name]} {
+    if {$name in $used} {
+      incr used_flops [regexp $scan_flop $master]
+    } elseif {[string match spare_* $name]} {
       incr spares
       incr spare_flops [regexp $scan_flop $master]
       if {[dict exists $on_chain $name]} {
@@ -490,6 +503,15 @@ proc trace_module {module} {
   puts "$module: [llength $chains] chains, $scan_flops scan flops in the module itself"
   if {$spares} {
     puts "$module: spares: $spares cells, $spare_flops of them scan flops, off the chains"
+  }
+  if {$module eq $top && $used_list eq ""} {
+    puts "$module: used spares: none listed"
+  } elseif {$module eq $top} {
+    set absent [lmap name $used {expr {[info exists master_of($module,$name)] ? [continue] : $name}}]
+    if {[llength $absent]} {
+      fail "$used_list names [llength $absent] spares not in $module: [join [lrange $absent 0 7] { }]"
+    }
+    puts "$module: used spares: [llength $used] cells from $used_list, $used_flops of them scan flops, taken as logic"
   }
   if {[llength $storage]} {
     puts "$module: [llength $storage] flops without scan, left off the chains: [join [lrange $storage 0 7] { }][expr {[llength $storage] > 8 ? { ...} : {}}]"
