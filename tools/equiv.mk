@@ -90,3 +90,10 @@ equiv-sf_bank_w6: $(SF_BANK_W6_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/netli
 equiv-kythira_sf_w6: $(KYTHIRA_SF_W6_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
 	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/w6_kythira_sf,$(KYTHIRA_SF_W6_DIR)/6_final.odb,$(KYTHIRA_SF_RTL), \
 	  $(EQUIV_CELL_LIBS),--blackbox sf_bank -D SF_WAYS=6,,0)
+
+# REVISION A1
+# The patched top against the patched RTL.
+.PHONY: equiv-kythira_sf_w6_a1
+equiv-kythira_sf_w6_a1: $(A1_TOP_DIR)/6_final.odb $(A1_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
+	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/w6_a1_kythira_sf,$(A1_TOP_DIR)/6_final.odb,$(A1_RTL), \
+	  $(EQUIV_CELL_LIBS),--blackbox sf_bank -D SF_WAYS=6,,0)
