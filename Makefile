@@ -69,6 +69,11 @@ bench-sf_bank_w6:
 bench-kythira_sf_w6:
 	signoff run signoff/kythira_sf_w6.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf_w6
 
+# Revision A1 runs the patched copies of the RTL and testbench.
+.PHONY: bench-kythira_sf_w6_a1
+bench-kythira_sf_w6_a1: a1-sources
+	signoff run signoff/kythira_sf_w6_a1.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf_w6_a1
+
 # PLACED SLACK
 # Negative slack fails unless signoff/pending lists it as LEVEL_STAGE_setup_slack or _hold_slack
 # (for example sf_bank_place_setup_slack or sf_bank_final_func_ss_hold_slack).
@@ -220,7 +225,9 @@ CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   place-kythira_sf_w6 slack-kythira_sf_w6 check-floorplan-kythira_sf_w6 early-kythira_sf_w6 \
   route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
   scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
-  equiv-sf_bank_w6 equiv-kythira_sf_w6
+  equiv-sf_bank_w6 equiv-kythira_sf_w6 \
+  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list route-a1 check-route-a1 final-a1 \
+  slack-final-a1 spares-a1 check-floorplan-a1 scan-w6-a1 equiv-kythira_sf_w6_a1
 
 .PHONY: ci-released ci-fast ci-w6
 ci:

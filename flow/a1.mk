@@ -135,3 +135,8 @@ $(A1_TOP_DIR)/final.gds: $(A1_TOP_DIR)/6_final.def $(SF_BANK_W6_DIR)/final.gds f
 	  || { cat $(A1_TOP_DIR)/gds.log; exit 1; }
 	tail -n 2 $(A1_TOP_DIR)/gds.log
 	$(call record_inputs,$@,$(KYTHIRA_SF_W6_GDS_LEFS) $(KYTHIRA_SF_GDS_CELLS))
+
+# The committed list of used spares is the one the patch writes.
+.PHONY: a1-used-list
+a1-used-list: $(A1_USED)
+	git diff --exit-code -- $(A1_USED)
