@@ -37,7 +37,8 @@ $(A1_SYNTH_DIR)/1_synth.v: $(A1_RTL) $(KYTHIRA_SF_W6_SDC) $(KYTHIRA_SF_W6_BANK_L
 # differ from A0's synthesized netlist.
 compare-a1: $(A1_SYNTH_DIR)/compare.txt
 $(A1_SYNTH_DIR)/compare.txt: $(KYTHIRA_SF_W6_DIR)/1_synth.v $(A1_SYNTH_DIR)/1_synth.v flow/kythira_sf_w6_a1/compare.py
-	python3 flow/kythira_sf_w6_a1/compare.py $(KYTHIRA_SF_W6_DIR)/1_synth.v $(A1_SYNTH_DIR)/1_synth.v $@
+	python3 flow/kythira_sf_w6_a1/compare.py $(KYTHIRA_SF_W6_DIR)/1_synth.v $(A1_SYNTH_DIR)/1_synth.v $@ \
+	  $(foreach vt,RVT LVT SLVT,'$(KIT_UPDATE_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*')
 	cat $@
 	$(call record_inputs,$@)
 

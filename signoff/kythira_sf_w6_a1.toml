@@ -72,10 +72,10 @@ rcx = "$updated/rcx_patterns.rules"
 start = "$start/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_9_3_flop"]
-reason = "metal revision A1: the counter freeze is made from spare cells, and the spare flop spare_9_3_flop that holds FREEZE joins a mesh clock leaf and a scan chain"
+except = ["spare_12_3_flop"]
+reason = "metal revision A1: the counter freeze is made from spare cells, and the spare flop spare_12_3_flop that holds FREEZE joins a mesh clock leaf and a scan chain"
 
-# No cell is added, removed, resized or moved; the rerouted nets are recorded.
+# No cell is added, removed, resized or moved. Sign-off records the rerouted nets as a figure of its own.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -91,10 +91,6 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-value = "nets_rerouted"
 
 # FAULTS
 # Each is planted in the patched copy of the RTL that the bench runs.
