@@ -225,3 +225,46 @@ Rows 29 to 32 come from that review, and each stays open until its cover has run
      - ``.ci/run`` alone on a clean clone, timed, with the six-way chain in its third make job
 
 Also corrected in the plan before work began: channels snap to the 1.728 um grid, so they are 2.70 um only at the released width, and the repeaters' rows need at least that; the cell and macro area at the estimate is about 9,000 um2, not 8,700; the define is a change to the frozen RTL with a recorded reason; the fresh flow's repair aims at 20 ps and 40 ps, as the fast grade's does.
+
+Review of metal revision A1
+---------------------------
+
+Revision A1 of the six-way top (the plan, section Metal revision A1) was reviewed against the requirements and the plan, with the released top's counters, register block, AHB slave, clock gate, spare-cell script and checks at hand, before its work began.
+The reviewer built and ran nothing and did not read A0's routed netlist or DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 33
+     - Most mesh sinks near the counters sit behind the eleven counter gates and the read and entry gates. A spare flop hung on counter k's gated clock gets no edge once FREEZE closes gate k, so a later write of CTRL[1] = 0 is acknowledged and never lands.
+     - high
+     - The FREEZE flop is clocked as its RTL register is, on a leaf that a query traces to ``mclk`` through clock buffers alone, and joins a mesh scan chain between two neighbours.
+     - sign-off's equivalence (each register's clock) and sign-off's frozen clock-tree check with the one new sink; the bench's release after a freeze in gate-level simulation
+   * - 34
+     - Every used spare fails three of the project's own checks: the spare check on its connected inputs and loaded output, the floorplan check on a spare flop in a chain, and the scan-chain reader on a chain through ``spare_*``. A spare cannot be renamed, since the frozen placement check counts a renamed cell as removed and added.
+     - high
+     - The patch writes the list of spares it uses into ``eco/a1``. The three checks take those as logic and chain members and hold every other spare tied and open; the released levels pass with no list.
+     - ``spares-a1``, ``check-floorplan-a1`` and ``scan-w6-a1``, and their self-tests, each seen to fail with a used spare left off the list
+   * - 35
+     - Gating eleven enables takes a cell each and more, with no tie-high and every spare kind but the buffer inverting; the top's 19 groups stand in one row 27 um apart, so some new wires run 50 to 100 um from drive-1 cells. The counters' data cones do not change, so a comparison of register cones finds no enable.
+     - high
+     - A feasibility count from A0's netlist and DEF comes first and chooses the form of the gating. The comparison of the A1 and A0 netlists takes clock-gate enable pins as endpoints.
+     - the count in ``runs/a1.rst``; flow timing of each new path at SS and FF on sign-off's parasitics
+   * - 36
+     - The top routes clocks on M4 to M7 and spine wires on M2, M4 and M6. Each net that gains a pin is destroyed and rerouted by the usual ECO recipe, so a net with an M6 or M7 piece in A0 changes those masks.
+     - high
+     - Every untouched net is held. A net that gains pins keeps its A0 wire and gains a branch; new wiring goes on M2 to M5.
+     - sign-off's ``[frozen]`` layers check, with every unchanged layer listed
+   * - 37
+     - The bench checks counters as ranges, a CTRL write lands through the request synchronizer, and events reach the counters two cycles after the bank's pulse, so the freeze boundary cannot be checked to the cycle at the ports. The register that would show it is a spare flop with only QN in the netlist.
+     - high
+     - The interface states what holds at the ports (every read while frozen returns one value, the counts after release follow the model outside a stated window). The exact cycle is an assertion in the A1 RTL, carried to the netlist by the equivalence proof.
+     - the A1 bench runs; five planted faults in the new logic, each caught
+
+Also corrected in the plan before work began: an own comparison of the GDS layers would repeat sign-off's frozen layers check, so it is dropped; sign-off draws its mutants over the whole top, so A1 plants faults in the new logic; the released bench already reads CONFIG[31:24] as zero.

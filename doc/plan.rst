@@ -1156,6 +1156,41 @@ Where a case needs lines predicted dead, it fills the set and, below six ways, e
 The design files of the derivative pass ``SF_WAYS=6`` to the RTL and the bench.
 The revision also added directed tests for every predictor address bit, a forwarded count of zero in every way, and a failed way looked up again in the next cycle, which catch the two mutants that survived at the 1.25 GHz top (``runs/w6.rst``, section Survivors of the 1.25 GHz top).
 
+Metal revision A1
+-----------------
+
+The 1 MB part's performance firmware derives rates from several event counters, which the fabric reads one at a time while they keep counting.
+Revision A1 adds CTRL[1] FREEZE and reads 1 in CONFIG[27:24] (REVISION), as the interface note specifies in its section Revision A1: counter freeze.
+It is a metal-only change of release 3.0's six-way top (A0), made from the top's spare cells, so every cell and its place, fill included, the partitions, the outline and the pins stay A0's, and the chip keeps the part's base masks.
+The level is ``kythira_sf_w6_a1``, the top alone over release 3.0's ``sf_bank_w6`` views.
+
+Function
+~~~~~~~~
+
+FREEZE is a mesh-domain register loaded by a CTRL write, as the counter clear is.
+While it is 1, each counter's clock-gate enable is held low unless a clear or a mesh reset is under way, so events at the counters' input stage are lost and the pending carry waits.
+A read adds the pending carry as before, so every read returns one value while frozen.
+We gate the enables rather than hold the events at the input stage: the input stage's 44 registers take their reset through nets shared with the credit logic and the mesh registers, so holding them would mean moving about 55 reset pins, where the enables need one gate each behind an inverter that A0 already has.
+The RTL change is a patch in ``eco/a1`` that make applies to copies of ``rtl/`` and ``tb/``; the released configurations never see it.
+
+Feasibility count
+~~~~~~~~~~~~~~~~~
+
+From A0's routed netlist and DEF (``runs/a1.rst``): each enable is an inverter of an AND5 (the idle term), so a NOR of the idle term and the hold term replaces that inverter on the enable pin.
+The hold term is FREEZE and not clear, one NAND and one inverter in each group that holds enables.
+FREEZE's next state is an AOI22 of (CTRL write and not reset) with wdata[1] and (neither that nor reset) with FREEZE, with its terms from the handshake's start term, the index and write registers and the reset tree; the spare flop holds the complement, so its QN is FREEZE.
+The read-back is a NAND into snapshot[1]'s data, and CONFIG[24] reads CONFIG like ID through a new select on one OA331 input.
+That is 32 gates and the flop.
+The counters, registers and AHB slave lie between x = 240 and 280 um, where three of the 19 groups stand; the enables take most of those, and the FREEZE flop and its next state go one to two groups east.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+A script maps the difference of the A1 and A0 synthesized netlists onto the chosen spares, by query, and stops if the endpoints it changes are not exactly the comparison's.
+The router then works in a scratch session where every untouched net is special, on M2 to M5; a net that gains pins keeps its A0 wire and gets a branch to its nearest old pin, and a held net that blocks a new wire is routed again.
+The router laid about 1.8 mm of wire on M2 to M4, with five held nets routed again to clear new wires. One of those had a V5 via onto M6 in A0, so V5 and M6 change at that via. Keeping such nets held is still open (``runs/a1.rst``).
+Timing is closed by the choice of groups and of spare buffers alone, with no other cell touched; the paths and figures are in ``runs/a1.rst``.
+
 Measured sizes
 --------------
 
@@ -1209,6 +1244,8 @@ One change to the frozen RTL followed for the six-way derivative.
 The package takes WAYS from the define ``SF_WAYS``, and 12 when it is absent, so that one RTL builds both parts.
 The reason is the derivative's size, which the architects set at six ways for the 1 MB part, and the specification's WAYS parameter could otherwise be changed only by editing the package.
 The released levels build without the define, and their DEF files rebuilt byte for byte from the changed package (commit e4472c3).
+
+Revision A1 (the counter freeze of the six-way part) leaves the frozen RTL and testbench as they are: its change request is the firmware's need for one instant's counts, and its RTL and bench live as patches in ``eco/a1``.
 
 .. list-table::
    :header-rows: 1

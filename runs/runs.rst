@@ -386,6 +386,26 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations, DRC pass
      - 520.776 x 258.120 um
      - 073efb9
+   * - A1 first patch, placed by wire length alone
+     - kythira_sf_w6_a1
+     - routed patch, flow timing
+     - -98.6
+     - -315.5
+     - +14.5
+     - not judged
+     - 0 router violations; slews to 494 ps
+     - 520.776 x 258.120 um
+     - uncommitted first placement rule, since replaced
+   * - A1 first whole sign-off run
+     - kythira_sf_w6_a1
+     - GDS, ``signoff run`` (FAIL: frozen V5/M6, routing, drc, goals, record)
+     - +50.3
+     - 0
+     - +14.5
+     - not judged
+     - 0 router violations; 14 spacing faults in sign-off's routing and DRC
+     - 520.776 x 258.120 um
+     - b40ad10
 
 Records
 -------
@@ -402,4 +422,5 @@ Records
 * `crosstalk.rst`: the reset inputs' crosstalk warning, the tests of what the router's estimate follows, the change of release 1.1 and the partition pins' slack.
 * `fast.rst`: the 1.25 GHz grade, its worst paths by class, the repair aim and the reset repeaters' rows.
 * `w6.rst`: the six-way derivative, its floorplans, the reset repeaters' rows in its channel, the spare cells and its worst paths by class.
+* `a1.rst`: metal revision A1, its feasibility count, the patch cell by cell, its routing and new paths, and its first sign-off run.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.
