@@ -1,6 +1,5 @@
 import argparse
 import glob
-import math
 import re
 import sys
 
@@ -393,13 +392,11 @@ def main():
         sys.exit(f"patch: the change differs from the comparison; not made: {missing}; not listed: {extra}")
 
     # SPARE CHOICE
-    # The enables come first, since each adds a gate to a counter's enable
-    # path, whose slack is the top's least: the pair of counter and spare
-    # with the least wire from the idle term's driver to the clock gate goes
-    # first, until every counter has one. Each spare group that takes an
-    # enable gate gives its buffer to the hold term's branch for that group.
-    # The other gates then go on the free spares nearest in wire to the pins
-    # they join, placed again in later passes with all neighbours known.
+    # The chosen spares above are set aside first. Each enable adds a gate to
+    # a counter's enable path, so the pair of counter and free spare with the
+    # least wire from the idle term's driver to the clock gate goes first,
+    # until every counter has one. Each group that takes enable gates inverts
+    # the hold term with its own inverter.
     groups = spare_groups(layout)
     free = {}
     group_of = {}
@@ -457,29 +454,6 @@ def main():
         gates.append((name, "nor", [idle, f"a1_hold_{key[0]}_{key[1]}"], [(gate, "ENA")]))
         choice[name] = (inst, kind)
         placed[name] = patch.location(inst)
-    fixed = set(choice)
-
-    def tap(signal, point):
-        if signal in placed:
-            return placed[signal]
-        nets = signal_nets.get(signal) or [signal]
-        spots = [patch.location(inst) for net in nets for inst, pin in patch.pins[net] if inst != "PIN"]
-        return min(spots, key=lambda spot: distance(spot, point))
-
-    def consumers(name):
-        return [gate for gate in gates if name in gate[2]]
-
-    # A branch on an A0 net loads a driver sized without it, so it counts twice.
-    # A buffer that keeps a branch off its source stands by that source.
-    def cost(gate, point):
-        name, function, inputs, sinks = gate
-        if function == "buf":
-            return distance(point, tap(inputs[0], point))
-        total = sum(distance(point, tap(signal, point)) * (1 if signal in placed else 2)
-                    for signal in inputs if signal in placed or signal not in names)
-        total += sum(distance(point, patch.location(inst)) for inst, pin in sinks)
-        total += sum(distance(point, placed[other[0]]) for other in consumers(name) if other[0] in placed)
-        return total
 
     for gate in gates:
         name = gate[0]
