@@ -72,10 +72,12 @@ route-a1: $(A1_TOP_DIR)/6_final.def
 # A short at an old pin that a gaining net joins at sends that net to its
 # next nearest old pin, and a held net that blocks a new wire is routed
 # again, up to four attempts.
+# The router's result follows its thread count, so the count is fixed.
+A1_ROUTE_THREADS := 4
 $(A1_TOP_DIR)/8_route.def: $(A1_TOP_DIR)/7_patch.def $(A1_TOP_DIR)/touched.txt flow/kythira_sf_w6_a1/route.py
 	rm -f $(A1_TOP_DIR)/8_route.avoid
 	for attempt in 1 2 3 4; do \
-	  FLOW_THREADS=$(FLOW_THREADS) openroad -python -exit flow/kythira_sf_w6_a1/route.py "$(A1_LEFS)" \
+	  FLOW_THREADS=$(A1_ROUTE_THREADS) openroad -python -exit flow/kythira_sf_w6_a1/route.py "$(A1_LEFS)" \
 	    $(A1_TOP_DIR)/7_patch.def $(A1_TOP_DIR)/touched.txt $@ $(A1_TOP_DIR)/8_route.avoid \
 	    > $(A1_TOP_DIR)/8_route.log 2>&1 || { tail -n 30 $(A1_TOP_DIR)/8_route.log; exit 1; }; \
 	  echo "attempt $$attempt: $$(grep 'Number of violations' $(A1_TOP_DIR)/8_route.log | tail -n 1)"; \
