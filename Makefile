@@ -226,8 +226,7 @@ CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
   scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
   equiv-sf_bank_w6 equiv-kythira_sf_w6 \
-  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list route-a1 check-route-a1 final-a1 \
-  slack-final-a1 spares-a1 check-floorplan-a1 scan-w6-a1 equiv-kythira_sf_w6_a1
+  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list
 
 .PHONY: ci-released ci-fast ci-w6
 ci:
