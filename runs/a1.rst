@@ -83,7 +83,8 @@ What sign-off found on that routing:
 * ``frozen``: V5 and M6 change at one via, ``net9485`` (VIA56 at 260.364 125.584 um), a held net routed again. Every other listed layer (V6 to Pad) held.
 * ``routing`` and ``drc``: 14 spacing faults between new wires and held A0 wires (corner spacing on M2 and M3, end-of-line keep-out on M3 and M4, M4 spacing). The router reads held nets as special wiring and does not apply these rules against them.
 
-Both stay in ``signoff/pending``. The likely fixes, not yet tried: release only held nets that lie on M1 to M5, and give the held wiring the router's end-of-line and corner rules by keeping it as the nets' own fixed wiring rather than special wiring.
+Both stay in ``signoff/pending``.
+The routing did not repeat on a clean clone: from byte-identical inputs at the same 4 threads, its first attempt was still at ten violations after ten minutes, where this layout's first attempt ended at eight in about a minute and a half. CI therefore stops at the patch. The likely fixes, not yet tried: release only held nets that lie on M1 to M5, and give the held wiring the router's end-of-line and corner rules by keeping it as the nets' own fixed wiring rather than special wiring.
 
 New paths
 ---------
