@@ -3,7 +3,7 @@ Metal revision A1 of the six-way top
 
 Revision A1 adds the counter freeze (CTRL[1] FREEZE, CONFIG[27:24] REVISION) to release 3.0's routed six-way top from its spare cells (``doc/plan.rst``, section Metal revision A1).
 The flow stages are in ``flow/a1.mk`` and ``flow/kythira_sf_w6_a1``.
-The figures below come from the layout built at commit bccfc70 and from A1's first whole sign-off run on that layout.
+The figures below come from the layout built from the files of commit b40ad10 (the patch script of a6e6e42 writes the same patched DEF byte for byte) and from A1's first whole sign-off run on that layout.
 A1 is not signed off: its routing leaves spacing faults against held wires and changes one V5 via (below), and no ``--record`` run exists yet.
 
 Feasibility count
