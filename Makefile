@@ -11,6 +11,7 @@ include scripts/kit_update.mk
 include flow/eco.mk
 include flow/fast.mk
 include flow/w6.mk
+include flow/lp.mk
 include flow/a1.mk
 include flow/abstract.mk
 include flow/handoff.mk

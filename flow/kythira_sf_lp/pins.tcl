@@ -1,0 +1,1 @@
+source flow/kythira_sf_fast/pins.tcl

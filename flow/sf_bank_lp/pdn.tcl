@@ -1,0 +1,1 @@
+source flow/sf_bank_fast/pdn.tcl
