@@ -109,6 +109,9 @@ module sf_bank_predictor
 
     sf_pred_ram u_ram (
       .clk  (clk),
+`ifdef SF_LP
+      .scan_mode(scan_mode),
+`endif
       .ce   (ce),
       .we   (!read),
       .addr (addr),

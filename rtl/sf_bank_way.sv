@@ -38,6 +38,9 @@ module sf_bank_way
 
   sf_tag_ram u_ram (
     .clk  (clk),
+`ifdef SF_LP
+    .scan_mode(scan_mode),
+`endif
     .ce   (ce),
     .we   (we),
     .addr (addr),
