@@ -268,3 +268,38 @@ The reviewer built and ran nothing and did not read A0's routed netlist or DEF.
      - the A1 bench runs; five planted faults in the new logic, each caught
 
 Also corrected in the plan before work began: an own comparison of the GDS layers would repeat sign-off's frozen layers check, so it is dropped; sign-off draws its mutants over the whole top, so A1 plants faults in the new logic; the released bench already reads CONFIG[31:24] as zero.
+
+Review of the power recovery
+----------------------------
+
+The power recovery of the 1.15 GHz part (the plan, section Power recovery of the 1.15 GHz part) was reviewed against the requirements and the plan before its work began.
+The reviewer read the released, ECO and fast records of power, the derived-pair make function, the clock tree script, A1's patch, the SRAM wrappers, the clock gate, the bank's chip enables and the macros' Liberty and simulation models.
+It built and ran nothing and had no per-instance power table.
+Rows 38 to 40 come from that review, and each stays open until its cover has run on the lp levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 38
+     - The macros' models charge 1.345 pJ on every edge of ``clk`` whatever ``ce_in`` does, and the wrappers clock them from the free-running ``mclk``. That is about 3.1 mW a macro and 43 mW over 14, besides the 26 mW of analysis figures, so a partition's 79.56 mW holds only about 8.5 mW of standard cells. A cut of a fifth cannot come from the clock tree, sizing and Vt, which reach the cells alone.
+     - high
+     - Each macro's clock passes a clock gate enabled by its chip enable, inside the SRAM wrappers under ``SF_LP`` and opened by ``scan_mode``. The tree balances the gated macro clocks against the flops that read the macros, and hold into the macros is checked at FF in both modes. The baseline is a fresh build with no lever, and its breakdown puts the macros with their clock edges and enable duty first. The saving rests on models that charge idle edges, so it is an estimate.
+     - sign-off's breakdown of the baseline and of each lever in ``runs/lp.rst``; the locked bench, coverage and mutants on the ``SF_LP`` RTL; sign-off's and the project's equivalence against it; sign-off's hold at FF in both modes
+   * - 39
+     - The top counts each hardened partition at its own run's figure (641.9 mW is 8 x 79.56 plus 5.46 mW). The partition module is still ``sf_bank``, so a top configuration that does not name the lp partition's report takes the released partition's run and reads about 641 mW whatever the lp partitions reach.
+     - medium
+     - The lp top's configuration reads the ``sf_bank_lp`` run's report, and the top is signed off after each record of the partition. Its goal is eight partitions at their goal plus the top's own logic of about 5.5 mW.
+     - the top's ``power_mw`` against eight times the partition's plus its own logic, in ``runs/lp.rst``
+   * - 40
+     - Revision A1 applies its RTL patch to copies of ``rtl/`` with hunks in ``kythira_sf.sv``, ``sf_top_ahb.sv``, ``sf_top_counters.sv`` and ``sf_top_mesh_regs.sv``. A guarded gate near those hunks makes one reject, and A1 no longer builds, whatever the define says.
+     - medium
+     - ``SF_LP`` stands only in files that A1's patch does not touch: the two SRAM wrappers, ``sf_bank_way.sv`` and ``sf_bank_predictor.sv``. A1's patch step runs in the same CI run.
+     - CI's ``patch-a1`` step, and the release run's byte-for-byte check of the earlier configurations' DEF files
+
+Also corrected in the plan before work began: the slack targets of the lp levels lie below the shipped margins, so they are floors that recovery may spend down to; the macros take about 71 mW of a partition's 79.56 mW in all, not 26 mW; CI aims at 30 minutes.

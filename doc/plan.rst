@@ -1191,6 +1191,35 @@ The router then works in a scratch session where every untouched net is special,
 The router laid about 1.8 mm of wire on M2 to M4, with five held nets routed again to clear new wires. One of those had a V5 via onto M6 in A0, so V5 and M6 change at that via. Keeping such nets held is still open (``runs/a1.rst``).
 Timing is closed by the choice of groups and of spare buffers alone, with no other cell touched; the paths and figures are in ``runs/a1.rst``.
 
+Power recovery of the 1.15 GHz part
+------------------------------------
+
+The 1.15 GHz part's next stepping takes power down by a fifth at the same clock, with the same function and abstract, so that the chip swaps the block without a floorplan change.
+We build it as ``sf_bank_lp`` (eight instances) and ``kythira_sf_lp``, fresh on the updated kit through the derived-pair make function, with the define ``SF_LP``.
+The goals are 63.6 mW a partition and 513.5 mW at the top on sign-off's workload at 0.8695 ns, 0.80 of release 1.1's 79.56 and 641.9 mW.
+The top's figure is eight partitions at their own run's figure plus the top's own logic (5.5 mW in release 1.1), so the top reads the lp partition's run and is signed off after it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's ECO partition spends 71.46 mW of its 79.56 mW in the macros (its sign-off record in ``runs/signoff.csv``).
+Of that, 26 mW are the specification's analysis figures (2.0 mW for each tag macro and 1.0 mW for each predictor macro), and the rest is the models' own power.
+The models charge 1.345 pJ on each edge of ``clk`` whatever ``ce_in`` does, and the wrappers clock every macro from the free-running ``mclk``, which is about 3.1 mW a macro at 1.15 GHz.
+A bank sees about a quarter of the slice's traffic as operations, each a read slot and a write slot, so a macro's chip enable is high in well under half the cycles.
+The standard cells, clock tree included, take the remaining 8.1 mW, so the clock tree, sizing and Vt together cannot reach a cut of 16 mW.
+These are estimates from the models and the released record; the baseline build measures them (``runs/lp.rst``).
+
+Levers
+~~~~~~
+
+- Macro clock gates. Each tag and predictor macro's clock passes a clock gate inside its wrapper, enabled by the macro's chip enable and opened by ``scan_mode``. The model holds its read data while ``ce_in`` is low, so an idle cycle without an edge reads the same. The enable is the B0 chip enable that already reaches ``ce_in``, so that path gains a setup check at the gate, against the ungated clock, which arrives a clock-gate delay before the macro's.
+- Clock tree, sizing, further RTL gating and Vt follow only where the baseline's breakdown shows power that they can reach, largest share first.
+
+The floors that recovery may spend slack down to are +20 ps setup at SS in the partition, +30 ps at the top and +10 ps flat, and +10 ps hold at FF in both modes.
+Hold from the pin registers into the macros is checked at FF in both modes, and the read data into the tag compare, the hardest path, is recorded before and after the gates.
+The outline, pins and partition places are release 1.1's, held by the 1.25 GHz top's floorplan scripts, with its channel rows and reset repeaters.
+The saving rests on models that charge idle edges; a real memory states its idle-edge energy apart, so the figure is an estimate.
+
 Measured sizes
 --------------
 
@@ -1246,6 +1275,11 @@ The reason is the derivative's size, which the architects set at six ways for th
 The released levels build without the define, and their DEF files rebuilt byte for byte from the changed package (commit e4472c3).
 
 Revision A1 (the counter freeze of the six-way part) leaves the frozen RTL and testbench as they are: its change request is the firmware's need for one instant's counts, and its RTL and bench live as patches in ``eco/a1``.
+
+A second change to the frozen RTL is the define ``SF_LP`` of the power recovery.
+Its reason is the power report of release 1.1's ECO partition, whose sign-off run puts 71.46 mW of 79.56 mW in the macros, most of it clock edges of idle macros.
+It touches ``sf_tag_ram.sv`` and ``sf_pred_ram.sv``, which gain a clock gate and a ``scan_mode`` input, and ``sf_bank_way.sv`` and ``sf_bank_predictor.sv``, which connect that input; none of them is in A1's patch.
+Without the define the released partition synthesizes to the same netlist, byte for byte (commit 678e47b).
 
 .. list-table::
    :header-rows: 1
