@@ -97,3 +97,22 @@ equiv-kythira_sf_w6: $(KYTHIRA_SF_W6_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/eq
 equiv-kythira_sf_w6_a1: $(A1_TOP_DIR)/6_final.odb $(A1_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
 	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/w6_a1_kythira_sf,$(A1_TOP_DIR)/6_final.odb,$(A1_RTL), \
 	  $(EQUIV_CELL_LIBS),--blackbox sf_bank -D SF_WAYS=6,,0)
+
+# POWER RECOVERY PAIR
+# Each lp level against the RTL read with SF_LP, where a clock gate drives
+# each SRAM macro's clock. The macros are boxes compared at their pins, so
+# the gates stand in the proof ahead of those pins.
+.PHONY: equiv-sf_bank_lp equiv-kythira_sf_lp equiv-ungated-sf_bank_lp
+equiv-sf_bank_lp: $(SF_BANK_LP_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/netlist.tcl tools/equiv/sf_bank.job
+	$(call equiv_prove,sf_bank,$(EQUIV_DIR)/lp_sf_bank,$(SF_BANK_LP_DIR)/6_final.odb,$(SF_BANK_RTL), \
+	  $(EQUIV_CELL_LIBS) $(SF_BANK_MACRO_LIBS),-D SF_LP,,0)
+
+equiv-kythira_sf_lp: $(KYTHIRA_SF_LP_DIR)/6_final.odb $(KYTHIRA_SF_RTL) tools/equiv/netlist.tcl tools/equiv/kythira_sf.job
+	$(call equiv_prove,kythira_sf,$(EQUIV_DIR)/lp_kythira_sf,$(KYTHIRA_SF_LP_DIR)/6_final.odb,$(KYTHIRA_SF_RTL), \
+	  $(EQUIV_CELL_LIBS),--blackbox sf_bank -D SF_LP,,0)
+
+# A copy whose macros take the free-running clock around their gates must
+# end as not equivalent (exit 1).
+equiv-ungated-sf_bank_lp: $(SF_BANK_LP_DIR)/6_final.odb $(SF_BANK_RTL) tools/equiv/netlist.tcl tools/equiv/ungate.tcl
+	$(call equiv_prove,sf_bank,$(EQUIV_DIR)/ungated_sf_bank_lp,$(SF_BANK_LP_DIR)/6_final.odb,$(SF_BANK_RTL), \
+	  $(EQUIV_CELL_LIBS) $(SF_BANK_MACRO_LIBS),-D SF_LP,tools/equiv/ungate.tcl,1)

@@ -10,6 +10,11 @@ reset-nets-fast: $(KYTHIRA_SF_FAST_DIR)/5_2_route.odb
 reset-nets-w6: $(KYTHIRA_SF_W6_DIR)/5_2_route.odb
 	tools/check_reset_nets.sh $(KYTHIRA_SF_W6_DIR)/5_2_route.log
 
+# The lp top takes the fast top's floorplan and its repeaters.
+.PHONY: reset-nets-lp
+reset-nets-lp: $(KYTHIRA_SF_LP_DIR)/5_2_route.odb
+	tools/check_reset_nets.sh $(KYTHIRA_SF_LP_DIR)/5_2_route.log
+
 # The release 1.1 ECO's warning must fail, and so must a log cut short
 # before the repair kept a round. Both come from the excerpts in tools/logs.
 RESET_NETS_SELFTEST_DIR ?= build/reset_nets_selftest

@@ -62,6 +62,12 @@ xreset-kythira_sf:
 xreset-w6:
 	$(MAKE) --no-print-directory xreset XRESET_DIR=build/xreset_w6 XRESET_OPTIONS="-D SF_WAYS=6"
 
+# The power recovery pair's RTL, read with SF_LP, which puts a kit clock
+# gate ahead of each SRAM macro.
+.PHONY: xreset-lp
+xreset-lp:
+	$(MAKE) --no-print-directory xreset XRESET_DIR=build/xreset_lp XRESET_OPTIONS="-D SF_LP"
+
 # Revision A1: the top's bench on the patched copies, through a file list
 # that names them. The partitions are A0's and unpatched, so xreset-w6 covers
 # their bench.
