@@ -16,6 +16,7 @@ include flow/a1.mk
 include flow/abstract.mk
 include flow/handoff.mk
 include flow/a1_checks.mk
+include flow/lp_checks.mk
 include tools/equiv.mk
 include tools/xreset.mk
 include tools/route_log.mk
@@ -39,6 +40,7 @@ help:
 	@echo "make handoff-fast  the same for the 1.25 GHz grade"
 	@echo "make handoff-w6    the same for the six-way derivative"
 	@echo "make handoff-w6-a1 the same for its metal revision A1"
+	@echo "make handoff-lp    the same for the power recovery part"
 	@echo "make restamp       date unchanged results in build/ after a new checkout"
 
 # FUNCTION
@@ -72,6 +74,15 @@ bench-sf_bank_w6:
 bench-kythira_sf_w6:
 	signoff run signoff/kythira_sf_w6.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf_w6
 
+# The power recovery's RTL elaborates with SF_LP, so its coverage and
+# mutants are its own.
+.PHONY: bench-sf_bank_lp bench-kythira_sf_lp
+bench-sf_bank_lp:
+	signoff run signoff/sf_bank_lp.toml --only $(BENCH_CHECKS) --out build/signoff_bench_sf_bank_lp
+
+bench-kythira_sf_lp:
+	signoff run signoff/kythira_sf_lp.toml --only $(BENCH_CHECKS) --out build/signoff_bench_kythira_sf_lp
+
 # Revision A1 runs the patched copies of the RTL and testbench.
 .PHONY: bench-kythira_sf_w6_a1
 bench-kythira_sf_w6_a1: a1-sources
@@ -103,7 +114,7 @@ selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
 	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest \
-	  abstract-selftest spares-selftest reset-paths-selftest report-inputs-selftest lef-selftest
+	  abstract-selftest spares-selftest reset-paths-selftest report-inputs-selftest lef-selftest floors-selftest
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level,
@@ -178,11 +189,12 @@ $(1): $(7)
 	cp $(6) build/handoff/$(5)/
 endef
 
-.PHONY: handoff handoff-eco handoff-fast handoff-w6
+.PHONY: handoff handoff-eco handoff-fast handoff-w6 handoff-lp
 handoff: handoff-sf_bank handoff-kythira_sf
 handoff-eco: handoff-eco-sf_bank handoff-eco-kythira_sf
 handoff-fast: handoff-fast-sf_bank handoff-fast-kythira_sf
 handoff-w6: handoff-w6-sf_bank handoff-w6-kythira_sf
+handoff-lp: handoff-lp-sf_bank handoff-lp-kythira_sf
 
 # The constraints handed off are those of each mode, resolved on the level's
 # routed database, and the top adds a timing model of each mode.
@@ -215,6 +227,13 @@ $(eval $(call handoff_level,handoff-w6-kythira_sf,kythira_sf,$(KYTHIRA_SF_W6_DIR
   $(KYTHIRA_SF_W6_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_W6_DIR)/kythira_sf.shift.sdc \
   $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_W6_DIR)), \
   gds-kythira_sf_w6 views-kythira_sf_w6 w6-resolved-sdc-kythira_sf w6-mode-views-kythira_sf))
+$(eval $(call handoff_level,handoff-lp-sf_bank,sf_bank,$(SF_BANK_LP_DIR),6_final,sf_bank_lp, \
+  $(SF_BANK_LP_DIR)/sf_bank.func.sdc $(SF_BANK_LP_DIR)/sf_bank.shift.sdc, \
+  gds-sf_bank_lp views-sf_bank_lp lp-resolved-sdc-sf_bank))
+$(eval $(call handoff_level,handoff-lp-kythira_sf,kythira_sf,$(KYTHIRA_SF_LP_DIR),6_final,kythira_sf_lp, \
+  $(KYTHIRA_SF_LP_DIR)/kythira_sf.func.sdc $(KYTHIRA_SF_LP_DIR)/kythira_sf.shift.sdc \
+  $(call TOP_MODE_VIEWS,$(KYTHIRA_SF_LP_DIR)), \
+  gds-kythira_sf_lp views-kythira_sf_lp lp-resolved-sdc-kythira_sf lp-mode-views-kythira_sf))
 
 # LANDING
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \

@@ -73,9 +73,10 @@ $(eval $(call mode_views,w6-mode-views-kythira_sf,kythira_sf,KYTHIRA_SF_W6, \
 # The top's timing model of each mode, linked as one cell, and the flat
 # routed top are timed with the same constraints in that mode at each
 # corner, and the times at every port must agree. The ECO is checked
-# unless MODEL_CHECK_DESIGN names the frozen design, the 1.25 GHz grade or
-# the six-way derivative (frozen, fast, w6). The layouts and models are checked, not
-# built, so that a missing one fails here instead of starting a flow run.
+# unless MODEL_CHECK_DESIGN names the frozen design, the 1.25 GHz grade, the
+# six-way derivative or the power recovery pair (frozen, fast, w6, lp). The
+# layouts and models are checked, not built, so that a missing one fails here
+# instead of starting a flow run.
 MODEL_CHECK_DESIGN ?= eco
 ifeq ($(MODEL_CHECK_DESIGN),frozen)
 MODEL_CHECK_DIR ?= build/model_check_frozen
@@ -96,6 +97,13 @@ MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
 MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_W6_DIR)
 MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_W6_DIR)
 MODEL_CHECK_STAGE ?= 6_final
+else ifeq ($(MODEL_CHECK_DESIGN),lp)
+MODEL_CHECK_DIR ?= build/model_check_lp
+MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)
+MODEL_CHECK_TOP_DIR ?= $(KYTHIRA_SF_LP_DIR)
+MODEL_CHECK_PARTITION_DIR ?= $(SF_BANK_LP_DIR)
+MODEL_CHECK_STAGE ?= 6_final
+MODEL_CHECK_SDC ?= $(KYTHIRA_SF_LP_SDC)
 else
 MODEL_CHECK_DIR ?= build/model_check
 MODEL_CHECK_PLATFORM ?= $(KIT_UPDATE_PLATFORM)

@@ -16,3 +16,23 @@ KYTHIRA_SF_LP_PLACE_INPUTS := flow/kythira_sf_fast/place.tcl flow/kythira_sf_fas
 KYTHIRA_SF_LP_CTS_INPUTS := flow/kythira_sf_fast/cts.tcl
 
 $(eval $(call derived_pair,lp,LP,SF_LP))
+
+# MACRO PATHS
+# The read data into the tag compare, hold into the macros and the macro
+# clock gates' enables, in each mode and corner on sign-off's parasitics,
+# for the run record. LP_PATHS_RESULTS may name another build of the
+# partition, such as one without SF_LP, whose paths go to LP_PATHS_DIR.
+LP_PATHS_RESULTS ?= $(SF_BANK_LP_DIR)
+LP_PATHS_DIR ?= $(SF_BANK_LP_DIR)/reports
+LP_PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(LP_PATHS_DIR)/paths.$(mode).$(corner).txt))
+
+.PHONY: paths-lp
+paths-lp: $(LP_PATHS)
+	@cat $^
+
+$(LP_PATHS_DIR)/paths.%.txt: $(LP_PATHS_RESULTS)/6_final.odb $(LP_PATHS_RESULTS)/6_final.rcx.spef flow/sf_bank_lp/paths.tcl \
+    $(SF_BANK_LP_MODE_SDC_func) $(SF_BANK_LP_MODE_SDC_shift)
+	mkdir -p $(LP_PATHS_DIR)
+	$(SF_BANK_LP_ENV) FLOW_RESULTS=$(LP_PATHS_RESULTS) SIGNOFF_MODE=$(basename $*) FLOW_SDC=$(SF_BANK_LP_MODE_SDC_$(basename $*)) \
+	  FLOW_TIMING_MODE=$(basename $*) FLOW_TIMING_CORNER=$(shell echo $(subst .,,$(suffix $*)) | tr a-z A-Z) \
+	  FLOW_PATHS_REPORT=$@ $(call pnr_step,flow/sf_bank_lp/paths.tcl,$(LP_PATHS_DIR)/paths_$*.log)
