@@ -297,3 +297,34 @@ check-floorplan-selftest-a1:
 
 model-check-w6:
 	$(MAKE) --no-print-directory model-check MODEL_CHECK_DESIGN=w6
+
+# POWER BY CLASS
+# A report for the power recovery, not a check: it sums a sign-off run's
+# per-instance power table by class.
+POWER_CLASSES_RUN ?= build/signoff/sf_bank_lp
+POWER_CLASSES_SELFTEST_RUN ?= build/signoff/sf_bank_eco
+POWER_CLASSES_SELFTEST_DIR ?= build/power_classes_selftest
+
+.PHONY: power-classes power-classes-selftest
+power-classes:
+	python3 scripts/power_classes.py $(POWER_CLASSES_RUN)
+
+# Copies of the run with the power table cut in mid-line, cut at a line end
+# and without activity must each fail on that cause.
+power-classes-selftest:
+	python3 scripts/power_classes.py $(POWER_CLASSES_SELFTEST_RUN) > /dev/null
+	rm -rf $(POWER_CLASSES_SELFTEST_DIR)
+	mkdir -p $(POWER_CLASSES_SELFTEST_DIR)/power
+	for item in report.json layout activity; do \
+	  ln -s $(abspath $(POWER_CLASSES_SELFTEST_RUN))/$$item $(POWER_CLASSES_SELFTEST_DIR)/$$item; done
+	head -n 100000 $(POWER_CLASSES_SELFTEST_RUN)/power/instances.tsv > $(POWER_CLASSES_SELFTEST_DIR)/power/instances.tsv
+	sed -n 100001p $(POWER_CLASSES_SELFTEST_RUN)/power/instances.tsv | cut -f 1-3 >> $(POWER_CLASSES_SELFTEST_DIR)/power/instances.tsv
+	! python3 scripts/power_classes.py $(POWER_CLASSES_SELFTEST_DIR) 2> $(POWER_CLASSES_SELFTEST_DIR)/cut.log
+	grep '^FAIL: .*instances.tsv:100001: unparsed line' $(POWER_CLASSES_SELFTEST_DIR)/cut.log
+	head -n 100000 $(POWER_CLASSES_SELFTEST_RUN)/power/instances.tsv > $(POWER_CLASSES_SELFTEST_DIR)/power/instances.tsv
+	! python3 scripts/power_classes.py $(POWER_CLASSES_SELFTEST_DIR) 2> $(POWER_CLASSES_SELFTEST_DIR)/short.log
+	grep '^FAIL: [0-9]* instances of the layout are not in the power table' $(POWER_CLASSES_SELFTEST_DIR)/short.log
+	ln -sf $(abspath $(POWER_CLASSES_SELFTEST_RUN))/power/instances.tsv $(POWER_CLASSES_SELFTEST_DIR)/power/instances.tsv
+	rm $(POWER_CLASSES_SELFTEST_DIR)/activity
+	! python3 scripts/power_classes.py $(POWER_CLASSES_SELFTEST_DIR) 2> $(POWER_CLASSES_SELFTEST_DIR)/activity.log
+	grep '^FAIL: missing file .*activity/activity.tcl' $(POWER_CLASSES_SELFTEST_DIR)/activity.log
