@@ -30,9 +30,21 @@ LP_PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(LP_PATHS_DIR)/pat
 paths-lp: $(LP_PATHS)
 	@cat $^
 
-$(LP_PATHS_DIR)/paths.%.txt: $(LP_PATHS_RESULTS)/6_final.odb $(LP_PATHS_RESULTS)/6_final.rcx.spef flow/sf_bank_lp/paths.tcl \
+$(LP_PATHS_DIR)/paths.%.txt: $(LP_PATHS_RESULTS)/6_final.odb $(LP_PATHS_RESULTS)/6_final.rcx.spef flow/lp/paths.tcl \
     $(SF_BANK_LP_MODE_SDC_func) $(SF_BANK_LP_MODE_SDC_shift)
 	mkdir -p $(LP_PATHS_DIR)
 	$(SF_BANK_LP_ENV) FLOW_RESULTS=$(LP_PATHS_RESULTS) SIGNOFF_MODE=$(basename $*) FLOW_SDC=$(SF_BANK_LP_MODE_SDC_$(basename $*)) \
 	  FLOW_TIMING_MODE=$(basename $*) FLOW_TIMING_CORNER=$(shell echo $(subst .,,$(suffix $*)) | tr a-z A-Z) \
-	  FLOW_PATHS_REPORT=$@ $(call pnr_step,flow/sf_bank_lp/paths.tcl,$(LP_PATHS_DIR)/paths_$*.log)
+	  FLOW_PATHS_REPORT=$@ $(call pnr_step,flow/lp/paths.tcl,$(LP_PATHS_DIR)/paths_$*.log)
+
+# PICTURES
+# The routed lp pair, and the partition's macro clock gates with their gated
+# clocks' routes to the macros' clk pins. Report and picture scripts live in
+# flow/lp, since every script in a level's own folder is an input of its
+# floorplan.
+.PHONY: lp-images
+lp-images: $(SF_BANK_LP_DIR)/routed.png $(KYTHIRA_SF_LP_DIR)/routed.png $(SF_BANK_LP_DIR)/macro_gates.png
+
+$(SF_BANK_LP_DIR)/macro_gates.png: $(SF_BANK_LP_DIR)/6_final.odb flow/lp/gates_image.tcl
+	$(SF_BANK_LP_ENV) FLOW_IMAGE_DEF=$(SF_BANK_LP_DIR)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=0.125 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lp/gates_image.tcl > $(SF_BANK_LP_DIR)/image_macro_gates.log 2>&1
