@@ -261,3 +261,16 @@
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
  
+--- a/tb/reset_x_tb.sv
++++ b/tb/reset_x_tb.sv
+@@ -305,6 +305,10 @@
+       fail($sformatf("%0d request and %0d notice credits after reset", req_credits_back, evn_credits_back));
+     end
+ 
++    // FREEZE is cleared by the mesh reset
++    ahb_read(12'h100, rdata);
++    if (rdata !== 32'h0) fail($sformatf("CTRL reads %h after reset, FREEZE must read 0", rdata));
++
+     // a few lookups and notices
+     send_traffic();
+ 
