@@ -92,3 +92,19 @@ xreset-selftest-sf_bank:
 
 xreset-selftest-kythira_sf:
 	$(call xreset_broken,kythira_sf,tests/cases/reset_x_kythira_sf_unreset.f,reset_x_tb,unknown ahb_hresp)
+
+# A1's copy with FREEZE's reset term taken out must fail on its CTRL read.
+XRESET_A1_BROKEN := $(XRESET_A1_DIR)/freeze_unreset
+
+.PHONY: xreset-selftest-a1
+xreset-selftest-a1: XRESET_DIR := $(XRESET_A1_DIR)
+xreset-selftest-a1: XRESET_OPTIONS := -D SF_WAYS=6
+xreset-selftest-a1: a1-sources
+	rm -rf $(XRESET_A1_BROKEN)
+	mkdir -p $(XRESET_A1_BROKEN)
+	sed "/^ *freeze <= 1'b0;$$/d" $(A1_DIR)/rtl/sf_top_mesh_regs.sv > $(XRESET_A1_BROKEN)/sf_top_mesh_regs.sv
+	test "$$(diff $(A1_DIR)/rtl/sf_top_mesh_regs.sv $(XRESET_A1_BROKEN)/sf_top_mesh_regs.sv | grep -c '^<')" = 1
+	sed -e 's#^rtl/sf_top_mesh_regs.sv$$#$(XRESET_A1_BROKEN)/sf_top_mesh_regs.sv#' -e 's#^rtl/#$(A1_DIR)/rtl/#' \
+	  -e 's#^tb/#$(A1_DIR)/tb/#' $(A1_DIR)/tb/reset_x_kythira_sf.f > $(XRESET_A1_BROKEN)/reset_x_kythira_sf.f
+	grep -qx '$(XRESET_A1_BROKEN)/sf_top_mesh_regs.sv' $(XRESET_A1_BROKEN)/reset_x_kythira_sf.f
+	$(call xreset_broken,kythira_sf_a1,$(XRESET_A1_BROKEN)/reset_x_kythira_sf.f,reset_x_tb,CTRL reads)
