@@ -163,15 +163,16 @@ $(A1_TOP_DIR)/reports/paths.%.txt: $(A1_TOP_DIR)/6_final.odb $(A1_TOP_DIR)/6_fin
 	  $(call pnr_step,flow/kythira_sf_w6_a1/paths.tcl,$(A1_TOP_DIR)/paths_$*.log)
 
 # CLOSE-UP OF THE PATCH
-# The spine from column 7 to column 12, drawn from a view of the layout
-# that holds only the new and rewired nets and the cells on them.
+# The spine from column 7 to column 12, with the new and rewired nets alone.
+# A wire piece that A0's layout holds is drawn as A0's, any other as new, and
+# each used group is drawn again below, enlarged, with its spares named.
 A1_CLOSEUP_AREA := 200 112 352 146
 
 .PHONY: closeup-a1
 closeup-a1: $(A1_TOP_DIR)/patch.png
-$(A1_TOP_DIR)/patch.png: $(A1_TOP_DIR)/6_final.def $(A1_USED) $(A1_TOP_DIR)/touched.txt \
-    flow/kythira_sf_w6_a1/closeup.py flow/lib/closeup.tcl
-	python3 flow/kythira_sf_w6_a1/closeup.py $(A1_TOP_DIR)/final.def $(A1_TOP_DIR)/touched.txt $(A1_USED) \
-	  $(A1_TOP_DIR)/patch_view.def
-	$(call closeup,$(A1_ENV),$(A1_TOP_DIR),patch,$(A1_CLOSEUP_AREA),0.1, \
-	  FLOW_IMAGE_DEF=$(A1_TOP_DIR)/patch_view.def FLOW_IMAGE_HIDDEN=)
+$(A1_TOP_DIR)/patch.png: $(KYTHIRA_SF_W6_DIR)/final.def $(A1_TOP_DIR)/6_final.def $(A1_USED) $(A1_TOP_DIR)/touched.txt \
+    flow/kythira_sf_w6_a1/closeup.py
+	python3 flow/kythira_sf_w6_a1/closeup.py --start $(KYTHIRA_SF_W6_DIR)/final.def --final $(A1_TOP_DIR)/final.def \
+	  --touched $(A1_TOP_DIR)/touched.txt --used $(A1_USED) --lef $(A1_LEFS) --area $(A1_CLOSEUP_AREA) --out $@ \
+	  > $(A1_TOP_DIR)/closeup.log 2>&1 || { cat $(A1_TOP_DIR)/closeup.log; exit 1; }
+	cat $(A1_TOP_DIR)/closeup.log

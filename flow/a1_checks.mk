@@ -4,10 +4,17 @@
 # missing one fails here instead of starting a flow run.
 .PHONY: flat-timing-a1 vt-a1 banned-a1 macros-a1 ir-sum-a1 model-check-a1
 
+# The top's parasitics are sign-off's kind, extracted from the spliced final
+# DEF. The router's file of A1 comes from a session that never reads the
+# platform's layer and via resistances, so its wires read about 30% too
+# resistive. Sign-off's file has a rule, so make is only asked whether it is
+# current, and the check fails rather than extract or route again.
 flat-timing-a1:
+	$(MAKE) --no-print-directory -q $(A1_TOP_DIR)/6_final.rcx.spef \
+	  || { echo "FLAT FAIL: $(A1_TOP_DIR)/6_final.rcx.spef is missing or older than the layout"; exit 1; }
 	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=kythira_sf_w6_a1 FLAT_DIR=build/flat_a1 \
 	  PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) \
-	  FLAT_TOP_NETLIST=$(A1_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(A1_TOP_DIR)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(A1_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(A1_TOP_DIR)/6_final.rcx.spef \
 	  FLAT_PARTITION_NETLIST=$(SF_BANK_W6_DIR)/6_final.v FLAT_PARTITION_SPEF=$(SF_BANK_W6_DIR)/6_final.spef
 
 vt-a1:
@@ -35,6 +42,13 @@ model-check-a1:
 	$(MAKE) --no-print-directory model-check MODEL_CHECK_DIR=build/model_check_a1 \
 	  MODEL_CHECK_PLATFORM=$(KIT_UPDATE_PLATFORM) MODEL_CHECK_TOP_DIR=$(A1_TOP_DIR) \
 	  MODEL_CHECK_PARTITION_DIR=$(SF_BANK_W6_DIR) MODEL_CHECK_STAGE=6_final
+
+# SELF-TESTS OF REVISION A1
+# The reset bench's self-test needs the patched sources alone. The spare,
+# floorplan and scan self-tests read A1's final database and netlist, so
+# they can run only once final-a1 has made them.
+.PHONY: a1-selftest
+a1-selftest: xreset-selftest-a1 spares-selftest-a1 check-floorplan-selftest-a1 selftest-scan-a1
 
 # A report that lists no inputs, one made from another file and one made
 # from the file as it is.

@@ -109,9 +109,74 @@ FREEZE flop D (CTRL write to FREEZE)       (none)       241.3 ps     (none)     
 
 Every new path meets the top's repair aim of 40 ps at SS and holds at FF (``make paths-a1``). The first layout read +50.9 ps on the counter 4 enable and +67.3 ps into FREEZE; the new wires' detours round the keep-outs cost the enable 6.9 ps, and the two moved gates gave FREEZE 174 ps.
 The whole top reads +44.0 ps setup at SS and +14.5 ps hold at FF in the flow's timing (``slack-final-a1``), with no slew, capacitance or fanout fault.
-Flat timing with the six-way partitions, on the router's parasitics (``flat-timing-a1``), reads +3.2 ps setup at SS (the counter 4 enable), +14.2 ps hold at FF and +28.3 ps hold at SS, with no electrical fault; on the first layout it read -4.7 ps into FREEZE's D and one slew of 380 ps.
+Flat timing with the six-way partitions (``flat-timing-a1``) reads +44.0 ps setup at SS (the counter 4 enable), +14.5 ps hold at FF and +28.3 ps hold at SS, with no electrical fault. It read +3.2 ps on the router's parasitics of the top, which were extracted without the kit's resistances (below). On the first layout it read -4.7 ps into FREEZE's D and one slew of 380 ps.
 
 Earlier placements of the patch failed timing: the first, which placed every gate by wire length alone, read -98.6 ps with slews to 494 ps on the hold term; later ones met setup but left slews over 320 ps on AOI22 and OAI22 outputs that drove 80 um wires. The chosen groups above came from those runs.
+
+Flat timing on sign-off's parasitics
+------------------------------------
+
+Flat timing read +3.2 ps on the counter 4 enable, where the top alone read +44.0 ps on sign-off's parasitics (``make paths-a1``), although the released levels agree with sign-off within 0.2 ps (run record Extraction correlation at the top).
+Both reports give the same path: from ``u_mesh_reset.held`` through the reset bypass, five spine buffers and an AND3 to the counter's idle term ``_13896_`` (AND5x1), then on a new wire of about 50 um to ``spare_11_3_nor2`` in column 11 and back to ``u_counters.g_counter[4].u_gate.u_icg/ENA``.
+Timed alone on the parasitics that flat timing read, the top gives +3.2 ps as well, so the partitions' netlists play no part and the whole 40.8 ps lies in the top's parasitics.
+
+``flat-timing-a1`` read ``6_final.spef``, which ``flow/kythira_sf_w6_a1/final.tcl`` extracts with the router's own engine from the spliced final DEF.
+That is the final layout, and held nets are ordinary routed nets there, so nothing of the scratch routing session is left in it.
+The session, however, never reads the kit's RC settings, which every other level's final stage reads with its constraints.
+The router then guesses the layer and via resistances from their sizes (``6_final.log``), and every wire comes out about 30% too resistive: the untouched clock net ``clknet_leaf_27_mclk`` has 1,384 ohm in A1's file against 1,064 ohm in A0's.
+Re-extracted in a scratch session with the RC settings, the same layout reads +12.7 ps, so 9.5 ps of the gap is that.
+The remaining 31.3 ps is the router's extraction itself, which puts 12 to 17% more capacitance on the new M2 wires than sign-off's does, as on the short nets of the correlation run.
+The weak AND5x1 drives the long new wire, so its slew, the NOR2's delay and the clock gate's setup time all follow that capacitance.
+
+Stage by stage, func mode at SS, in ps (router's file as read, the same with the RC settings, sign-off's file):
+
+===========================================  ========  ============  ========
+Stage                                        Router    Router, RC    Sign-off
+===========================================  ========  ============  ========
+launch clock at ``u_mesh_reset.held``        395.8     388.3         395.2
+flop to ``_13895_`` (A0 cells and wires)     417.3     415.3         407.8
+``_13896_`` AND5x1                           143.9     145.8         137.1
+new wire ``_07134_``                         23.3      19.4          18.5
+``spare_11_3_nor2`` NOR2x2                   88.9      89.2          79.9
+new wire ``a1_enable_4``                     23.4      20.0          18.3
+capture clock at the clock gate              318.3     312.2         319.5
+setup time                                   76.6      75.4          72.6
+slack                                        +3.2      +12.7         +44.0
+===========================================  ========  ============  ========
+
+=======================  =============  ===============  =============
+Net                      Router         Router, RC       Sign-off
+=======================  =============  ===============  =============
+``_07134_``              12.21 fF       12.21 fF         10.88 fF
+                         3,014 ohm      2,548 ohm        2,577 ohm
+``a1_enable_4``          15.08 fF       15.08 fF         12.84 fF
+                         3,510 ohm      2,865 ohm        2,908 ohm
+=======================  =============  ===============  =============
+
+Between the router's file and sign-off's, about 9.5 ps of the gap lies on the A0 cells and wires ahead of the idle term, 29.7 ps on the idle term, the new wires, the NOR2 and the setup time, and 1.8 ps in the clocks, whose launch and capture latencies move together. The start point is the same in every case.
+
+``flat-timing-a1`` now reads the top's ``6_final.rcx.spef``, made from the spliced final DEF by ``flow/lib/extract.tcl`` as every level's timing reads it, and still fails on negative slack. It also fails when that file is missing or older than the layout, rather than extract it, since its rule reaches back to the routing.
+The partitions keep their own routed files, which were extracted with the RC settings as at every released level.
+
+=================================  ==========  ==========
+``flat-timing-a1``                 Before      After
+=================================  ==========  ==========
+func setup at SS                   +3.2        +44.0
+func hold at SS                    +28.3       +28.3
+func setup at FF                   +326.4      +326.4
+func hold at FF                    +14.2       +14.5
+shift hold at FF                   +14.2       +14.5
+=================================  ==========  ==========
+
+::
+
+   before: worst setup: 3.2 ps from u_mesh_reset.held$_DFF_PN0_/QN to u_counters.g_counter[4].u_gate.u_icg/ENA
+   after:  worst setup: 44.0 ps from u_mesh_reset.held$_DFF_PN0_/QN to u_counters.g_counter[4].u_gate.u_icg/ENA
+   after:  worst hold: 14.5 ps from u_half_west.g_queue[3].u_queue.g_slot[1].stored[76]$_DFF_P_/QN to u_half_west.g_queue[3].u_queue.g_slot[3].stored[76]$_DFF_P_/SI
+
+Not changed: A1's views, resolved SDC and hand-off SPEF still come from ``6_final.spef``, and so does ``model-check-a1``, which compares those views with flat timing on the same file.
+Reading the RC settings in ``final.tcl`` before its extraction would correct them, but it rebuilds A1's final database and views, which was not done here.
+Sign-off extracts its own parasitics, so A1's sign-off figures do not depend on this file.
 
 Sign-off
 --------
@@ -135,7 +200,9 @@ The record run on the present layout (``signoff run signoff/kythira_sf_w6_a1.tom
 Sign-off's figures: setup +43.4 ps at SS, hold +14.5 ps at FF, 24,254 timed endpoints, the bench at 1.00 lookups and 1.00 notices a cycle and 8 cycles of latency.
 Equivalence against the resynthesized A1 RTL, the RTL check against the A1 RTL, bench (16 of 16), coverage, mutants and the five planted faults passed.
 
-Our own checks on the same layout: ``flat-timing-a1`` (+3.2 ps setup at SS, +14.2 ps hold at FF), ``scan-w6-a1`` (104 chains, one of 754 flops), ``xreset-a1`` (8 of 8 runs), ``vt-a1`` (SLVT 10.0% of 25,610 cells), ``ir-sum-a1`` (VDD 0.304% + 1.184% = 1.488%, VSS 1.473%), ``banned-a1``, ``spares-a1``, ``check-floorplan-a1``, ``macros-a1``, ``reset-nets-a1``, ``model-check-a1`` (on views rebuilt from this layout; on the first layout's views it failed by up to 14.6 ps), ``lef-a1`` (A0's LEF line for line, pins in name order), ``slack-final-a1`` and ``equiv-kythira_sf_w6_a1`` passed.
+Our own checks on the same layout: ``flat-timing-a1`` (+3.2 ps setup at SS, +14.2 ps hold at FF, on the router's parasitics of the top), ``scan-w6-a1`` (104 chains, one of 754 flops), ``xreset-a1`` (8 of 8 runs), ``vt-a1`` (SLVT 10.0% of 25,610 cells), ``ir-sum-a1`` (VDD 0.304% + 1.184% = 1.488%, VSS 1.473%), ``banned-a1``, ``spares-a1``, ``check-floorplan-a1``, ``macros-a1``, ``reset-nets-a1``, ``model-check-a1`` (on views rebuilt from this layout; on the first layout's views it failed by up to 14.6 ps), ``lef-a1`` (A0's LEF line for line, pins in name order), ``slack-final-a1`` and ``equiv-kythira_sf_w6_a1`` passed.
 ``check-route-a1`` reads the router's report and passes when the only violations left lie between one new wire and the keep-outs; it failed on the first attempt's report, which named old pins.
 
 The close-up ``runs/a1_patch.png`` (``make closeup-a1``) draws only the nets that the patch made or rewired and the cells on them, over the spine from column 7 to column 12.
+A wire piece that A0's layout holds on the same net is drawn grey as A0's, and every other piece orange as new.
+Each used group is framed and drawn again below the spine, enlarged five times, with its used spares coloured and named by kind, and a legend gives the colours.
