@@ -114,14 +114,15 @@ selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
 	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest \
-	  abstract-selftest spares-selftest reset-paths-selftest report-inputs-selftest lef-selftest floors-selftest
+	  abstract-selftest spares-selftest reset-paths-selftest report-inputs-selftest lef-selftest floors-selftest \
+	  xreset-selftest-a1
 
 # SIGN-OFF
 # Every level to GDS and its views, the late kit update's ECO of each level,
-# the 1.25 GHz grade and the six-way derivative, then the whole sign-off of
-# each frozen level, each ECO, each fast level and each six-way level,
-# partition first and one run at a time, then the project's own checks on
-# the frozen levels, the ECO pair, the fast pair, the six-way pair and A1. Every
+# the 1.25 GHz grade, the six-way derivative and the power recovery pair, then
+# the whole sign-off of each level, partition first and one run at a time,
+# then the project's own checks on the frozen levels, the ECO pair, the fast
+# pair, the six-way pair, A1 and the lp pair. Every
 # step runs, and the target fails if any of them failed; outside CI. The four-state reset run is on the RTL, which the ECO
 # leaves as it is, so one run serves both.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs. A release run
@@ -129,6 +130,8 @@ selftest:
 # write it, so the record is renewed by a run of its own first.
 # Metal revision A1 is built to GDS with its views and signed off after the
 # six-way pair, whose partition views it reads.
+# The power recovery pair is signed off last, the top after the partition,
+# whose run gives the top its partitions' power.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
   kit-update-check banned-sf_bank banned-kythira_sf macros-sf_bank macros-kythira_sf \
@@ -140,24 +143,27 @@ SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank
   banned-w6-sf_bank banned-w6-kythira_sf spares-w6-sf_bank spares-w6-kythira_sf macros-w6-sf_bank \
   macros-w6-kythira_sf reset-nets-w6 model-check-w6 \
   flat-timing-a1 scan-w6-a1 xreset-a1 vt-a1 ir-sum-a1 banned-a1 spares-a1 macros-a1 reset-nets-a1 \
-  model-check-a1 lef-a1
+  model-check-a1 lef-a1 \
+  flat-timing-lp floors-lp scan-lp-sf_bank scan-lp-kythira_sf xreset-lp vt-lp-sf_bank vt-lp-kythira_sf ir-sum-lp \
+  banned-lp-sf_bank banned-lp-kythira_sf macros-lp-sf_bank abstract-lp reset-nets-lp model-check-lp \
+  equiv-sf_bank_lp equiv-ungated-sf_bank_lp equiv-kythira_sf_lp power-classes-selftest
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory restamp
 	$(MAKE) --no-print-directory kit-update a1-sources
-	$(MAKE) --no-print-directory -j3 signoff-build-released signoff-build-fast signoff-build-w6
+	$(MAKE) --no-print-directory -j4 signoff-build-released signoff-build-fast signoff-build-w6 signoff-build-lp
 	status=0; \
 	for config in sf_bank kythira_sf sf_bank_eco kythira_sf_eco sf_bank_fast kythira_sf_fast sf_bank_w6 kythira_sf_w6 \
-	    kythira_sf_w6_a1; do \
+	    kythira_sf_w6_a1 sf_bank_lp kythira_sf_lp; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# The three chains build side by side, as in CI, from the updated kit, each
+# The four chains build side by side, as in CI, from the updated kit, each
 # one step at a time, since a level's stages share its folder.
-.PHONY: signoff-build-released signoff-build-fast signoff-build-w6
+.PHONY: signoff-build-released signoff-build-fast signoff-build-w6 signoff-build-lp
 signoff-build-released:
 	$(MAKE) -j1 gds-sf_bank views-sf_bank gds-kythira_sf views-kythira_sf
 	$(MAKE) -j1 eco-gds-sf_bank eco-views-sf_bank eco-gds-kythira_sf eco-views-kythira_sf eco-mode-views-kythira_sf
@@ -171,6 +177,11 @@ signoff-build-w6:
 	$(MAKE) -j1 gds-sf_bank_w6 views-sf_bank_w6 gds-kythira_sf_w6 views-kythira_sf_w6 w6-mode-views-kythira_sf \
 	  slack-final-kythira_sf_w6
 	$(MAKE) -j1 gds-a1 slack-final-a1 mode-views-a1
+
+# The lp top's floors read both levels' extracted timing.
+signoff-build-lp:
+	$(MAKE) -j1 gds-sf_bank_lp views-sf_bank_lp slack-final-sf_bank_lp gds-kythira_sf_lp views-kythira_sf_lp \
+	  lp-mode-views-kythira_sf slack-final-kythira_sf_lp
 
 # HAND-OFF VIEWS
 # Each level's layout, abstract, timing views, routed netlist, parasitics and
@@ -259,7 +270,8 @@ CI_FAST_STEPS ?= bench-kythira_sf_fast bench-sf_bank_fast \
   equiv-sf_bank_fast equiv-kythira_sf_fast
 
 # The six-way chain is a third make job. Its RTL elaborates with SF_WAYS at
-# 6, so it runs its own coverage and mutants.
+# 6, so it runs its own coverage and mutants. Revision A1 follows its top
+# through the patch, routing and final database to its checks and proof.
 CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   place-sf_bank_w6 slack-sf_bank_w6 check-floorplan-sf_bank_w6 early-sf_bank_w6 \
   route-sf_bank_w6 check-route-sf_bank_w6 slack-final-sf_bank_w6 gds-sf_bank_w6 views-sf_bank_w6 \
@@ -268,13 +280,27 @@ CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
   scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
   equiv-sf_bank_w6 equiv-kythira_sf_w6 \
-  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list
+  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list \
+  route-a1 check-route-a1 final-a1 slack-final-a1 spares-a1 check-floorplan-a1 scan-w6-a1 equiv-kythira_sf_w6_a1 \
+  a1-selftest
 
-.PHONY: ci-released ci-fast ci-w6
+# The power recovery pair is a fourth make job. Its RTL elaborates with
+# SF_LP, so it runs its own coverage and mutants, and its partition's proof
+# is also run on a copy with the macro clock gates bypassed, which must fail.
+CI_LP_STEPS ?= bench-kythira_sf_lp bench-sf_bank_lp xreset-lp \
+  place-sf_bank_lp slack-sf_bank_lp check-floorplan-sf_bank_lp early-sf_bank_lp \
+  route-sf_bank_lp check-route-sf_bank_lp slack-final-sf_bank_lp gds-sf_bank_lp views-sf_bank_lp \
+  scan-lp-sf_bank vt-lp-sf_bank banned-lp-sf_bank macros-lp-sf_bank \
+  place-kythira_sf_lp slack-kythira_sf_lp check-floorplan-kythira_sf_lp early-kythira_sf_lp abstract-lp-placed \
+  route-kythira_sf_lp check-route-kythira_sf_lp reset-nets-lp slack-final-kythira_sf_lp gds-kythira_sf_lp \
+  scan-lp-kythira_sf vt-lp-kythira_sf banned-lp-kythira_sf \
+  equiv-sf_bank_lp equiv-ungated-sf_bank_lp equiv-kythira_sf_lp
+
+.PHONY: ci-released ci-fast ci-w6 ci-lp
 ci:
 	$(MAKE) --no-print-directory restamp
 	$(MAKE) --no-print-directory kit-update
-	$(MAKE) --no-print-directory -j3 ci-released ci-fast ci-w6
+	$(MAKE) --no-print-directory -j4 ci-released ci-fast ci-w6 ci-lp
 
 ci-released:
 	MAKEFLAGS= CI_NAME=released CI_STEPS="$(CI_STEPS)" scripts/ci.sh
@@ -284,3 +310,6 @@ ci-fast:
 
 ci-w6:
 	MAKEFLAGS= CI_NAME=w6 CI_STEPS="$(CI_W6_STEPS)" scripts/ci.sh
+
+ci-lp:
+	MAKEFLAGS= CI_NAME=lp CI_STEPS="$(CI_LP_STEPS)" scripts/ci.sh
