@@ -174,8 +174,9 @@ shift hold at FF                   +14.2       +14.5
    after:  worst setup: 44.0 ps from u_mesh_reset.held$_DFF_PN0_/QN to u_counters.g_counter[4].u_gate.u_icg/ENA
    after:  worst hold: 14.5 ps from u_half_west.g_queue[3].u_queue.g_slot[1].stored[76]$_DFF_P_/QN to u_half_west.g_queue[3].u_queue.g_slot[3].stored[76]$_DFF_P_/SI
 
-Not changed: A1's views, resolved SDC and hand-off SPEF still come from ``6_final.spef``, and so does ``model-check-a1``, which compares those views with flat timing on the same file.
-Reading the RC settings in ``final.tcl`` before its extraction would correct them, but it rebuilds A1's final database and views, which was not done here.
+A1's views, resolved SDC and hand-off SPEF come from ``6_final.spef``, so ``final.tcl`` now reads the RC settings before its extraction.
+That rebuilt A1's final database, netlist and views; the DEF comes from the splice and did not change.
+On the rebuilt views ``model-check-a1`` passed, and ``slack-final-a1`` read +44.0 ps setup at SS and +14.5 ps hold at FF as before.
 Sign-off extracts its own parasitics, so A1's sign-off figures do not depend on this file.
 
 Sign-off

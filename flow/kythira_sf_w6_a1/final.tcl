@@ -4,7 +4,9 @@ source flow/$level/config.tcl
 # FINAL DATABASE
 # The spliced DEF is the layout. Its database, netlist and the router's own
 # parasitics come from it as they do at every level's last stage, with no
-# filler or placement step, since no cell moves. A DEF holds neither the
+# filler or placement step, since no cell moves. The kit's layer and via
+# resistances, which other stages read with their constraints, are read
+# before extraction. A DEF holds neither the
 # core nor the routing layers, so both are set again as A0's floorplan set
 # them, for the checks that read the database.
 read_platform_lefs $macros
@@ -18,5 +20,6 @@ set_layer_limits
 write_db $results/6_final.odb
 write_verilog $results/6_final.v
 read_platform $corner $macros
+source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
