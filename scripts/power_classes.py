@@ -232,20 +232,25 @@ def main(run):
     clock_cells, sinks, clock_net_set = trace_clocks(ports, nets, clock_nets, cells, pins, lef_class, outputs)
 
     # PARTITIONS
-    # The top counts a partition at its own run's power only when the levels check passed it.
-    levels = {item["name"]: item["status"] for item in report["checks"].get("levels", {}).get("items", [])}
+    # The power check's notes say whether the top counted a partition at its own run's power.
+    levels = {item["name"] for item in report["checks"].get("levels", {}).get("items", [])}
     reports = {macro["name"]: re.sub(r"\$(\w+)", lambda match: config["vars"][match.group(1)], macro["report"])
                for macro in config.get("macro", []) if "report" in macro}
+    power_notes = report["checks"].get("power", {}).get("notes", [])
     partition_mw, notes = {}, []
-    for cell, status in sorted(levels.items()):
+    for cell in sorted(levels):
         path = reports.get(cell, f"build/signoff/{cell}/report.json")
-        if status == "pass":
+        counted = [note for note in power_notes if note.startswith(f"each {cell} counts with the ")]
+        if counted:
             with opened(ROOT / path) as file:
                 partition_mw[cell] = json.load(file)["figures"]["power_mw"]
+            stated = float(NUMBER.search(counted[0][len(f"each {cell} counts with the "):]).group())
+            if abs(stated - partition_mw[cell]) > 0.005:
+                raise Failure(f"the power check counts {cell} at {stated} mW, its run {path} states {partition_mw[cell]}")
             notes.append(f"Each {cell} counts at {partition_mw[cell]:.3f} mW, the figure of its own run {path}.")
         else:
-            notes.append(f"The levels check did not pass {cell}, so this run counts each {cell} at its row "
-                         "in the table, with no figure from its own run.")
+            notes.append(f"The power check did not count {cell} at its own run's figure, so this run counts each "
+                         f"{cell} at its row in the table.")
 
     # CLASSES
     power, count, macros = defaultdict(float), defaultdict(int), defaultdict(list)
