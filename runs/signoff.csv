@@ -54,6 +54,24 @@ kythira_sf_fast,setup_slack_ns,0.040164
 kythira_sf_fast,synth_cells,12068
 kythira_sf_fast,timed_endpoints,24346
 kythira_sf_fast,wire_length_um,479396
+kythira_sf_lp,bench_dead_victims,124
+kythira_sf_lp,bench_latency_cycles,8
+kythira_sf_lp,bench_live_victims,0
+kythira_sf_lp,bench_lookups_per_cycle,1
+kythira_sf_lp,bench_notices_per_cycle,1
+kythira_sf_lp,cell_area_um2,3783.55
+kythira_sf_lp,core_area_um2,67033
+kythira_sf_lp,die_area_um2,213974
+kythira_sf_lp,excepted_endpoints,503
+kythira_sf_lp,exceptions,7
+kythira_sf_lp,hold_slack_ns,0.013612
+kythira_sf_lp,max_delays_ns,13.3695
+kythira_sf_lp,period_ns,0.8695
+kythira_sf_lp,power_mw,374.512
+kythira_sf_lp,setup_slack_ns,0.077458
+kythira_sf_lp,synth_cells,12032
+kythira_sf_lp,timed_endpoints,24346
+kythira_sf_lp,wire_length_um,467885
 kythira_sf_w6,bench_dead_victims,1360
 kythira_sf_w6,bench_latency_cycles,8
 kythira_sf_w6,bench_live_victims,144
@@ -142,6 +160,23 @@ sf_bank_fast,setup_slack_ns,0.027121
 sf_bank_fast,synth_cells,31057
 sf_bank_fast,timed_endpoints,34034
 sf_bank_fast,wire_length_um,351120
+sf_bank_lp,bench_dead_victims,124
+sf_bank_lp,bench_latency_cycles,8
+sf_bank_lp,bench_live_victims,0
+sf_bank_lp,bench_lookups_per_cycle,1
+sf_bank_lp,bench_notices_per_cycle,1
+sf_bank_lp,cell_area_um2,6345.27
+sf_bank_lp,core_area_um2,23354
+sf_bank_lp,die_area_um2,23354
+sf_bank_lp,excepted_endpoints,0
+sf_bank_lp,exceptions,2
+sf_bank_lp,hold_slack_ns,0.01314
+sf_bank_lp,period_ns,0.8695
+sf_bank_lp,power_mw,46.1001
+sf_bank_lp,setup_slack_ns,0.041064
+sf_bank_lp,synth_cells,31288
+sf_bank_lp,timed_endpoints,33026
+sf_bank_lp,wire_length_um,356822
 sf_bank_w6,bench_dead_victims,1360
 sf_bank_w6,bench_latency_cycles,8
 sf_bank_w6,bench_live_victims,144
