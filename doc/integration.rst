@@ -276,6 +276,34 @@ The reset inputs of the fast part each meet a BUFx4 repeater halfway up the chan
 The rows lie inside the outline and 1.08 um from the partitions, so the part still needs no halo from the chip.
 The request for a driver beside the pins stays for the released part; the fast part needs no more than the BUFx4 that its constraints assume.
 
+The 1.15 GHz part's power recovery
+----------------------------------
+
+The 1.15 GHz part's next stepping takes ``kythira_sf_lp``, built fresh on the updated kit from the same RTL with the define ``SF_LP``, at the released 0.8695 ns (plan, section Power recovery of the 1.15 GHz part).
+``SF_LP`` puts a clock gate on each SRAM macro's clock, enabled by the macro's chip enable and opened by ``scan_mode``; function, latency and throughput are those of the released part, cycle for cycle.
+``make handoff-lp`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF, resolved SDC of each mode and the timing models of each mode under ``build/handoff/kythira_sf_lp``, and the partition's under ``build/handoff/sf_bank_lp``.
+
+The lp layout is a drop-in for the 1.15 GHz part's ECO layout:
+
+* Its abstract is that of release 1.1, placed from release 1.1's abstract and held FIRM, as the 1.25 GHz part's is. ``make abstract-lp`` compares its LEF with release 1.1's, and sign-off's frozen check holds the pins and their order against release 1.1's routed top.
+* The partitions keep their places, the supply pins on M9 are unchanged, and the clocks, port budgets, drivers, loads, resets and scan chains are those of the sections above.
+* The reset inputs each meet a BUFx4 repeater halfway up the channel between ``u_bank1`` and ``u_bank2``, as in the 1.25 GHz part, so the request for a strong driver beside the pins does not apply to this stepping.
+
+It has its own timing views and models, which the chip must take in place of the released ones:
+
+======================  ======  ===================  ===================
+View                    Corner  mclk minimum period  fclk minimum period
+======================  ======  ===================  ===================
+``kythira_sf_slow``     SS      797.5 ps             740.5 ps
+``kythira_sf_typical``  TT      568.0 ps             525.2 ps
+``kythira_sf_fast``     FF      460.0 ps             407.9 ps
+======================  ======  ===================  ===================
+
+On sign-off's workload the block draws 374.5 mW, each partition 46.1 mW, against 641.9 mW and 79.56 mW for the released part, and its static drop is 1.14% at the top and 0.39% in a partition (1.53% together on VDD).
+The saving rests on the SRAM models, which charge 1.345 pJ on every clock edge whether the macro is enabled or not; a gated macro sees an edge only in its enabled cycles, about a quarter of them.
+A real memory states its idle-edge energy apart, so the power figure is an estimate, and the chip's power budget should be set from the memory's own data.
+The specification's analysis figures of 2.0 and 1.0 mW a macro, which the IR analysis adds for every cycle, stay in the figures above.
+
 The six-way part
 ----------------
 

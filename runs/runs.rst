@@ -426,6 +426,46 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations (2 against keep-outs alone); routing and DRC pass
      - 520.776 x 258.120 um
      - e985116
+   * - lp baseline, no lever, partition
+     - sf_bank_lp
+     - GDS, ``signoff run`` in a clone (FAIL on the power goal, 79.93 mW, and the clone's missing record)
+     - +25.4
+     - 0
+     - +13.6
+     - 19 edges over, none short of tracks
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um, 66.8% routed
+     - 5a1a031
+   * - lp baseline, no lever, top
+     - kythira_sf_lp
+     - GDS, ``signoff run`` in a clone (FAIL on the power goal, 645.49 mW, levels on the partition's goal, and the record)
+     - +85.7
+     - 0
+     - +13.6
+     - 1 edge over, none short of tracks
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 5a1a031
+   * - lp record run, macro clock gates, partition
+     - sf_bank_lp
+     - GDS, ``signoff run --record`` (PASS, 46.10 mW); ours +36.6 / +13.1
+     - +41.1
+     - 0
+     - +13.1
+     - 35 edges over, none short of tracks
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um, 66.7% routed
+     - 678e47b
+   * - lp record run, macro clock gates, top
+     - kythira_sf_lp
+     - GDS, ``signoff run --record`` (PASS, 374.51 mW); flat +50.5 / +13.5
+     - +77.5
+     - 0
+     - +13.6
+     - 2 edges over, none short of tracks
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 678e47b
 
 Records
 -------
@@ -443,4 +483,5 @@ Records
 * `fast.rst`: the 1.25 GHz grade, its worst paths by class, the repair aim and the reset repeaters' rows.
 * `w6.rst`: the six-way derivative, its floorplans, the reset repeaters' rows in its channel, the spare cells and its worst paths by class.
 * `a1.rst`: metal revision A1, its feasibility count, the patch cell by cell, its routing and new paths, and its sign-off runs.
+* `lp.rst`: the power recovery of the 1.15 GHz part, its baseline breakdown, the macro clock gates and their paths, and the levers not taken.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.
