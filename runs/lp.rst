@@ -157,6 +157,11 @@ The clock tree grew by 136 buffers, among them one BUFx12f beside each gate, as 
 
 ``make lp-images`` draws the gates (``runs/sf_bank_lp_macro_gates.png``): each gate stands just outside its macro's halo at the corner that holds the macro's clock pin on M4, 2.8 to 6.3 um from the pin, with 3.6 to 7.0 um of routed gated clock.
 
+.. image:: sf_bank_lp_macro_gates.png
+   :width: 600
+
+The partition's 14 macros with their names, each clock gate in a cyan frame, each gated clock's route through its tree buffer in pink, and each macro's clock pin as a pink square.
+
 The locked bench, coverage and mutants pass on the ``SF_LP`` RTL (``make bench-sf_bank_lp``): lines 100%, branches 99.5%, mutants 90% of all (27 of 30, two proved equivalent) and 100% of control.
 Survivor 6 is the macro's ``ce_in`` stuck at 1 behind its gate; with the clock gated by the same enable the macro sees no edge in a cycle with ``ce_in`` low, so no test can tell it apart.
 Survivors 11 and 18 are those of the released partition (README, open items).
