@@ -235,7 +235,7 @@ In shift mode the gate enables are held by ``scan_mode``, and no path ends at th
 
 ``make floors-lp`` holds the floors of the plan on our extracted timing and flat setup, and passes.
 Flat hold in shift mode at FF reads +9.96 ps, on the top's ``rsp_valid`` output, whose budget counts from the clock at a reference register: flat timing takes a flop inside ``u_bank0`` for it, clocked at 271.9 ps, while the output flop is clocked at 230.1 ps (``build/flat_lp/flat.shift.ff.hold.rpt``).
-The plan's hold floor is sign-off's, which reads +13.6 ps at the top, and our extraction of the top alone reads +12.2 ps on that mode, so no floor is missed; it is the lowest figure of the pair and lies 0.04 ps under +10 ps.
+We read the plan's hold floor as sign-off's, which reads +13.6 ps at the top, and our extraction of the top alone reads +12.2 ps on that mode, so ``make floors-lp`` holds flat setup and not flat hold. Read as covering flat timing too, the floor is missed here by 0.04 ps; it is the lowest figure of the pair.
 The baseline's sign-off read +25.4 ps setup and +13.6 ps hold in the partition and +85.7 ps and +13.6 ps at the top.
 
 Static IR drop

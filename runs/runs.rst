@@ -466,6 +466,26 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations; routing and DRC pass
      - 625.0 x 342.4 um
      - 678e47b
+   * - release 4.0 run, lp partition
+     - sf_bank_lp
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS, 46.10 mW); ours +36.6 / +13.1
+     - +41.1
+     - 0
+     - +13.1
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um
+     - 5989f77
+   * - release 4.0 run, lp top
+     - kythira_sf_lp
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--release`` (PASS, 374.51 mW); flat +50.5 / +13.5, shift hold +9.96
+     - +77.5
+     - 0
+     - +13.6
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 5989f77
 
 Records
 -------

@@ -426,6 +426,66 @@ The fast chain finished first; the released chain's mutant and coverage runs set
 Commit 7beb2e1 differs from 5fe7be2 in documents only.
 Two later commits share code that had been copied (the close-up command in make, and the banned-cell list of the fast configurations); the fast levels rebuilt to the release's DEF, LEF and Liberty byte for byte, and ``.ci/run`` alone on a fresh clone of 1d20c4c passed 68 of 68 steps in 1,232 s.
 
+Release 4.0 run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a fresh clone of commit 5989f77, with an empty home folder, in 15,082 s (251 minutes), and ended with exit 0.
+It built the released, fast, six-way and lp chains side by side as four make jobs (17 minutes), ran the eleven whole sign-off runs one at a time (218 minutes), and then the project's own checks on the frozen levels, the ECO pair, the fast pair, the six-way pair, A1 and the lp pair (16 minutes).
+An earlier attempt of b371339, whose later commit changed only the README and ``runs/lp.rst``, was stopped by a restart of the machine while ``kythira_sf_lp`` was being signed off.
+
+::
+
+    SIGNOFF PASS sf_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_fast: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS sf_bank_w6: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_w6: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kythira_sf_w6_a1: 31 passed; not applicable: lock, antenna, rebuilt
+    SIGNOFF PASS sf_bank_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kythira_sf_lp: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Every record item passed at all eleven configurations; the lp pair's figures equal those of its record runs (``power_mw=46.1``, ``setup_slack_ns=0.041064`` and ``hold_slack_ns=0.01314`` in the partition, ``power_mw=374.51``, ``setup_slack_ns=0.077458`` and ``hold_slack_ns=0.013612`` at the top), and the goals check passed at both.
+
+To compare the released parts, commit e985116 of release 3.1 was built again from a fresh clone, through the same build steps of its own ``make signoff`` (restamp, kit update, and its three chains) without the sign-off runs, in 1,177 s.
+Its 51 DEF files equal byte for byte those of the nine configurations' folders in the release clone.
+The nine GDS files differ only in the dates of the library and of each structure: a record-by-record comparison with those dates masked found them equal.
+
+Our own checks on A1 and the lp pair in the same run:
+
+::
+
+    PASS kythira_sf_w6_a1 wns_ps 44.03327941894531            (flat, func SS; hold at FF +14.46 ps)
+    SCAN PASS: 104 chains, longest 754 flops, 818 mclk and 166 fclk cycles shifted
+    check_spares kythira_sf: 0 failed
+    PASS model check                                          (A1)
+    PASS kythira_sf_lp wns_ps 50.549346923828125              (flat, func SS; hold at FF +13.46 ps)
+    PASS kythira_sf_lp hold_wns_ps 9.955501556396484          (flat, shift FF; no floor is held on it)
+    PASS sf_bank_lp: setup_wns_ps 36.57586669921875, floor 20
+    PASS kythira_sf_lp: setup_wns_ps 77.51982116699219, floor 30
+    PASS sf_bank_lp: hold_wns_ps 13.136886596679688, floor 10
+    PASS kythira_sf_lp: hold_wns_ps 13.6094970703125, floor 10
+    PASS kythira_sf_lp: hold_wns_ps 12.213401794433594, floor 10   (shift FF)
+    PASS kythira_sf_lp_flat: setup_wns_ps 50.549346923828125, floor 10
+    SCAN PASS: 104 chains, longest 753 flops, 817 mclk and 166 fclk cycles shifted
+    kythira_sf seed 1 sram_init=x: pass in 0.9 s, 740 mclk and 257 fclk cycles checked, 48 responses, 0 errors
+    PASS sf_bank_lp: SLVT 4.7% of 41092 cells, limit 35%
+    PASS kythira_sf_lp: SLVT 8.6% of 24380 cells, limit 35%
+    PASS VDD: partition 0.388% + top 1.142% = 1.530% (limit 3%)
+    PASS final.def: no banned cell among 543084 components
+    PASS sf_bank_lp: 14 macros at the same location and orientation in both layouts
+    PASS: die and 596 pins (651 shapes) of build/kythira_sf_lp/kythira_sf.lef match build/kythira_sf/kythira_sf.lef
+    PASS: no set or reset net flagged in build/kythira_sf_lp/5_2_route.log
+    PASS model check                                          (lp)
+    sf_bank: exit 0 after 66 s                                (equivalence, lp partition)
+    sf_bank: exit 1 after 26 s                                (the ungated RTL must differ, and does)
+    kythira_sf: exit 0 after 52 s                             (equivalence, lp top)
+
+The checks on the frozen, ECO, fast and six-way pairs passed in the same run; their lines were not compared one by one with the release 3.1 run's.
+``.ci/run`` was timed alone on a clean clone of c1a728b (2,217 s); it was not timed again on 5989f77, whose later commits changed only documents.
+
 Release 3.1 run
 ---------------
 
