@@ -484,7 +484,7 @@ Our own checks on A1 and the lp pair in the same run:
     kythira_sf: exit 0 after 52 s                             (equivalence, lp top)
 
 The checks on the frozen, ECO, fast and six-way pairs passed in the same run; their lines were not compared one by one with the release 3.1 run's.
-``.ci/run`` was timed alone on a clean clone of c1a728b (2,217 s); it was not timed again on 5989f77, whose later commits changed only documents.
+``.ci/run`` was timed alone on a clean clone of c1a728b (2,217 s), and was not run on 5989f77 itself. After this record, a clean clone of 8acd4f5, whose changes from 5989f77 are only documents, passed all 144 steps in 2,449 s.
 
 Release 3.1 run
 ---------------
