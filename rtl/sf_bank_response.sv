@@ -62,7 +62,11 @@ module sf_bank_response
 
   // ENTRY READ
   // A failed way reads back as stored, with its parity bit still wrong.
+  // Other operations of the bank can issue between the two reads of an entry,
+  // so the second read returns the high half and failed flag of the first.
   logic [63:0] entry;
+  logic [31:0] entry_hi_kept;
+  logic        entry_failed_kept;
 
   assign entry = {(^b3_entry_word) ^ b3_entry_failed, b3_entry_word};
 
@@ -81,6 +85,8 @@ module sf_bank_response
       mt_done <= 1'b0;
       mt_data <= '0;
       mt_failed <= 1'b0;
+      entry_hi_kept <= '0;
+      entry_failed_kept <= 1'b0;
       inj_taken <= 1'b0;
       evt <= '0;
     end else begin
@@ -98,9 +104,15 @@ module sf_bank_response
         rs_binv_set <= b3_evict_set;
         rs_binv_presence <= b3_evict_presence;
       end
-      if (b3_entry) begin
-        mt_data <= b3_entry_hi ? entry[63:32] : entry[31:0];
+      if (b3_entry && !b3_entry_hi) begin
+        mt_data <= entry[31:0];
         mt_failed <= b3_entry_failed;
+        entry_hi_kept <= entry[63:32];
+        entry_failed_kept <= b3_entry_failed;
+      end
+      if (b3_entry && b3_entry_hi) begin
+        mt_data <= entry_hi_kept;
+        mt_failed <= entry_failed_kept;
       end
     end
   end
