@@ -524,7 +524,7 @@ Top details
 * A flit on the east pins in cycle k returns its request credit in cycle k + 2. An ``ev_issued`` in cycle j returns its notice credit in cycle j + 3, one a cycle when several banks issue together.
 * ``rsp_credit`` counts when sampled high at edge 3 or later, and a credit sampled at edge s can release a flit in cycle s + 2.
 * The fabric side has its own synchronizer for ``mrst_n``, so mesh registers answer ERROR by the third fclk edge after ``mrst_n`` falls. The mesh side starts no register access before the sweep ends, so a request still up across a short mesh reset cannot hang the handshake.
-* An entry read is two bank reads, the low word and then the high word, and ENTRY_STATUS comes from the second. The way-number check is made in the data phase, without a handshake.
+* An entry read is two bank reads, the low word and then the high word. The bank keeps the high word and the failed flag of the first read and returns them for the second, so ENTRY_LO, ENTRY_HI and ENTRY_STATUS always hold one entry, the one that the first read found, whatever the bank issues between the two. The way-number check is made in the data phase, without a handshake.
 * Every INJECT write drops ``inj_arm`` for one cycle, so arming the same bank again is seen as a new rise.
 * Each event counter is a 16-bit low half and a high half with a one-cycle carry, to shorten the adder. A read adds the pending carry, so the value read is exact. Events reach the counters two cycles after the bank's pulse.
 * Queue entries, stream data and handshake data have no reset. The half-die request and notice buses are reset, so the banks never see an unknown valid.
