@@ -121,12 +121,12 @@ Both resets are active low, asserted asynchronously and released through a two-f
 Registers reset synchronously, so the clock of a domain must run while its reset is low.
 Edge 1 is the first rising edge at which the domain's synchronizer samples its reset high.
 
-==========  ======================  ================================================================
+==========  ======================  ============================================================================================================
 Reset       Minimum low time        Alone, it clears
-==========  ======================  ================================================================
-``mrst_n``  4 mclk cycles (3.5 ns)  every mesh queue, pipeline, counter, INJECT and credit count
+==========  ======================  ============================================================================================================
+``mrst_n``  4 mclk cycles (3.5 ns)  every mesh queue, pipeline, counter and credit count, INJECT, ENTRY_CMD, ENTRY_LO, ENTRY_HI and ENTRY_STATUS
 ``frst_n``  4 fclk cycles (10 ns)   the AHB-Lite slave, SCRATCH and the fabric side of the handshake
-==========  ======================  ================================================================
+==========  ======================  ============================================================================================================
 
 After a mesh reset the banks sweep all 256 sets before they take traffic.
 Flits and notices in flight are lost, and ``rsp_valid``, ``req_credit`` and ``evn_credit`` are low from the first mclk edge after ``mrst_n`` falls.
@@ -160,19 +160,19 @@ These rules are those of the interface note, section Clocks, resets and test.
 Links and credits
 -----------------
 
-==============  =================================================  =================================================================
+==============  =================================================  ===============================================================================================
 Link            Credits                                            Returned
-==============  =================================================  =================================================================
+==============  =================================================  ===============================================================================================
 request, west   16, sent to the router after the sweep             one for each flit that leaves the east edge
-notice, west    16, sent to the router after the sweep             one for each notice issued in its bank, at most four cycles later
+notice, west    16, sent to the router after the sweep             one for each notice issued in its bank, four cycles later, or one a cycle when several are owed
 response, east  granted by the home agent, at most 31 outstanding  used one a flit
-==============  =================================================  =================================================================
+==============  =================================================  ===============================================================================================
 
 Every flit sent with a credit is accepted, and there is no back-pressure on ``req_valid`` or ``evn_valid``.
 Without contention a request on the west pins in cycle c gives its response on the east pins in cycle c + 8 exactly (interface note, section Latency).
 The router's credit turnaround is not ours to measure.
-We assumed at most 4 cycles, and 16 request credits sustain one lookup a clock with a turnaround of up to 6 (plan, section Request credits).
-The notice loop takes at most 10 cycles under the same assumption.
+We assumed at most 4 cycles, and 16 request credits sustain one lookup a clock with a turnaround of up to 4 while notices run at one a clock, and up to 6 without them (plan, section Request credits).
+The notice loop takes at most 11 cycles under the same assumption.
 
 The slice cannot tell a stale message from a current one, so the mesh and the modules must keep two rules (interface note, section Order):
 

@@ -82,6 +82,8 @@ Training changes both entries by one step, each saturating at 0 and 7:
 * Step up when a notice invalidates an entry whose count is 7, or when a lookup hits a valid way whose count is 7 (the line outlived its prediction).
 
 Training writes both words back in a later write slot.
+A training that is not dropped is written in the first cycle, from the fourth after its operation issued, in which its bank issues nothing.
+Every operation that issues after that cycle reads it.
 One training write can wait at a time; a training that finds one waiting is dropped, and a training write may overwrite an update made after its own read.
 Training is best effort and no test can expect an exact table content after overlapping training.
 The reset sweep writes every predictor word to 0x22222222, so D starts at 4 everywhere.
@@ -129,13 +131,14 @@ Order
 ~~~~~
 
 Each bank takes its operations one at a time.
-Every operation sees the complete result of every operation issued before it in the same bank, at any distance in cycles.
+Every operation sees the complete result, predictor training aside, of every operation issued before it in the same bank, at any distance in cycles.
 The issue order follows these rules, and is free beyond them:
 
 * Lookups of a bank issue in the order in which they reached the west edge, and so do notices.
 * A notice for a line issues before any lookup of the same line that reached the west edge in the same or a later cycle.
 * A lookup that reached the west edge before a notice of the same line may issue before or after it; both outcomes are correct.
-* At most four lookups of a bank issue ahead of a notice or an entry read after it reached the bank; a waiting entry read goes before waiting notices.
+* At most four lookups of a bank issue ahead of a notice, or of an entry read, that waits in the bank.
+  Within that bound an entry read may issue before or after any lookup or notice of its bank that has not issued when its ENTRY_CMD write begins.
 * Lookups and notices of different lines are taken in any order that keeps the rules above.
 
 Responses of one bank leave the east edge in issue order.
@@ -228,7 +231,7 @@ Eviction-notice link (west)
    * - [63:47]
      - reserved, ignored
 
-The slice holds 16 notice credits. After the sweep it returns all 16, one per cycle, and later one for each notice that issues in its bank, at most four cycles after the issue.
+The slice holds 16 notice credits. After the sweep it returns all 16, one per cycle, and later one for each notice that issues in its bank, four cycles after the issue when no other notice credit is owed, and one a cycle when several are owed.
 
 Response link (east)
 --------------------
@@ -281,11 +284,14 @@ The slice sends a flit only while it holds a response credit from ``rsp_credit``
 The home agent must not have more than 31 credits outstanding at the slice.
 Credits are counted from the third mclk edge after reset release (below), independently of the sweep, so the home agent can grant its credits right after reset.
 
+While the slice holds no response credit, responses wait in the slice in four places for each bank and one more for each half (banks 0, 1, 4 and 5, and banks 2, 3, 6 and 7).
+A bank issues a lookup only while its response has a place.
+
 Latency
 -------
 
 A lookup that meets no contention has its response flit on the east pins exactly 8 cycles after its request flit was on the west pins: a request with ``req_valid`` high in cycle c gives ``rsp_valid`` high in cycle c + 8.
-No contention means, as seen at the ports, that every earlier request has had its response, no notice was accepted in the 16 cycles before, and the slice holds at least one response credit.
+No contention means, as seen at the ports, that every earlier request has had its response, no notice was accepted in the same cycle or the 16 cycles before, no ENTRY_CMD write naming the lookup's bank is under way, and the slice holds at least one response credit.
 Under contention a response is later, never earlier.
 
 Register access (north, AHB-Lite slave on fclk)
@@ -374,7 +380,7 @@ A write to a read-only register gets the ERROR response.
      - SCRATCH
      - fclk
      - RW
-     - 32 bits, no function
+     - 32 bits, no function, 0 after a fabric reset
    * - 0x100
      - CTRL
      - mclk
@@ -411,15 +417,20 @@ A write to a read-only register gets the ERROR response.
      - RO
      - eleven 32-bit event counters, below
 
+Bits that the map does not name read 0, and writes to them are ignored.
+
 INJECT arms a parity error.
 The next update of the chosen bank (the next lookup or notice that writes its set) makes every way that it writes and that the mask selects fail, and the armed bit then clears, also when the update writes none of the selected ways.
+A hit, or a notice with a clean match, writes its own way, even when nothing in it changes.
+An allocation writes every way of the set that has not failed.
+An update of the bank that issues while the INJECT write is under way may or may not take the arm, and the first that issues after the write has ended takes it if none did.
 Mask bits of way WAYS and above select nothing, and the register keeps all 12 bits at any WAYS.
 Every later operation of that bank sees those ways failed, and the stored word has its parity bit inverted.
 A write with [31] low disarms.
 
 A write to ENTRY_CMD ends only when the entry has been read into ENTRY_LO, ENTRY_HI and ENTRY_STATUS.
 The entry is the one that the next lookup of that set would see, including updates still in the write buffer; for a failed way it is the word as stored.
-A way number of WAYS or more gets the ERROR response.
+A way number of WAYS or more gets the ERROR response and changes nothing.
 
 .. list-table:: Event counters (all banks added, wrapping at 2^32)
    :header-rows: 1
@@ -520,7 +531,7 @@ We call edge 1 the first rising edge of a clock at which its reset is sampled hi
 Mesh reset alone (``mrst_n``):
 
 * Minimum low time: 4 mclk cycles.
-* From the first mclk edge after ``mrst_n`` falls, ``rsp_valid``, ``req_credit`` and ``evn_credit`` are low. Every mesh queue, the pipelines, the counters, INJECT and the credit counters clear; flits and notices in flight are lost.
+* From the first mclk edge after ``mrst_n`` falls, ``rsp_valid``, ``req_credit`` and ``evn_credit`` are low. Every mesh queue, the pipelines, the counters, INJECT, ENTRY_CMD, ENTRY_LO, ENTRY_HI, ENTRY_STATUS and the credit counters clear; flits and notices in flight are lost.
 * ``rsp_credit`` is counted when high at edge 3 or later.
 * The sweep then writes every set of every bank (256 write slots). After it the slice returns 16 request credits and 16 notice credits, the first of them no later than edge 272. Flits may be sent from the cycle after the first credit.
 * Until then ``rsp_valid``, ``req_credit`` and ``evn_credit`` stay low, and flits on ``req_valid`` and ``evn_valid`` are ignored.

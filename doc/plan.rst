@@ -31,7 +31,7 @@ Each predictor entry is therefore trained by several lines in each bank, and a w
 Operations
 ----------
 
-Every bank operation reads a whole set and both predictor entries of its region in one read slot, and writes the changed ways in one later write slot.
+Every bank operation reads a whole set and both predictor entries of its region in one read slot, and writes its ways (for an allocation, every way that has not failed) in one later write slot.
 The exact rules for the new entry, the result codes and the counters are in the interface note, section Operations.
 The outcomes are summarized here.
 
@@ -576,15 +576,18 @@ The request credit loop without contention has three parts:
 The router's turnaround is not ours to measure.
 We assume it is at most 4 cycles.
 The loop is then at most 14 cycles, and one lookup per clock needs one credit for every cycle of the loop.
-16 credits leave two cycles to spare, and still sustain one lookup per clock with a turnaround of up to 6 cycles.
+16 credits leave two cycles to spare, and still sustain one lookup per clock with a turnaround of up to 6 cycles when no lookup meets contention.
+A notice ahead of a lookup in its bank adds two cycles to that lookup's loop.
+With one notice a clock the credits sustain one lookup per clock with the assumed 4 cycles.
 
 Notice credits
 ~~~~~~~~~~~~~~
 
-A notice on the west pins in cycle c issues in B0 in cycle c+2 without contention.
-``ev_issued`` is high at the partition pin in c+3, and ``evn_credit`` is high at most four cycles after the issue, through one register near the bank's half, the count at the west end and the output flop.
-With the same router assumption the loop is at most 10 cycles.
-16 credits therefore sustain one notice per clock while notices wait in their banks no more than six cycles on average.
+A notice on the west pins in cycle c enters its bank's notice queue in c+2 and issues in c+3 without contention.
+``ev_issued`` is high at the partition pin in c+4, and ``evn_credit`` in c+7, four cycles after the issue.
+The credit passes one register near the bank's half, the count at the west end and the output flop.
+With the same router assumption the loop is at most 11 cycles.
+16 credits therefore sustain one notice per clock while notices wait in their banks no more than five cycles on average.
 Several banks can issue notices in one cycle, and ``evn_credit`` returns one a cycle, so the west end counts the credits still to return.
 
 After the sweep both credit counts go out one a cycle.
@@ -643,8 +646,9 @@ In short:
 
 Two hazards of the crossing need care in the RTL:
 
-* The fabric side clears its mesh-ready flag as soon as its synchronizer of ``mrst_n`` reads low, and sets it again only on a rising edge of the synchronized ``ready``.
-  A ready level from before the reset can still be in the synchronizer when the reset ends, and taking it would let an access reach a mesh domain that is still sweeping.
+* A ``ready`` level from before a mesh reset can still be in its synchronizer when the reset ends, and taking it would let an access reach a mesh domain that is still sweeping.
+  The fabric side takes the mesh as ready only while both its synchronizer of ``mrst_n`` and its synchronizer of ``ready`` read high.
+  The first releases four fclk edges after ``mrst_n`` rises, by which time a ``ready`` level from before the reset has left the second, and ``ready`` stays low until the sweep ends.
 * After a fabric reset the first mesh access waits until the acknowledge reads low before it raises a new request.
   An access from before the reset can still be finishing on the mesh side.
 
@@ -710,7 +714,8 @@ Every crossing between mclk and fclk is one of these:
 * A data bus that the handshake holds stable from before its request is raised until after the acknowledge is seen (address, write data, read data and the error flag).
 
 Because the clocks are asynchronous, no crossing is timed as a synchronous path.
-Every crossing gets a data-path-only maximum delay of one period of its destination clock instead of a clock group, which would also remove the delay limit.
+Every crossing gets a data-path-only maximum delay of one mesh period (869.5 ps) in both directions instead of a clock group, which would also remove the delay limit.
+The bound of ``mrst_n`` into fclk is one fabric period.
 The limit keeps each data bus settled before the synchronized request or acknowledge that qualifies it.
 
 Scan
