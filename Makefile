@@ -39,7 +39,7 @@ help:
 	@echo "make handoff-eco   the same for the ECO of each level on the updated kit"
 	@echo "make handoff-fast  the same for the 1.25 GHz grade"
 	@echo "make handoff-w6    the same for the six-way derivative"
-	@echo "make handoff-w6-a1 the same for its metal revision A1"
+	@echo "make handoff-w6-a1 the same for its revision A1"
 	@echo "make handoff-lp    the same for the power recovery part"
 	@echo "make restamp       date unchanged results in build/ after a new checkout"
 
@@ -114,7 +114,7 @@ selftest:
 	! tclsh scripts/check_slack.tcl tests/cases/negative_slack.summary.rpt sf_bank /dev/null
 	$(MAKE) --no-print-directory selftest-scan xreset-selftest vt-selftest ir-selftest flat-selftest kit-update-selftest \
 	  banned-selftest macros-selftest resolved-sdc-selftest block-pins-selftest reset-nets-selftest \
-	  abstract-selftest spares-selftest reset-paths-selftest report-inputs-selftest lef-selftest floors-selftest \
+	  abstract-selftest spares-selftest report-inputs-selftest lef-selftest floors-selftest \
 	  xreset-selftest-a1
 
 # SIGN-OFF
@@ -128,7 +128,7 @@ selftest:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs. A release run
 # (SIGNOFF_ARGS=--release) compares its figures with that file and cannot
 # write it, so the record is renewed by a run of its own first.
-# Metal revision A1 is built to GDS with its views and signed off after the
+# Revision A1 is built to GDS with its views and signed off after the
 # six-way pair, whose partition views it reads.
 # The power recovery pair is signed off last, the top after the partition,
 # whose run gives the top its partitions' power.
@@ -171,12 +171,11 @@ signoff-build-released:
 signoff-build-fast:
 	$(MAKE) -j1 gds-sf_bank_fast views-sf_bank_fast gds-kythira_sf_fast views-kythira_sf_fast fast-mode-views-kythira_sf
 
-# A1's reset-path check reads both tops' sign-off parasitics, which their
-# slack checks extract.
+# A1's top is laid out after A0's, over the same partitions.
 signoff-build-w6:
 	$(MAKE) -j1 gds-sf_bank_w6 views-sf_bank_w6 gds-kythira_sf_w6 views-kythira_sf_w6 w6-mode-views-kythira_sf \
 	  slack-final-kythira_sf_w6
-	$(MAKE) -j1 gds-a1 slack-final-a1 mode-views-a1
+	$(MAKE) -j1 gds-a1 views-a1 slack-final-a1 mode-views-a1
 
 # The lp top's floors read both levels' extracted timing.
 signoff-build-lp:
@@ -270,8 +269,8 @@ CI_FAST_STEPS ?= bench-kythira_sf_fast bench-sf_bank_fast \
   equiv-sf_bank_fast equiv-kythira_sf_fast
 
 # The six-way chain is a third make job. Its RTL elaborates with SF_WAYS at
-# 6, so it runs its own coverage and mutants. Revision A1 follows its top
-# through the patch, routing and final database to its checks and proof.
+# 6, so it runs its own coverage and mutants. Revision A1's top follows A0's
+# through the same stages, checks and proof.
 CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   place-sf_bank_w6 slack-sf_bank_w6 check-floorplan-sf_bank_w6 early-sf_bank_w6 \
   route-sf_bank_w6 check-route-sf_bank_w6 slack-final-sf_bank_w6 gds-sf_bank_w6 views-sf_bank_w6 \
@@ -280,9 +279,8 @@ CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
   scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
   equiv-sf_bank_w6 equiv-kythira_sf_w6 \
-  bench-kythira_sf_w6_a1 synth-a1 compare-a1 patch-a1 a1-used-list \
-  route-a1 check-route-a1 final-a1 slack-final-a1 spares-a1 check-floorplan-a1 scan-w6-a1 equiv-kythira_sf_w6_a1 \
-  a1-selftest
+  bench-kythira_sf_w6_a1 synth-a1 place-a1 slack-a1 check-floorplan-a1 early-a1 \
+  route-a1 check-route-a1 reset-nets-a1 slack-final-a1 gds-a1 scan-w6-a1 spares-a1 equiv-kythira_sf_w6_a1
 
 # The power recovery pair is a fourth make job. Its RTL elaborates with
 # SF_LP, so it runs its own coverage and mutants, and its partition's proof

@@ -1,14 +1,12 @@
 # OWN CHECKS OF REVISION A1
-# The six-way top's checks, on the A1 layout over the unchanged six-way
-# partitions. Layouts, reports and models are checked, not built, so that a
-# missing one fails here instead of starting a flow run.
+# The six-way top's checks, on the A1 layout over the six-way partitions.
+# Layouts, reports and models are checked, not built, so that a missing one
+# fails here instead of starting a flow run.
 .PHONY: flat-timing-a1 vt-a1 banned-a1 macros-a1 ir-sum-a1 model-check-a1
 
-# The top's parasitics are sign-off's kind, extracted from the spliced final
-# DEF. The router's file of A1 comes from a session that never reads the
-# platform's layer and via resistances, so its wires read about 30% too
-# resistive. Sign-off's file has a rule, so make is only asked whether it is
-# current, and the check fails rather than extract or route again.
+# The top's parasitics are sign-off's kind, extracted from the final DEF.
+# Make is only asked whether they are current, and the check fails rather
+# than extract or route again.
 flat-timing-a1:
 	$(MAKE) --no-print-directory -q $(A1_TOP_DIR)/6_final.rcx.spef \
 	  || { echo "FLAT FAIL: $(A1_TOP_DIR)/6_final.rcx.spef is missing or older than the layout"; exit 1; }
@@ -23,7 +21,7 @@ vt-a1:
 banned-a1:
 	tclsh scripts/check_banned.tcl $(A1_TOP_DIR)/final.def $(KIT_UPDATE_BANNED)
 
-# A1 has no floorplan of its own, so its partitions are held to A0's.
+# A1 is a drop-in for A0, so its partitions are held to A0's floorplan.
 macros-a1:
 	tclsh scripts/check_macros.tcl $(KYTHIRA_SF_W6_DIR)/2_floorplan.def $(A1_TOP_DIR)/final.def kythira_sf_w6_a1 8
 
@@ -42,13 +40,6 @@ model-check-a1:
 	$(MAKE) --no-print-directory model-check MODEL_CHECK_DIR=build/model_check_a1 \
 	  MODEL_CHECK_PLATFORM=$(KIT_UPDATE_PLATFORM) MODEL_CHECK_TOP_DIR=$(A1_TOP_DIR) \
 	  MODEL_CHECK_PARTITION_DIR=$(SF_BANK_W6_DIR) MODEL_CHECK_STAGE=6_final
-
-# SELF-TESTS OF REVISION A1
-# The reset bench's self-test needs the patched sources alone. The spare,
-# floorplan and scan self-tests read A1's final database and netlist, so
-# they can run only once final-a1 has made them.
-.PHONY: a1-selftest
-a1-selftest: xreset-selftest-a1 spares-selftest-a1 check-floorplan-selftest-a1 selftest-scan-a1
 
 # A report that lists no inputs, one made from another file and one made
 # from the file as it is.
@@ -71,71 +62,14 @@ report-inputs-selftest:
 	tclsh scripts/check_report_inputs.tcl $(REPORT_INPUTS_SELFTEST_DIR)/present.json $(REPORT_INPUTS_CASE)
 
 # SET AND RESET PATHS
-# A1 is routed by its own script, which runs no timing repair, so the
-# router's warning about nets ahead of set or reset pins cannot arise in
-# A1's own log. Every net that the patch did not change keeps A0's wiring,
-# so A0's route log stands for those nets. The nets that A1 changed, found
-# by comparing the two DEF files rather than taken from the patch's own
-# lists, must then lie on no set or reset path. A switching neighbour can
-# move a net by at most their coupling over the net's total capacitance, so
-# the coupling that A1 adds to a path net, against A0 on sign-off's kind of
-# parasitics, is held to 1% of that net's capacitance.
-RESET_PATHS_LIMIT_PCT := 1
-RESET_PATHS_LEFS := $(A1_LEFS)
-
-.PHONY: reset-nets-a1 reset-paths-a1 reset-paths-selftest
-reset-nets-a1: reset-paths-a1
-	tools/check_reset_nets.sh $(KYTHIRA_SF_W6_DIR)/5_2_route.log
-
-reset-paths-a1:
-	python3 scripts/check_reset_paths.py --start $(KYTHIRA_SF_W6_DIR)/final.def \
-	  --start-spef $(KYTHIRA_SF_W6_DIR)/6_final.rcx.spef --revised $(A1_TOP_DIR)/final.def \
-	  --revised-spef $(A1_TOP_DIR)/6_final.rcx.spef --lef $(RESET_PATHS_LEFS) \
-	  --block sf_bank=$(SF_BANK_W6_DIR)/final.def --limit-pct $(RESET_PATHS_LIMIT_PCT)
-
-# A synchronizer behind a repeater, with one output moved to a spare
-# inverter, passes. It fails with the repeater's output net changed, with
-# the new output net coupled to the reset input, with the repeater taken as
-# a block whose reset pin's net is changed, with no changed net, with the
-# new net's parasitics left out and with no parasitics at all.
-RESET_PATHS_CASE := tests/cases/reset_paths
-RESET_PATHS_SELFTEST_DIR ?= build/reset_paths_selftest
-RESET_PATHS_CASE_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-reset_paths_case = python3 scripts/check_reset_paths.py --start $(RESET_PATHS_CASE)/start.def \
-  --start-spef $(RESET_PATHS_CASE)/start.spef --revised $(1) --revised-spef $(2) --lef $(RESET_PATHS_CASE_LEF) \
-  --limit-pct $(RESET_PATHS_LIMIT_PCT) $(4) > $(RESET_PATHS_SELFTEST_DIR)/$(3).log
-
-reset-paths-selftest:
-	rm -rf $(RESET_PATHS_SELFTEST_DIR)
-	mkdir -p $(RESET_PATHS_SELFTEST_DIR)
-	$(call reset_paths_case,$(RESET_PATHS_CASE)/revised.def,$(RESET_PATHS_CASE)/revised.spef,whole)
-	grep -q '^PASS' $(RESET_PATHS_SELFTEST_DIR)/whole.log
-	sed 's/( u_repeater Y ) ( u_sync RESETN )/& ( spare_0_0_inv A )/' $(RESET_PATHS_CASE)/revised.def \
-	  > $(RESET_PATHS_SELFTEST_DIR)/on_path.def
-	! $(call reset_paths_case,$(RESET_PATHS_SELFTEST_DIR)/on_path.def,$(RESET_PATHS_CASE)/revised.spef,on_path)
-	grep -qx 'FAIL: rst_buffered differs and reaches u_sync/RESETN' $(RESET_PATHS_SELFTEST_DIR)/on_path.log
-	sed 's/^\([0-9]* \*8:1\) \*5:1/\1 *2:1/' $(RESET_PATHS_CASE)/revised.spef > $(RESET_PATHS_SELFTEST_DIR)/beside.spef
-	! $(call reset_paths_case,$(RESET_PATHS_CASE)/revised.def,$(RESET_PATHS_SELFTEST_DIR)/beside.spef,beside)
-	grep -q '^FAIL: y_inverted adds 0.4000 fF beside rst_n .* over 1%' $(RESET_PATHS_SELFTEST_DIR)/beside.log
-	sed -e 's/u_repeater BUFx2_ASAP7_75t_R/u_repeater reset_case/' -e 's/( u_repeater A )/( u_repeater rst_n )/' \
-	  -e 's/( 0 2430 ) ( 2300 \* )/( 0 2430 ) ( 2400 * )/' $(RESET_PATHS_CASE)/revised.def > $(RESET_PATHS_SELFTEST_DIR)/block.def
-	! $(call reset_paths_case,$(RESET_PATHS_SELFTEST_DIR)/block.def,$(RESET_PATHS_CASE)/revised.spef,block, \
-	  --block reset_case=$(RESET_PATHS_CASE)/start.def)
-	grep -qx 'FAIL: rst_n differs and reaches u_repeater/rst_n' $(RESET_PATHS_SELFTEST_DIR)/block.log
-	! $(call reset_paths_case,$(RESET_PATHS_CASE)/start.def,$(RESET_PATHS_CASE)/start.spef,unchanged)
-	grep -q '^FAIL: no net of .* differs' $(RESET_PATHS_SELFTEST_DIR)/unchanged.log
-	awk '/^\*D_NET \*8 /{skip = 1} !skip {print} /^\*END/{skip = 0}' $(RESET_PATHS_CASE)/revised.spef \
-	  > $(RESET_PATHS_SELFTEST_DIR)/unextracted.spef
-	! $(call reset_paths_case,$(RESET_PATHS_CASE)/revised.def,$(RESET_PATHS_SELFTEST_DIR)/unextracted.spef,unextracted)
-	grep -qx 'FAIL: no parasitics in .*unextracted.spef for y_inverted' $(RESET_PATHS_SELFTEST_DIR)/unextracted.log
-	! $(call reset_paths_case,$(RESET_PATHS_CASE)/revised.def,$(RESET_PATHS_SELFTEST_DIR)/absent.spef,absent)
-	grep -q '^FAIL: cannot read .*absent.spef' $(RESET_PATHS_SELFTEST_DIR)/absent.log
+# The router's log of A1 flags no net ahead of a set or reset pin.
+.PHONY: reset-nets-a1
+reset-nets-a1:
+	tools/check_reset_nets.sh $(A1_TOP_DIR)/5_2_route.log
 
 # VIEWS
 # A1's abstract and timing models come from its routed database as A0's do,
 # with the six-way top's constraints and settings.
-A1_TOP_ENV = $(A1_ENV)
-A1_TOP_SDC := $(KYTHIRA_SF_W6_SDC)
 A1_TOP_VIEW_STAGE := 6_final
 
 $(eval $(call view_stages,kythira_sf,A1_TOP,views-a1,flow/kythira_sf_w6_a1/config.tcl $(KYTHIRA_SF_W6_SETTINGS)))
@@ -143,8 +77,7 @@ $(eval $(call mode_views,mode-views-a1,kythira_sf,A1_TOP, \
   $(SF_BANK_W6_DIR)/sf_bank_slow.lib,$(SF_BANK_W6_DIR)/sf_bank_typical.lib,$(SF_BANK_W6_DIR)/sf_bank_fast.lib))
 $(eval $(call resolved_sdc,resolved-sdc-a1,kythira_sf,A1_TOP,KYTHIRA_SF_W6,6_final,mclk fclk))
 
-# The views write their latency reports beside the timing reports, whose
-# folder the patch and routing stages do not make.
+# The views write their latency reports beside the timing reports.
 $(foreach mode,func shift,$(foreach view,slow typical fast,$(A1_TOP_DIR)/kythira_sf_$(mode)_$(view).lib)) \
   $(A1_TOP_DIR)/kythira_sf.lef: | $(A1_TOP_DIR)/reports
 $(A1_TOP_DIR)/reports:

@@ -228,72 +228,22 @@ macros-w6-kythira_sf:
 $(eval $(call spares_check,spares-w6-sf_bank,$(SF_BANK_W6_DIR)/6_final.odb,$(SF_BANK_W6_ENV)))
 $(eval $(call spares_check,spares-w6-kythira_sf,$(KYTHIRA_SF_W6_DIR)/6_final.odb,$(KYTHIRA_SF_W6_ENV)))
 
-# METAL REVISION A1
-# The six-way top's checks on its A1 layout and netlist, with the spares that
-# the patch wired into logic taken as logic. A1 has no floorplan of its own,
-# so the floorplan check holds it to the six-way top's targets.
+# REVISION A1
+# The six-way top's checks on the A1 layout and netlist, held to the six-way
+# top's floorplan targets.
 .PHONY: spares-a1 check-floorplan-a1 scan-w6-a1
-A1_CHECK_DB ?= $(A1_TOP_DIR)/6_final.odb
 A1_CHECK_TARGETS := flow/kythira_sf_w6/targets.tcl
-A1_FLOORPLAN_CHECK = $(A1_ENV) FLOW_CHECK_DB=$(A1_CHECK_DB) FLOW_CHECK_TARGETS=$(A1_CHECK_TARGETS) \
-  FLOW_USED_SPARES=$(1) $(call pnr_step,scripts/check_floorplan.tcl,$(2))
 
-$(eval $(call spares_check,spares-a1,$(A1_CHECK_DB),$(A1_ENV),$(A1_USED)))
+$(eval $(call spares_check,spares-a1,$(A1_TOP_DIR)/6_final.odb,$(A1_ENV)))
 
-check-floorplan-a1:
-	$(call A1_FLOORPLAN_CHECK,$(A1_USED),$(A1_TOP_DIR)/check_floorplan.log) \
+check-floorplan-a1: $(A1_TOP_DIR)/3_place.odb
+	$(A1_ENV) FLOW_CHECK_DB=$(A1_TOP_DIR)/3_place.odb FLOW_CHECK_TARGETS=$(A1_CHECK_TARGETS) \
+	  $(call pnr_step,scripts/check_floorplan.tcl,$(A1_TOP_DIR)/check_floorplan.log) \
 	  || { tail -n 30 $(A1_TOP_DIR)/check_floorplan.log; exit 1; }
-	tail -n +3 $(A1_TOP_DIR)/check_floorplan.log
+	tail -n 14 $(A1_TOP_DIR)/check_floorplan.log
 
 scan-w6-a1:
-	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_a1 SCAN_USED_SPARES=$(A1_USED) $(SCAN_A1_ARGS)
-
-# The used spare flop sits on a mesh chain, so each check must fail with it
-# left off the list. The spare check must also fail with the first used gate
-# left off, and the floorplan check on a list that names a spare not in the
-# layout or a name without the spare prefix, and on a list it cannot read.
-A1_USED_FLOP = $(shell grep -m 1 '_flop$$' $(A1_USED))
-A1_USED_GATE = $(shell grep -m 1 -v -E '_(flop|tie)$$' $(A1_USED))
-A1_SELFTEST_DIR ?= build/a1_selftest
-A1_SPARES_CHECK = FLOW_CHECK_DB=$(A1_CHECK_DB) FLOW_USED_SPARES=$(1) \
-  $(call pnr_step,scripts/check_spares.tcl,$(A1_SELFTEST_DIR)/spares/$(2).log)
-
-.PHONY: spares-selftest-a1 check-floorplan-selftest-a1
-spares-selftest-a1:
-	rm -rf $(A1_SELFTEST_DIR)/spares
-	mkdir -p $(A1_SELFTEST_DIR)/spares
-	test -n "$(A1_USED_FLOP)" -a -n "$(A1_USED_GATE)"
-	$(call A1_SPARES_CHECK,$(A1_USED),full)
-	grep -q '^check_spares kythira_sf: 0 failed' $(A1_SELFTEST_DIR)/spares/full.log
-	grep -v -x $(A1_USED_FLOP) $(A1_USED) > $(A1_SELFTEST_DIR)/spares/less_flop.txt
-	! $(call A1_SPARES_CHECK,$(A1_SELFTEST_DIR)/spares/less_flop.txt,less_flop)
-	grep -q '^FAIL: every spare input tied by a spare tie cell' $(A1_SELFTEST_DIR)/spares/less_flop.log
-	grep -q '^  $(A1_USED_FLOP)/SI on' $(A1_SELFTEST_DIR)/spares/less_flop.log
-	grep -q '^FAIL: every spare output open (1 loaded)' $(A1_SELFTEST_DIR)/spares/less_flop.log
-	grep -q '^  $(A1_USED_FLOP)/QN drives' $(A1_SELFTEST_DIR)/spares/less_flop.log
-	grep -v -x $(A1_USED_GATE) $(A1_USED) > $(A1_SELFTEST_DIR)/spares/less_gate.txt
-	! $(call A1_SPARES_CHECK,$(A1_SELFTEST_DIR)/spares/less_gate.txt,less_gate)
-	grep -q '^FAIL: every spare output open (1 loaded)' $(A1_SELFTEST_DIR)/spares/less_gate.log
-	grep -q '^  $(A1_USED_GATE)/Y drives' $(A1_SELFTEST_DIR)/spares/less_gate.log
-
-check-floorplan-selftest-a1:
-	rm -rf $(A1_SELFTEST_DIR)/floorplan
-	mkdir -p $(A1_SELFTEST_DIR)/floorplan
-	test -n "$(A1_USED_FLOP)"
-	$(call A1_FLOORPLAN_CHECK,$(A1_USED),$(A1_SELFTEST_DIR)/floorplan/full.log)
-	grep -q '^check_floorplan kythira_sf_w6_a1: 0 failed' $(A1_SELFTEST_DIR)/floorplan/full.log
-	grep -v -x $(A1_USED_FLOP) $(A1_USED) > $(A1_SELFTEST_DIR)/floorplan/less_flop.txt
-	! $(call A1_FLOORPLAN_CHECK,$(A1_SELFTEST_DIR)/floorplan/less_flop.txt,$(A1_SELFTEST_DIR)/floorplan/less_flop.log)
-	grep -q '^FAIL: no spare flop on a chain (1 found)' $(A1_SELFTEST_DIR)/floorplan/less_flop.log
-	grep -q '^check_floorplan kythira_sf_w6_a1: 1 failed' $(A1_SELFTEST_DIR)/floorplan/less_flop.log
-	printf 'spare_99_9_nand2\n' > $(A1_SELFTEST_DIR)/floorplan/absent.txt
-	! $(call A1_FLOORPLAN_CHECK,$(A1_SELFTEST_DIR)/floorplan/absent.txt,$(A1_SELFTEST_DIR)/floorplan/absent.log)
-	grep -q '^FAIL: every used spare in kythira_sf (1 absent)' $(A1_SELFTEST_DIR)/floorplan/absent.log
-	printf 'u_mesh_regs\n' > $(A1_SELFTEST_DIR)/floorplan/logic.txt
-	! $(call A1_FLOORPLAN_CHECK,$(A1_SELFTEST_DIR)/floorplan/logic.txt,$(A1_SELFTEST_DIR)/floorplan/logic.log)
-	grep -q '^FAIL: .*logic.txt: u_mesh_regs is not a spare' $(A1_SELFTEST_DIR)/floorplan/logic.log
-	! $(call A1_FLOORPLAN_CHECK,$(A1_SELFTEST_DIR)/floorplan/missing.txt,$(A1_SELFTEST_DIR)/floorplan/missing.log)
-	grep -q '^FAIL: cannot read the used spares list' $(A1_SELFTEST_DIR)/floorplan/missing.log
+	$(MAKE) --no-print-directory scan-kythira_sf SCAN_DIR=build/scan_a1 $(SCAN_A1_ARGS)
 
 model-check-w6:
 	$(MAKE) --no-print-directory model-check MODEL_CHECK_DESIGN=w6

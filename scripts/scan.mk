@@ -89,19 +89,5 @@ selftest-scan:
 	  SCAN_NETLIST_sf_bank=tests/cases/scan_stuck_enable.v > $(SCAN_SELFTEST_DIR)/absent.log 2>&1
 	grep 'names 1 spares not in sf_bank: spare_0_0_flop' $(SCAN_SELFTEST_DIR)/absent.log
 
-# The A1 top, whose used spare flop sits on a mesh chain, passes with its used
-# list and fails the trace with that flop left off.
+# The A1 top's netlists.
 SCAN_A1_ARGS = SCAN_NETLIST_sf_bank=$(SF_BANK_W6_DIR)/6_final.v SCAN_NETLIST_kythira_sf=$(A1_TOP_DIR)/6_final.v
-
-.PHONY: selftest-scan-a1
-selftest-scan-a1:
-	rm -rf $(SCAN_SELFTEST_DIR)_a1
-	mkdir -p $(SCAN_SELFTEST_DIR)_a1
-	test -n "$(A1_USED_FLOP)"
-	$(SCAN_SELFTEST_MAKE) scan-kythira_sf SCAN_DIR=$(SCAN_SELFTEST_DIR)_a1/full SCAN_USED_SPARES=$(A1_USED) $(SCAN_A1_ARGS) \
-	  > $(SCAN_SELFTEST_DIR)_a1/full.log 2>&1
-	grep '^SCAN PASS' $(SCAN_SELFTEST_DIR)_a1/full.log
-	grep -v -x $(A1_USED_FLOP) $(A1_USED) > $(SCAN_SELFTEST_DIR)_a1/less_flop.txt
-	! $(SCAN_SELFTEST_MAKE) scan-kythira_sf SCAN_DIR=$(SCAN_SELFTEST_DIR)_a1/less_flop \
-	  SCAN_USED_SPARES=$(SCAN_SELFTEST_DIR)_a1/less_flop.txt $(SCAN_A1_ARGS) > $(SCAN_SELFTEST_DIR)_a1/less_flop.log 2>&1
-	grep 'kythira_sf chain [0-9]* passes through the spare flop $(A1_USED_FLOP)' $(SCAN_SELFTEST_DIR)_a1/less_flop.log

@@ -9,13 +9,12 @@ sdc = ["constraints/kythira_sf.sdc"]
 name = "shift"
 sdc = ["constraints/kythira_sf.sdc"]
 
-# Metal revision A1 of the six-way top: the counter freeze, made from the
-# spare cells of release 3.0's routed top over its six-way partitions.
+# Revision A1 of the six-way top: the counter freeze, laid out by the
+# six-way top's scripts over the six-way partitions.
 [vars]
 bank = "build/sf_bank_w6"
 bank_report = "build/signoff/sf_bank_w6/report.json"
 results = "build/a1/kythira_sf"
-start = "build/kythira_sf_w6"
 updated = "build/kit_update/asap7"
 
 [files]
@@ -62,35 +61,6 @@ lib = ["$updated/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_211120.lib.gz",
        "$updated/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_211120.lib.gz",
        "$updated/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2201*"]
 rcx = "$updated/rcx_patterns.rules"
-
-# FROZEN
-# A metal-only change: every cell of release 3.0's routed top stays in its
-# place, fill included, with the outline, pins and ports. The one spare flop
-# that becomes FREEZE is a new sink of the mesh clock tree. The patch routes
-# on M2 to M5 and holds every other net, so the layers from V5 up are kept.
-[frozen]
-start = "$start/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_12_3_flop"]
-reason = "metal revision A1: the counter freeze is made from spare cells, and the spare flop spare_12_3_flop that holds FREEZE joins a mesh clock leaf and a scan chain"
-
-# No cell is added, removed, resized or moved. Sign-off records the rerouted nets as a figure of its own.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 # FAULTS
 # Each is planted in the patched copy of the RTL that the bench runs.
