@@ -135,13 +135,13 @@ selftest:
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := flat-timing scan-sf_bank scan-kythira_sf xreset vt-sf_bank vt-kythira_sf ir-sum \
   kit-update-check banned-sf_bank banned-kythira_sf macros-sf_bank macros-kythira_sf \
-  flat-timing-eco scan-eco-sf_bank scan-eco-kythira_sf vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco \
+  abstract-released flat-timing-eco scan-eco-sf_bank scan-eco-kythira_sf vt-eco-sf_bank vt-eco-kythira_sf ir-sum-eco \
   model-check model-check-selftest \
   flat-timing-fast scan-fast-sf_bank scan-fast-kythira_sf vt-fast-sf_bank vt-fast-kythira_sf ir-sum-fast \
   banned-fast-sf_bank banned-fast-kythira_sf abstract-fast reset-nets-fast model-check-fast \
   flat-timing-w6 scan-w6-sf_bank scan-w6-kythira_sf xreset-w6 vt-w6-sf_bank vt-w6-kythira_sf ir-sum-w6 \
   banned-w6-sf_bank banned-w6-kythira_sf spares-w6-sf_bank spares-w6-kythira_sf macros-w6-sf_bank \
-  macros-w6-kythira_sf reset-nets-w6 model-check-w6 \
+  macros-w6-kythira_sf reset-nets-w6 model-check-w6 abstract-w6 \
   flat-timing-a1 scan-w6-a1 xreset-a1 vt-a1 ir-sum-a1 banned-a1 spares-a1 macros-a1 reset-nets-a1 \
   model-check-a1 lef-a1 \
   flat-timing-lp floors-lp scan-lp-sf_bank scan-lp-kythira_sf xreset-lp vt-lp-sf_bank vt-lp-kythira_sf ir-sum-lp \
@@ -249,7 +249,7 @@ $(eval $(call handoff_level,handoff-lp-kythira_sf,kythira_sf,$(KYTHIRA_SF_LP_DIR
 CI_STEPS ?= selftest bench-kythira_sf bench-sf_bank xreset \
   place-sf_bank slack-sf_bank check-floorplan-sf_bank early-sf_bank \
   route-sf_bank check-route-sf_bank slack-final-sf_bank gds-sf_bank views-sf_bank scan-sf_bank vt-sf_bank \
-  place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf \
+  place-kythira_sf slack-kythira_sf check-floorplan-kythira_sf early-kythira_sf abstract-released-placed \
   route-kythira_sf check-route-kythira_sf slack-final-kythira_sf gds-kythira_sf scan-kythira_sf vt-kythira_sf \
   equiv-sf_bank equiv-kythira_sf \
   kit-update-check eco-sf_bank eco-check-route-sf_bank eco-timing-sf_bank banned-sf_bank eco-views-sf_bank \
@@ -275,11 +275,11 @@ CI_W6_STEPS ?= bench-kythira_sf_w6 bench-sf_bank_w6 \
   place-sf_bank_w6 slack-sf_bank_w6 check-floorplan-sf_bank_w6 early-sf_bank_w6 \
   route-sf_bank_w6 check-route-sf_bank_w6 slack-final-sf_bank_w6 gds-sf_bank_w6 views-sf_bank_w6 \
   scan-w6-sf_bank vt-w6-sf_bank banned-w6-sf_bank spares-w6-sf_bank \
-  place-kythira_sf_w6 slack-kythira_sf_w6 check-floorplan-kythira_sf_w6 early-kythira_sf_w6 \
+  place-kythira_sf_w6 slack-kythira_sf_w6 check-floorplan-kythira_sf_w6 early-kythira_sf_w6 abstract-w6-placed \
   route-kythira_sf_w6 check-route-kythira_sf_w6 reset-nets-w6 slack-final-kythira_sf_w6 gds-kythira_sf_w6 \
   scan-w6-kythira_sf vt-w6-kythira_sf banned-w6-kythira_sf spares-w6-kythira_sf \
   equiv-sf_bank_w6 equiv-kythira_sf_w6 \
-  bench-kythira_sf_w6_a1 synth-a1 place-a1 slack-a1 check-floorplan-a1 early-a1 \
+  bench-kythira_sf_w6_a1 synth-a1 place-a1 slack-a1 check-floorplan-a1 early-a1 abstract-a1-placed \
   route-a1 check-route-a1 reset-nets-a1 slack-final-a1 gds-a1 scan-w6-a1 spares-a1 equiv-kythira_sf_w6_a1
 
 # The power recovery pair is a fourth make job. Its RTL elaborates with

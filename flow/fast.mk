@@ -8,7 +8,7 @@ SF_BANK_FAST_FLOORPLAN_INPUTS := flow/sf_bank/floorplan.tcl flow/sf_bank/pdn.tcl
 # The top keeps every pin where release 1.1 has it.
 KYTHIRA_SF_FAST_SDC := constraints/kythira_sf_fast.sdc
 KYTHIRA_SF_FAST_FLOORPLAN_INPUTS := flow/kythira_sf/floorplan.tcl flow/kythira_sf/pdn.tcl \
-  $(wildcard flow/kythira_sf_fast/*.tsv)
+  flow/lib/release_pins.tcl flow/kythira_sf/release_pins.tsv
 
 $(eval $(call derived_pair,fast,FAST))
 

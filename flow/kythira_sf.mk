@@ -36,7 +36,7 @@ $(KYTHIRA_SF_DIR)/1_synth.v: $(KYTHIRA_SF_RTL) $(KYTHIRA_SF_SDC) $(KYTHIRA_SF_BA
 floorplan-kythira_sf: $(KYTHIRA_SF_DIR)/2_floorplan.odb
 $(KYTHIRA_SF_DIR)/2_floorplan.odb: $(KYTHIRA_SF_DIR)/1_synth.v $(KYTHIRA_SF_VIEWS) $(KYTHIRA_SF_LIB) \
     flow/kythira_sf/floorplan_stage.tcl flow/kythira_sf/floorplan.tcl flow/kythira_sf/pins.tcl \
-    flow/kythira_sf/pdn.tcl
+    flow/lib/release_pins.tcl flow/kythira_sf/release_pins.tsv flow/kythira_sf/pdn.tcl
 	$(KYTHIRA_SF_ENV) $(call pnr_step,flow/kythira_sf/floorplan_stage.tcl,$(KYTHIRA_SF_DIR)/2_floorplan.log)
 	$(call record_inputs,$@,$(KYTHIRA_SF_ENV))
 

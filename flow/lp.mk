@@ -11,7 +11,7 @@ SF_BANK_LP_CTS_INPUTS := flow/sf_bank_fast/cts.tcl
 
 KYTHIRA_SF_LP_SDC := constraints/kythira_sf.sdc
 KYTHIRA_SF_LP_FLOORPLAN_INPUTS := flow/kythira_sf/floorplan.tcl flow/kythira_sf/pdn.tcl flow/kythira_sf/pins.tcl \
-  $(wildcard flow/kythira_sf_fast/*.tcl) $(wildcard flow/kythira_sf_fast/*.tsv)
+  $(wildcard flow/kythira_sf_fast/*.tcl) flow/lib/release_pins.tcl flow/kythira_sf/release_pins.tsv
 KYTHIRA_SF_LP_PLACE_INPUTS := flow/kythira_sf_fast/place.tcl flow/kythira_sf_fast/scan.tcl
 KYTHIRA_SF_LP_CTS_INPUTS := flow/kythira_sf_fast/cts.tcl
 

@@ -7,11 +7,11 @@ SF_BANK_W6_SDC := constraints/sf_bank.sdc
 SF_BANK_W6_FLOORPLAN_INPUTS := flow/sf_bank/pdn.tcl flow/sf_bank/pins.tcl
 SF_BANK_W6_PLACE_INPUTS := flow/lib/spares.tcl
 
-# The top takes the released top's pin edges and order, and the power grid,
+# The top keeps every pin where release 3.0 has it, and takes the power grid,
 # placement and clock tree of the 1.25 GHz top.
 KYTHIRA_SF_W6_SDC := constraints/kythira_sf.sdc
-KYTHIRA_SF_W6_FLOORPLAN_INPUTS := flow/kythira_sf/floorplan.tcl flow/kythira_sf/pins.tcl flow/kythira_sf/pdn.tcl \
-  flow/kythira_sf_fast/pdn.tcl
+KYTHIRA_SF_W6_FLOORPLAN_INPUTS := flow/kythira_sf/floorplan.tcl flow/kythira_sf/pdn.tcl flow/kythira_sf_fast/pdn.tcl \
+  flow/lib/release_pins.tcl flow/kythira_sf_w6/release_pins.tsv
 KYTHIRA_SF_W6_PLACE_INPUTS := flow/kythira_sf_fast/place.tcl flow/lib/spares.tcl
 KYTHIRA_SF_W6_CTS_INPUTS := flow/kythira_sf_fast/cts.tcl
 

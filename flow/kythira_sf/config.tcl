@@ -26,13 +26,6 @@ set pin_escape_depth 0.2               ;# um of spine in front of the partition 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# PINS
-set horizontal_pin_layers {M4 M6}       ;# west and east, in the spine
-set vertical_pin_layers {M7}            ;# north and south, straight over the partitions
-set north_pin_span 60.0                 ;# AHB-Lite, centred on the die
-set south_pin_span 40.0                 ;# clocks, resets and the top's chains, likewise
-set pin_spacing_tracks 2
-
 # POWER
 set rail_width 0.018
 set spine_m5 {width 0.12 pitch 5.4 offset 0.3}

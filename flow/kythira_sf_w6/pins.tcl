@@ -1,1 +1,3 @@
-source flow/kythira_sf/pins.tcl
+# Release 3.0's abstract.
+set pin_table flow/kythira_sf_w6/release_pins.tsv
+source flow/lib/release_pins.tcl
