@@ -80,7 +80,8 @@
       "+test=ahb",
       "+test=resets",
       "+test=ordering +sram_init=ones",
-      "+test=aligned"
+      "+test=aligned",
+      "+test=entryrace"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,7 +81,7 @@
       "+test=resets",
       "+test=ordering +sram_init=ones",
       "+test=aligned",
-      "+test=freeze"
+      "+test=freeze +then=entryrace"
     ]
   },
   "spec": "doc/interface.rst",

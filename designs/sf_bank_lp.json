@@ -68,7 +68,8 @@
       "+test=ahb",
       "+test=resets",
       "+test=ordering +sram_init=ones",
-      "+test=aligned"
+      "+test=aligned",
+      "+test=entryrace"
     ],
     "instance": "dut.u_bank0"
   },

@@ -430,6 +430,7 @@ A write with [31] low disarms.
 
 A write to ENTRY_CMD ends only when the entry has been read into ENTRY_LO, ENTRY_HI and ENTRY_STATUS.
 The entry is the one that the next lookup of that set would see, including updates still in the write buffer; for a failed way it is the word as stored.
+ENTRY_LO, ENTRY_HI and ENTRY_STATUS always hold one entry, from before or from after any operation of the bank that issues while the write is under way.
 A way number of WAYS or more gets the ERROR response and changes nothing.
 
 .. list-table:: Event counters (all banks added, wrapping at 2^32)

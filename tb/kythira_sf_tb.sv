@@ -30,6 +30,7 @@ module kythira_sf_tb;
 
   // RUN SETTINGS
   string  test_name = "workload";
+  string  then_name = "";
   int     seed = 1;
   string  sram_init = "random";
   real    mclk_period = 0.8695;
@@ -1905,6 +1906,207 @@ module kythira_sf_tb;
     expect_read(A_INJECT, 32'h0, 32'h8000_fff7);
   endtask
 
+  // ENTRY READ RACES
+  localparam int RACE_KINDS = 4;
+  localparam int RACE_LINES = 48;
+
+  // Queues an ENTRY_CMD write at a rising fclk edge with the bus idle, so that its address phase
+  // is sampled at the next one, and returns the mesh cycle count due at that edge. The count is
+  // worked out from the clock periods, because a racing flit may have to be driven before the
+  // edge comes.
+  task automatic queue_entry_command(int bank, int set, int way, output int id, output longint expected_cycle);
+    ahb_request_t request = ahb_request(A_ENTRY_CMD, 1, (32'(way) << 16) | (32'(set) << 4) | 32'(bank));
+    request.id = ahb_next_id++;
+    id = request.id;
+    entry_reads_open++;
+    @(posedge fclk);
+    ahb_queue.push_back(request);
+    expected_cycle = longint'($floor(($realtime + fclk_period) / mclk_period + 0.5));
+  endtask
+
+  task automatic wait_address_phase(output longint address_cycle);
+    int waited = 0;
+    do begin
+      @(posedge fclk);
+      waited++;
+      if (waited > 100) begin
+        fail("ENTRY_CMD write never reached its address phase");
+        $display("BENCH FAIL");
+        $finish(0);
+      end
+    end while (!(ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hwrite && ahb_haddr == A_ENTRY_CMD));
+    address_cycle = mcycle;
+  endtask
+
+  task automatic finish_entry_command(int id, output bit error);
+    while (!ahb_results.exists(id)) @(posedge fclk);
+    error = ahb_results[id].error;
+    ahb_results.delete(id);
+    entry_reads_open--;
+    last_entry_cycle = mcycle;
+  endtask
+
+  // A line alone in a set that nothing has touched yet, with both predictor entries as swept, so
+  // that a hit renews its count to 3.
+  function automatic logic [41:0] race_line(int bank, ref bit taken[int]);
+    int set;
+    logic [41:0] la;
+    do begin
+      set = random_below(SETS);
+      la = line_at(bank, set, random_tag());
+    end while (model.sets.exists(bank * SETS + set) || taken.exists(bank * SETS + set) || !fresh_prediction(bank, la));
+    taken[bank * SETS + set] = 1;
+    return la;
+  endfunction
+
+  function automatic string entry_text(logic [63:0] word, bit failed);
+    return $sformatf("ENTRY_LO %08h ENTRY_HI %08h ENTRY_STATUS %0d", word[31:0], word[63:32], failed);
+  endfunction
+
+  // Reads the way that holds line with an ENTRY_CMD write, while a notice or a read lookup of the
+  // line from racer reaches the west edge offset mesh cycles after the write's address phase. The
+  // three entry registers must hold the entry from before that operation or from after it. The
+  // outcome is 0 for the entry before, 1 for the entry after and -1 for neither.
+  task automatic race_entry_read(logic [41:0] line, bit notice, int racer, int offset, string label,
+                                 output int reached, output int length, output int outcome);
+    int bank = bank_of(line);
+    int set = set_of(line);
+    int way = model.way_of(bank, set, tag_of(line));
+    logic [63:0] before_word, after_word, read_word;
+    logic [31:0] low_word, high_word, status;
+    bit before_failed, after_failed;
+    notice_rec racing_notice;
+    lookup_rec racing_lookup;
+    longint expected_cycle, address_cycle;
+    int id;
+    bit error;
+
+    outcome = -1;
+    reached = -1;
+    length = 0;
+    if (way < 0 || !model.exact_entry(bank, set, way, before_word, before_failed)) begin
+      fail($sformatf("bench: line %011h has no single known entry in bank %0d set %02h", line, bank, set));
+      return;
+    end
+
+    // the write and the racing operation
+    queue_entry_command(bank, set, way, id, expected_cycle);
+    if (notice) begin
+      plan_notice(line, racer, expected_cycle + offset);
+      racing_notice = planned_notices[$];
+    end else begin
+      plan_lookup(line, racer, 0, expected_cycle + offset);
+      racing_lookup = planned_lookups[$];
+    end
+    wait_address_phase(address_cycle);
+    finish_entry_command(id, error);
+    length = int'(mcycle - address_cycle);
+    if (error) fail($sformatf("ENTRY_CMD for bank %0d set %02h way %0d answered ERROR", bank, set, way));
+    wait_quiet(4);
+    reached = int'((notice ? racing_notice.arrival : racing_lookup.arrival) - address_cycle);
+
+    // the three registers as one entry
+    reg_read(A_ENTRY_LO, low_word, error);
+    if (error) fail("read of ENTRY_LO answered ERROR");
+    reg_read(A_ENTRY_HI, high_word, error);
+    if (error) fail("read of ENTRY_HI answered ERROR");
+    reg_read(A_ENTRY_STATUS, status, error);
+    if (error) fail("read of ENTRY_STATUS answered ERROR");
+    read_word = {high_word, low_word};
+
+    if (!model.exact_entry(bank, set, way, after_word, after_failed)) begin
+      fail($sformatf("bench: bank %0d set %02h way %0d has no single known entry after %s", bank, set, way, label));
+      return;
+    end
+    if (after_word[31:0] == before_word[31:0] || after_word[63:32] == before_word[63:32])
+      fail($sformatf("bench: %s leaves one half of bank %0d set %02h way %0d as it was, so a torn read would not show",
+                     label, bank, set, way));
+
+    if (read_word == before_word && status[0] == before_failed) outcome = 0;
+    else if (read_word == after_word && status[0] == after_failed) outcome = 1;
+    else
+      fail({$sformatf("ENTRY read raced by %s at offset %0d (write ended by %0d): bank %0d set %02h way %0d read %s, ",
+                      label, reached, length, bank, set, way, entry_text(read_word, status[0])),
+            $sformatf("expected %s before it or %s after it", entry_text(before_word, before_failed),
+                      entry_text(after_word, after_failed))});
+  endtask
+
+  // A torn read shows only when the racing operation changes both halves of the word. Module 0's
+  // presence bit is bit 31, so where only presence changes, module 0 makes the change, and the
+  // parity bit flips with it.
+  task automatic entry_race_sweep(int kind);
+    logic [41:0] line[$];
+    bit taken[int];
+    bit covered[int];
+    string label;
+    bit notice;
+    int racer;
+    int longest = 0;
+    int next = 0;
+    int seen[2] = '{0, 0};
+
+    case (kind)
+      0: begin label = "a notice from the last holder"; notice = 1; racer = 7; end
+      1: begin label = "a notice from one of two holders"; notice = 1; racer = 0; end
+      2: begin label = "a read from a new module"; notice = 0; racer = 3; end
+      default: begin label = "a read from a third module"; notice = 0; racer = 0; end
+    endcase
+
+    // one line per offset and spares, each in a set of its own
+    for (int i = 0; i < RACE_LINES; i++) begin
+      int bank = i % BANKS;
+      line.push_back(race_line(bank, taken));
+      case (kind)
+        0: plan_lookup(line[i], 7, 0);
+        1: begin
+          plan_lookup(line[i], 9, 0);
+          plan_lookup(line[i], 0, 0);
+        end
+        // a second line in the set ages the way to 4, so the read renews the count and shares the line
+        2: begin
+          plan_lookup(line[i], 7, 0);
+          plan_lookup(line_at(bank, set_of(line[i]), random_tag()), 8, 0);
+        end
+        default: begin
+          plan_lookup(line[i], 5, 0);
+          plan_lookup(line[i], 6, 0);
+        end
+      endcase
+    end
+    wait_quiet(16);
+
+    // every offset from the address phase to past the end of the write
+    for (int offset = 0; offset <= longest + 2; offset++) begin
+      for (int attempt = 0; attempt < 4 && !covered.exists(offset); attempt++) begin
+        int reached, length, outcome;
+        if (next == RACE_LINES) begin
+          fail($sformatf("bench: %s ran out of lines at offset %0d", label, offset));
+          return;
+        end
+        // An offset missed because the expected edge was off by one is tried again a few mesh
+        // cycles later, from another phase of fclk.
+        wait_mesh(attempt);
+        race_entry_read(line[next], notice, racer, offset, label, reached, length, outcome);
+        next++;
+        if (reached >= 0) covered[reached] = 1;
+        if (length > longest) longest = length;
+        if (outcome >= 0) seen[outcome]++;
+      end
+      if (!covered.exists(offset)) fail($sformatf("bench: %s never reached the west edge at offset %0d", label, offset));
+    end
+    note($sformatf("ENTRY reads raced by %s at offsets 0 to %0d: %0d gave the entry before it, %0d the entry after it",
+                   label, longest + 2, seen[0], seen[1]));
+    if (seen[0] == 0 || seen[1] == 0)
+      fail($sformatf("bench: the offsets did not span the ENTRY read raced by %s", label));
+  endtask
+
+  task automatic test_entry_race();
+    grant_limit = 24;
+    wait_mesh(10);
+    for (int kind = 0; kind < RACE_KINDS; kind++) entry_race_sweep(kind);
+    check_counters("after the ENTRY read races");
+  endtask
+
   // Mesh traffic on every bank that keeps running through the reset tests.
   task automatic background_traffic(int permille);
     build_pool(8, 14);
@@ -2322,16 +2524,8 @@ module kythira_sf_tb;
   endtask
 
   // RUN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("sram_init=%s", sram_init));
-    random_state ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
-    void'(random32());
-    $display("run %s, seed %0d, mclk %0.4f ns, fclk %0.4f ns, SRAM start %s", test_name, seed, mclk_period, fclk_period, sram_init);
-
-    if (test_name != "ordering") start_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "latency":      test_latency();
       "sameset":      test_same_set();
@@ -2340,11 +2534,35 @@ module kythira_sf_tb;
       "starve":       test_starve();
       "parity":       test_parity();
       "ahb":          test_ahb();
+      "entryrace":    test_entry_race();
       "resets":       test_resets();
       "ordering":     test_ordering();
       "aligned":      test_aligned();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sram_init=%s", sram_init));
+    random_state ^= 64'(seed) * 64'hD6E8_FEB8_6659_FD93;
+    void'(random32());
+    $display("run %s%s, seed %0d, mclk %0.4f ns, fclk %0.4f ns, SRAM start %s", test_name,
+             then_name == "" ? "" : {" then ", then_name}, seed, mclk_period, fclk_period, sram_init);
+
+    if (test_name != "ordering") start_up();
+    run_test(test_name);
+
+    // A second test starts from a mesh reset, once the first has drained.
+    if (then_name != "") begin
+      wait_quiet();
+      mesh_reset();
+      wait_swept();
+      wait_status_ready();
+      run_test(then_name);
+    end
 
     $display("%0d lookups, %0d notices, %0d responses, latency %0d..%0d cycles, %0d uncontended, %0d mesh cycles",
              lookups_sent, notices_sent, responses_seen, latency_min, latency_max, uncontended_seen, mcycle);

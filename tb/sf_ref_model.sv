@@ -995,6 +995,18 @@ package sf_ref_pkg;
       return way;
     endfunction
 
+    // The stored word and failed flag of one way, where every view of the set holds it with one count.
+    function bit exact_entry(int bank, int set, int way_id, output logic [63:0] word, output bit failed);
+      set_model sm = set_at(bank, set);
+      way_t w = sm.views[0].way[way_id];
+      word = way_word(w, w.count_low);
+      failed = w.failed;
+      if (!w.known || w.count_low != w.count_high) return 0;
+      foreach (sm.views[i])
+        if (sm.views[i].way[way_id] != w) return 0;
+      return 1;
+    endfunction
+
     function int open_views();
       int most = 1;
       foreach (sets[key]) begin

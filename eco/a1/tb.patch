@@ -8,7 +8,7 @@
  
    localparam logic [11:0] A_ID = 12'h000;
    localparam logic [11:0] A_CONFIG = 12'h004;
-@@ -1790,7 +1791,8 @@
+@@ -1791,7 +1792,8 @@
  
      // fabric registers
      expect_read(A_ID, ID_VALUE);
@@ -18,7 +18,7 @@
      expect_read(A_STATUS, 32'h1, 32'h1);
      expect_read(A_SCRATCH, 32'h0);
      expect_write(A_SCRATCH, 32'hA5C3_0F96);
-@@ -2321,6 +2323,234 @@
+@@ -2523,6 +2525,234 @@
      check_counters("after the ordering run");
    endtask
  
@@ -251,16 +251,16 @@
 +  endtask
 +
    // RUN
-   initial begin
-     void'($value$plusargs("test=%s", test_name));
-@@ -2343,6 +2573,7 @@
+   task automatic run_test(string name);
+     case (name)
+@@ -2538,6 +2768,7 @@
        "resets":       test_resets();
        "ordering":     test_ordering();
        "aligned":      test_aligned();
 +      "freeze":       test_freeze();
-       default:        fail($sformatf("unknown test %s", test_name));
+       default:        fail($sformatf("unknown test %s", name));
      endcase
- 
+   endtask
 --- a/tb/reset_x_tb.sv
 +++ b/tb/reset_x_tb.sv
 @@ -305,6 +305,10 @@
