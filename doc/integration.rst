@@ -357,24 +357,21 @@ The pictures ``runs/sf_bank_w6_spares.png`` and ``runs/kythira_sf_w6_spares.png`
 Revision A1
 -----------
 
-Revision A1 (``kythira_sf_w6_a1``) adds the counter freeze to the six-way top, which we call A0 here (plan, section Metal revision A1).
-It is a metal-only change made from the top's spare cells, over A0's ``sf_bank_w6`` partitions unchanged, and it is a drop-in for A0:
+Revision A1 (``kythira_sf_w6_a1``) adds the counter freeze to the six-way top, which we call A0 here (plan, section Revision A1).
+It is laid out from its own netlist by A0's scripts, over the same ``sf_bank_w6`` partitions, and it is a drop-in for A0:
 
-* The abstract is A0's. ``make lef-a1`` writes it from A1's routed database as A0's is written and compares the two line for line. They hold the same lines, and only the pin order differs, with the supply pins first in A1 and last in A0.
-* The outline, every pin, the partitions and every cell, fill included, stay where A0 has them, as A1's sign-off holds them.
+* The abstract is A0's. Both tops place their pins from the table of release 3.0's six-way abstract, and ``make lef-a1`` writes A1's abstract from its routed database as A0's is written and compares the two line for line. They hold the same lines, and only the pin order differs, with the supply pins first in A1 and last in A0.
+* The partitions stand where A0 has them (``make macros-a1``).
 * The timing models of each mode and corner have A0's pins and, pin by pin, the same kinds of arc. Only their values differ.
 
-A1's sign-off configuration holds every base layer and the layers V5 to Pad frozen, so the masks that A1 changes are M1 to M5 and the vias V1 to V4.
-
-The patch uses 33 of the top's 152 spare cells, 32 gates and one flop, and ``eco/a1/used_spares.txt`` lists them by name.
-The flop holds FREEZE and joins the mesh chain of ``scan_in[101]``, which grows from 753 to 754 flops and whose ``scan_out[101]`` is true where A0's is inverted, so the chip's scan patterns for that chain change.
+A1 is a layout of its own, so every mask differs from A0's, and its scan chains are stitched as A0's are, with the FREEZE flop on a mesh chain, so the chip's scan patterns for A1 are its own.
+The top keeps 152 spare cells for later metal-only changes, as A0 does.
 
 Firmware must read REVISION, CONFIG[27:24], before it uses FREEZE, CTRL[1].
-REVISION reads 1 in A1 and 0 in every released part, where CTRL[1] is ignored and reads 0 (interface note, section Revision A1: counter freeze).
+REVISION reads 1 in A1 and 0 in every other part, where CTRL[1] is ignored and reads 0 (interface note, section Revision A1: counter freeze).
 
 ``make handoff-w6-a1`` gathers A1's GDS, LEF, routed netlist, SPEF, resolved SDC of each mode and timing models of each mode under ``build/handoff/kythira_sf_w6_a1``, once ``make lef-a1`` has passed, and the partition's views under ``build/handoff/sf_bank_w6``.
 A1 hands over no views in the flow's own mode, so the chip times both modes with the mode models.
-A1 is signed off in release 3.1 (commit e985116).
 
 Known limits
 ------------

@@ -771,6 +771,8 @@ The north row is mirrored so that every partition faces the spine.
 The spine holds the top's logic in data-flow order: ingress at the west end, the steering and request buses along it, the counters and register block in the middle, the west merge in the middle and the east merge with M1 at the east end.
 AHB-Lite enters on the north edge and runs down the middle channel, and the clocks and resets enter from the south the same way.
 The scan ports of each column sit on the south edge below it and run north on M7, so no scan wire runs along the spine.
+Each edge keeps its pins in bit order, on M4 and M6 at the west and east edges and on M7 at the north and south edges.
+The pins are placed from a table of the released abstract and held FIRM (``flow/kythira_sf/release_pins.tsv``, written from release 1.1's top abstract), so every rebuild of the top keeps the abstract that the chip holds.
 
 The partitions block M1 to M6, M7 runs north to south and M8 and M9 hold the grid, so every west-to-east wire of the top runs in the spine on M2, M4 or M6.
 The worst cut lies between the third and fourth columns, where the west half's merged stream and the responses of the third column travel east to the east merge.
@@ -1126,7 +1128,7 @@ The west-to-east merge is about 104 um shorter than the released one.
 
 The spine's wire count does not depend on the ways, so its height stays 32.4 um.
 The pins keep the released edges and order: requests and notices west, the response east, AHB-Lite north, clocks, resets and the top's chains south in the middle, and each partition column's chains south below it.
-They are placed by region on the new edges (``flow/kythira_sf/pins.tcl``), so the derivative has its own abstract, which the integration notes give.
+The derivative has its own abstract, which the integration notes give, and its pins are placed from the table of release 3.0's six-way abstract (``flow/kythira_sf_w6/release_pins.tsv``).
 
 Reset repeaters and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1161,13 +1163,13 @@ Where a case needs lines predicted dead, it fills the set and, below six ways, e
 The design files of the derivative pass ``SF_WAYS=6`` to the RTL and the bench.
 The revision also added directed tests for every predictor address bit, a forwarded count of zero in every way, and a failed way looked up again in the next cycle, which catch the two mutants that survived at the 1.25 GHz top (``runs/w6.rst``, section Survivors of the 1.25 GHz top).
 
-Metal revision A1
------------------
+Revision A1
+-----------
 
 The 1 MB part's performance firmware derives rates from several event counters, which the fabric reads one at a time while they keep counting.
 Revision A1 adds CTRL[1] FREEZE and reads 1 in CONFIG[27:24] (REVISION), as the interface note specifies in its section Revision A1: counter freeze.
-It is a metal-only change of release 3.0's six-way top (A0), made from the top's spare cells, so every cell and its place, fill included, the partitions, the outline and the pins stay A0's, and the chip keeps the part's base masks.
-The level is ``kythira_sf_w6_a1``, the top alone over release 3.0's ``sf_bank_w6`` views.
+The level is ``kythira_sf_w6_a1``, the top alone over the six-way partitions, laid out by the six-way top's own stages from A1's netlist.
+Its outline, pins and partition places are A0's, so it is a drop-in for the six-way top, and the entry-read mend of the partitions makes every mask of the part new, A0's and A1's alike.
 
 Function
 ~~~~~~~~
@@ -1175,26 +1177,17 @@ Function
 FREEZE is a mesh-domain register loaded by a CTRL write, as the counter clear is.
 While it is 1, each counter's clock-gate enable is held low unless a clear or a mesh reset is under way, so events at the counters' input stage are lost and the pending carry waits.
 A read adds the pending carry as before, so every read returns one value while frozen.
-We gate the enables rather than hold the events at the input stage: the input stage's 44 registers take their reset through nets shared with the credit logic and the mesh registers, so holding them would mean moving about 55 reset pins, where the enables need one gate each behind an inverter that A0 already has.
-The RTL change is a patch in ``eco/a1`` that make applies to copies of ``rtl/`` and ``tb/``; the released configurations never see it.
+The enables are gated rather than the events held at the input stage, because the input stage's 44 registers take their reset through nets shared with the credit logic and the mesh registers, where each enable takes one gate.
+The RTL change is a patch in ``eco/a1`` that make applies to copies of ``rtl/`` and ``tb/``, and the other configurations never see it.
 
-Feasibility count
-~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-From A0's routed netlist and DEF (``runs/a1.rst``): each enable is an inverter of an AND5 (the idle term), so a NOR of the idle term and the hold term replaces that inverter on the enable pin.
-The hold term is FREEZE and not clear, one NAND and one inverter in each group that holds enables.
-FREEZE's next state is an AOI22 of (CTRL write and not reset) with wdata[1] and (neither that nor reset) with FREEZE, with its terms from the handshake's start term, the index and write registers and the reset tree; the spare flop holds the complement, so its QN is FREEZE.
-The read-back is a NAND into snapshot[1]'s data, and CONFIG[24] reads CONFIG like ID through a new select on one OA331 input.
-That is 32 gates and the flop.
-The counters, registers and AHB slave lie between x = 240 and 280 um, where three of the 19 groups stand; the enables take most of those, and the FREEZE flop and its next state go one to two groups east.
-
-Layout and timing
-~~~~~~~~~~~~~~~~~
-
-A script maps the difference of the A1 and A0 synthesized netlists onto the chosen spares, by query, and stops if the endpoints it changes are not exactly the comparison's.
-The router then works in a scratch session where every untouched net is special, on M2 to M5; a net that gains pins keeps its A0 wire and gets a branch to its nearest old pin, and a held net that blocks a new wire is routed again.
-The router laid about 1.8 mm of wire on M2 to M4, with five held nets routed again to clear new wires. One of those had a V5 via onto M6 in A0, so V5 and M6 change at that via. Keeping such nets held is still open (``runs/a1.rst``).
-Timing is closed by the choice of groups and of spare buffers alone, with no other cell touched; the paths and figures are in ``runs/a1.rst``.
+A1 is synthesized as the six-way top is, from the patched copies, and laid out by the six-way top's floorplan, placement, clock tree, routing and fill scripts, with its pins from the same table of release 3.0's six-way abstract.
+Its abstract is written as A0's and compared with it line for line (``make lef-a1``), and its partitions stand where A0's do (``make macros-a1``).
+The top keeps its own 152 spare cells for later metal-only changes.
+Release 3.1 built A1 instead as a metal-only change of release 3.0's routed top, from 32 of its spare gates and one spare flop (``runs/a1.rst``).
+Those stages read the cells of that one layout, so they stay outside the build in ``flow/a1_metal.mk`` with their scripts in ``flow/kythira_sf_w6_a1/``, and run at commit 5989f77.
 
 Power recovery of the 1.15 GHz part
 ------------------------------------
@@ -1279,12 +1272,16 @@ The package takes WAYS from the define ``SF_WAYS``, and 12 when it is absent, so
 The reason is the derivative's size, which the architects set at six ways for the 1 MB part, and the specification's WAYS parameter could otherwise be changed only by editing the package.
 The released levels build without the define, and their DEF files rebuilt byte for byte from the changed package (commit e4472c3).
 
-Revision A1 (the counter freeze of the six-way part) leaves the frozen RTL and testbench as they are: its change request is the firmware's need for one instant's counts, and its RTL and bench live as patches in ``eco/a1``.
+Revision A1 (the counter freeze of the six-way part) leaves the RTL and testbench as they are: its change request is the firmware's need for one instant's counts, and its RTL and bench live as patches in ``eco/a1``.
 
 A second change to the frozen RTL is the define ``SF_LP`` of the power recovery.
 Its reason is the power report of release 1.1's ECO partition, whose sign-off run puts 71.46 mW of 79.56 mW in the macros, most of it clock edges of idle macros.
 It touches ``sf_tag_ram.sv`` and ``sf_pred_ram.sv``, which gain a clock gate and a ``scan_mode`` input, and ``sf_bank_way.sv`` and ``sf_bank_predictor.sv``, which connect that input; none of them is in A1's patch.
 Without the define the released partition synthesizes to the same netlist, byte for byte (commit 678e47b).
+
+A third change mends the entry read. Its reason is a failing test: an ENTRY_CMD read raced by a notice or lookup of the same set returned ENTRY_LO from one entry and ENTRY_HI and ENTRY_STATUS from another.
+It touches ``sf_bank_response.sv`` alone, which keeps the high word and failed flag of the first of the two bank reads (section Top details).
+Every partition level changes, so every level of every part is laid out again from it (``runs/entry_read.rst``).
 
 .. list-table::
    :header-rows: 1
