@@ -1907,7 +1907,7 @@ module kythira_sf_tb;
   endtask
 
   // ENTRY READ RACES
-  localparam int RACE_KINDS = 4;
+  localparam int RACE_KINDS = 5;
   localparam int RACE_LINES = 48;
 
   // Queues an ENTRY_CMD write at a rising fclk edge with the bus idle, so that its address phase
@@ -1963,18 +1963,21 @@ module kythira_sf_tb;
     return $sformatf("ENTRY_LO %08h ENTRY_HI %08h ENTRY_STATUS %0d", word[31:0], word[63:32], failed);
   endfunction
 
-  // Reads the way that holds line with an ENTRY_CMD write, while a notice or a read lookup of the
-  // line from racer reaches the west edge offset mesh cycles after the write's address phase. The
+  // Reads the way that holds line with an ENTRY_CMD write, while a notice or a read lookup of
+  // racing_line from racer reaches the west edge offset mesh cycles after the write's address
+  // phase. The racing line is the read line itself or a line in another set of the same bank. The
   // three entry registers must hold the entry from before that operation or from after it. The
   // outcome is 0 for the entry before, 1 for the entry after and -1 for neither.
-  task automatic race_entry_read(logic [41:0] line, bit notice, int racer, int offset, string label,
-                                 output int reached, output int length, output int outcome);
+  task automatic race_entry_read(logic [41:0] line, logic [41:0] racing_line, bit notice, int racer, int offset,
+                                 string label, output int reached, output int length, output int outcome);
     int bank = bank_of(line);
     int set = set_of(line);
     int way = model.way_of(bank, set, tag_of(line));
-    logic [63:0] before_word, after_word, read_word;
+    int racing_set = set_of(racing_line);
+    logic [63:0] before_word, after_word, read_word, racing_word;
     logic [31:0] low_word, high_word, status;
-    bit before_failed, after_failed;
+    bit before_failed, after_failed, racing_failed;
+    string read_text;
     notice_rec racing_notice;
     lookup_rec racing_lookup;
     longint expected_cycle, address_cycle;
@@ -1989,13 +1992,22 @@ module kythira_sf_tb;
       return;
     end
 
+    // An operation on another set leaves the entry as it was, so the racing set's word at the same
+    // way must have another high half for a high half taken from the wrong word to show.
+    if (racing_set != set && (!model.exact_entry(bank, racing_set, way, racing_word, racing_failed)
+                              || racing_word[63:32] == before_word[63:32])) begin
+      fail($sformatf("bench: bank %0d set %02h way %0d has no known high half other than set %02h's, so a wrong high half would not show",
+                     bank, racing_set, way, set));
+      return;
+    end
+
     // the write and the racing operation
     queue_entry_command(bank, set, way, id, expected_cycle);
     if (notice) begin
-      plan_notice(line, racer, expected_cycle + offset);
+      plan_notice(racing_line, racer, expected_cycle + offset);
       racing_notice = planned_notices[$];
     end else begin
-      plan_lookup(line, racer, 0, expected_cycle + offset);
+      plan_lookup(racing_line, racer, 0, expected_cycle + offset);
       racing_lookup = planned_lookups[$];
     end
     wait_address_phase(address_cycle);
@@ -2018,17 +2030,20 @@ module kythira_sf_tb;
       fail($sformatf("bench: bank %0d set %02h way %0d has no single known entry after %s", bank, set, way, label));
       return;
     end
-    if (after_word[31:0] == before_word[31:0] || after_word[63:32] == before_word[63:32])
+    if (racing_set == set && (after_word[31:0] == before_word[31:0] || after_word[63:32] == before_word[63:32]))
       fail($sformatf("bench: %s leaves one half of bank %0d set %02h way %0d as it was, so a torn read would not show",
                      label, bank, set, way));
 
+    read_text = $sformatf("ENTRY read raced by %s at offset %0d (write ended by %0d): bank %0d set %02h way %0d read %s, ",
+                          label, reached, length, bank, set, way, entry_text(read_word, status[0]));
     if (read_word == before_word && status[0] == before_failed) outcome = 0;
     else if (read_word == after_word && status[0] == after_failed) outcome = 1;
+    else if (racing_set != set)
+      fail({read_text, $sformatf("expected %s, which the read of set %02h leaves as it was",
+                                 entry_text(before_word, before_failed), racing_set)});
     else
-      fail({$sformatf("ENTRY read raced by %s at offset %0d (write ended by %0d): bank %0d set %02h way %0d read %s, ",
-                      label, reached, length, bank, set, way, entry_text(read_word, status[0])),
-            $sformatf("expected %s before it or %s after it", entry_text(before_word, before_failed),
-                      entry_text(after_word, after_failed))});
+      fail({read_text, $sformatf("expected %s before it or %s after it", entry_text(before_word, before_failed),
+                                 entry_text(after_word, after_failed))});
   endtask
 
   // A torn read shows only when the racing operation changes both halves of the word. Module 0's
@@ -2036,10 +2051,12 @@ module kythira_sf_tb;
   // parity bit flips with it.
   task automatic entry_race_sweep(int kind);
     logic [41:0] line[$];
+    logic [41:0] racing_line[$];
     bit taken[int];
     bit covered[int];
     string label;
     bit notice;
+    bit other_set = 0;
     int racer;
     int longest = 0;
     int next = 0;
@@ -2049,13 +2066,15 @@ module kythira_sf_tb;
       0: begin label = "a notice from the last holder"; notice = 1; racer = 7; end
       1: begin label = "a notice from one of two holders"; notice = 1; racer = 0; end
       2: begin label = "a read from a new module"; notice = 0; racer = 3; end
-      default: begin label = "a read from a third module"; notice = 0; racer = 0; end
+      3: begin label = "a read from a third module"; notice = 0; racer = 0; end
+      default: begin label = "a read of another set of the bank"; notice = 0; racer = 3; other_set = 1; end
     endcase
 
     // one line per offset and spares, each in a set of its own
     for (int i = 0; i < RACE_LINES; i++) begin
       int bank = i % BANKS;
       line.push_back(race_line(bank, taken));
+      racing_line.push_back(line[i]);
       case (kind)
         0: plan_lookup(line[i], 7, 0);
         1: begin
@@ -2067,9 +2086,14 @@ module kythira_sf_tb;
           plan_lookup(line[i], 7, 0);
           plan_lookup(line_at(bank, set_of(line[i]), random_tag()), 8, 0);
         end
-        default: begin
+        3: begin
           plan_lookup(line[i], 5, 0);
           plan_lookup(line[i], 6, 0);
+        end
+        // module 7's presence bit is in ENTRY_HI, and the racing read's set stays empty until it issues
+        default: begin
+          plan_lookup(line[i], 7, 0);
+          racing_line[i] = race_line(bank, taken);
         end
       endcase
     end
@@ -2086,7 +2110,7 @@ module kythira_sf_tb;
         // An offset missed because the expected edge was off by one is tried again a few mesh
         // cycles later, from another phase of fclk.
         wait_mesh(attempt);
-        race_entry_read(line[next], notice, racer, offset, label, reached, length, outcome);
+        race_entry_read(line[next], racing_line[next], notice, racer, offset, label, reached, length, outcome);
         next++;
         if (reached >= 0) covered[reached] = 1;
         if (length > longest) longest = length;
@@ -2094,10 +2118,15 @@ module kythira_sf_tb;
       end
       if (!covered.exists(offset)) fail($sformatf("bench: %s never reached the west edge at offset %0d", label, offset));
     end
-    note($sformatf("ENTRY reads raced by %s at offsets 0 to %0d: %0d gave the entry before it, %0d the entry after it",
-                   label, longest + 2, seen[0], seen[1]));
-    if (seen[0] == 0 || seen[1] == 0)
-      fail($sformatf("bench: the offsets did not span the ENTRY read raced by %s", label));
+    if (other_set) begin
+      note($sformatf("ENTRY reads raced by %s at offsets 0 to %0d: %0d gave the entry unchanged",
+                     label, longest + 2, seen[0]));
+    end else begin
+      note($sformatf("ENTRY reads raced by %s at offsets 0 to %0d: %0d gave the entry before it, %0d the entry after it",
+                     label, longest + 2, seen[0], seen[1]));
+      if (seen[0] == 0 || seen[1] == 0)
+        fail($sformatf("bench: the offsets did not span the ENTRY read raced by %s", label));
+    end
   endtask
 
   task automatic test_entry_race();
