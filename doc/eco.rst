@@ -46,18 +46,21 @@ The partition's abstract is the frozen one, since the outline and pins do not ch
      - Other changes
      - Changed share of cells
    * - ``sf_bank``
-     - 338 (315 INVx1, 19 OAI22x1, 4 AOI22x1)
-     - none; setup held at +10.4 ps on the new RC
-     - 0.84% of 40,063
+     - 134 (133 INVx1, 1 AOI22x1)
+     - none
+     - 0.33% of 40,302
    * - ``kythira_sf``
-     - 88 (79 INVx1, 9 OAI22x1)
-     - in release 1.1, 292 cells resized and 81 added, most of them for the 40 ps setup aim, and the reset inputs routed again
-     - 1.37% of 27,185
+     - 221 (201 INVx1, 20 OAI22x1)
+     - no cell resized, added or moved, ``frst_n`` routed again and ``mrst_n`` left on its frozen route
+     - 0.94% of 23,619
 
-The higher capacitance cost the partition about 24 ps of setup slack and the top about 20 ps before repair; the top's worst path, through the west response merge, missed by 12 ps.
-Sign-off's extraction reads that path about 15 ps slower than the routed repair's own, because it puts a straight run's coupling on the run's far end, so the top's ECO asks the repair for 20 ps of setup margin, which one round of repair gave.
+The figures are those of the ECO of 452ea92, release 4.1.
+The ECO logs (``7_eco.log``) give the number of instances swapped at each level, and a comparison of the frozen and ECO DEF files splits them by cell.
+The changed shares are those of the two ECO sign-off runs.
+On these layouts the repair changed no other cell at either level.
+Sign-off read the partition's setup slack at SS as +30.2 ps frozen and +22.3 ps on the new RC, and the top's as +69.1 ps frozen and +56.2 ps after the ECO.
 The flow's timing reports read parasitics made the way sign-off makes them, so the ECO's slack check sees what sign-off sees (``runs/extraction_correlation.rst``).
-Figures and sign-off results are in the ECO run record (``runs/eco.rst``).
+The ECO run record (``runs/eco.rst``) holds the figures of release 1.1's ECO.
 
 Sign-off of the ECO
 -------------------
@@ -71,7 +74,8 @@ The banned cells' own LEF is read as well, only so that the frozen layout can be
 Results
 -------
 
-The release 1.1 run (clean-clone ``make signoff SIGNOFF_ARGS=--release`` of 370168d, ``runs/signoff_full.rst``) gave SIGNOFF PASS for both ECO configurations on the updated kit:
+The release 4.1 run, a clean-clone ``make signoff SIGNOFF_ARGS=--record`` of 452ea92, lost its first sign-off of ``sf_bank_eco`` when the machine ran out of memory, and ``kythira_sf_eco`` then failed the power, IR and levels checks, which read the partition's report.
+Both were signed off again in the same clone, one at a time, and gave SIGNOFF PASS and SIGNOFF PASS (``runs/entry_read.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -80,23 +84,23 @@ The release 1.1 run (clean-clone ``make signoff SIGNOFF_ARGS=--release`` of 3701
      - ``sf_bank_eco``
      - ``kythira_sf_eco``
    * - setup slack (func, SS), hold slack (FF)
-     - +25.7 ps, +12.7 ps
-     - +34.4 ps, +14.6 ps
+     - +22.3 ps, +14.4 ps
+     - +56.2 ps, +13.4 ps
    * - cells changed
-     - 338 resized (0.84%)
-     - 81 added, 292 resized, 18 moved (1.37%)
+     - 134 swapped (0.33%)
+     - 221 swapped, none added or moved (0.94%)
    * - banned cells left
      - 0
      - 0
    * - static IR drop (VDD), power
-     - 0.56%, 79.6 mW
-     - 1.97%, 641.9 mW with the partitions
+     - 0.39%, 80.06 mW
+     - 1.98%, 646.13 mW with the partitions
    * - flat timing of the ECO pair
      - 
-     - +10.4 ps setup, +13.3 ps hold
+     - +16.6 ps setup, +13.7 ps hold (``make flat-timing-eco``)
    * - outline, pins, macros
      - unchanged
      - unchanged
 
-The partitions' drop and the top's add to 2.53% of the 3% a rail.
-In the same run ``make kit-update`` banned 16 cells and scaled 9 figures of ``setRC.tcl`` and 2,005 rows of the extraction rules, and ``make kit-update-check`` passed.
+The partitions' drop and the top's add to 2.37% of the 3% a rail.
+In that run ``make kit-update`` banned 16 cells and scaled 9 figures of ``setRC.tcl`` and 2,005 rows of the extraction rules, and ``make kit-update-check`` passed on the same kit in our own checks of 452ea92.

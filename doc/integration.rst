@@ -5,16 +5,19 @@ Kythira-SF is placed on the chip as one hard block, ``kythira_sf``, at every hom
 It contains the eight ``sf_bank`` partitions and the spine between them, and the chip sees only its abstract, timing views, netlist, parasitics, constraints and GDS.
 We hand over the ECO layout on the updated kit, and ``make handoff-eco`` gathers its GDS, LEF, slow, typical and fast Liberty views, routed netlist, SPEF and SDC under ``build/handoff/kythira_sf_eco``.
 
-The block is signed off: one clean-clone ``make signoff SIGNOFF_ARGS=--release`` of commit 370168d, release 1.1, gave SIGNOFF PASS for both levels, frozen and ECO, with every check of our own passing (run record Whole sign-off runs, section Release 1.1 run).
+Release 4.1 is commit 452ea92.
+Its whole sign-off run, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone, gave SIGNOFF PASS for the frozen pair, and the ECO pair passed in second runs in the same clone after the first partition run was ended by the machine running out of memory (``runs/entry_read.rst``).
+The README carries the verdict of each configuration.
 
-Layout figures below are read from the ECO layout and views (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``), which the release run of 370168d rebuilt byte for byte, and we call them the ECO views.
-Release 1.1 changed only the ECO top's routing of ``frst_n`` and ``mrst_n`` and its repair, so the abstract and the pins are those of release 1.0.
+Layout figures below are read from the ECO layout and views of 452ea92 (``kythira_sf.lef``, ``final.def``, ``kythira_sf_{slow,typical,fast}.lib`` and ``7_eco.v``), and we call them the ECO views.
+Figures of our own checks come from a build of the same commit outside the release clone, whose DEF files and views match those of the release run byte for byte.
+Every level was laid out again for release 4.1, and the top places its pins from the table of release 1.1's abstract, so the abstract and the pins are those of release 1.1, unchanged since release 1.0 (``make abstract-released``).
 
 Outline and placement
 ---------------------
 
 The abstract is a block macro of 624.996 x 342.36 um (213,974 um2) with its origin at the south-west corner.
-The ECO kept the frozen outline, pins and partition placement, so the frozen and ECO abstracts are identical, and the ECO sign-off's frozen check passed.
+The ECO kept the frozen outline, pins and partition placement, so the frozen and ECO abstracts of 452ea92 are identical byte for byte, and the ECO top's frozen check passed in the release 4.1 run.
 The abstract declares no symmetry, and we expect the block placed unrotated, with the west edge toward the mesh router and the east edge toward the home agent, because the link budgets assume those neighbours.
 
 The partitions stand in two rows of four, the south row at y = 2.16 um and the north row mirrored at y = 187.38 um, with the 32.4 um spine of the top's logic between them.
@@ -81,18 +84,19 @@ The specification allows a static drop of 3% a rail, and the drops of the partit
 The plan shares it as 1% to the partition and 2% to the top (section Power grid and IR drop).
 Sign-off computes each level's drop with ideal supplies at that level's own pins, the M9 straps for the top, so the chip's drop down to the M9 pins comes on top of these figures.
 
-===============  =========  ======  =========
-Layout and rail  Partition  Top     Together
-===============  =========  ======  =========
-frozen, VDD      0.549%     1.967%  2.516%
-frozen, VSS      0.502%     1.935%  2.437%
-ECO, VDD         0.561%     1.970%  2.531%
-ECO, VSS         0.513%     1.937%  2.451%
-===============  =========  ======  =========
+===============  ============  ============  ============
+Layout and rail  Partition     Top           Together
+===============  ============  ============  ============
+frozen, VDD      0.390%        1.979%        2.369%
+frozen, VSS      0.407%        1.947%        2.354%
+ECO, VDD         0.390%        1.982%        2.372%
+ECO, VSS         0.407%        1.950%        2.357%
+===============  ============  ============  ============
 
-The figures are those of the release 1.1 run (``make ir-sum`` and ``make ir-sum-eco`` on its sign-off runs).
-The top's drop of 1.97% leaves little of its 2% share.
-The ECO block drew 641.9 mW with the workload's activity, each partition counted at 79.56 mW, and the analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
+The figures are those of the release 4.1 run's sign-off of each level, the ECO pair's from their second runs, added as ``make ir-sum`` and ``make ir-sum-eco`` add them.
+The top's drop of 1.98% leaves little of its 2% share.
+In the same runs the ECO block drew 646.1 mW with the workload's activity, each partition counted at 80.06 mW, and the frozen block 645.1 mW.
+The analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_256x32``.
 
 Clocks
 ------
@@ -100,14 +104,15 @@ Clocks
 ==========  ========  ====================  =====  ====  ==========================================
 Clock       Port      Period                Setup  Hold  Insertion delay, SS / TT / FF (ns)
 ==========  ========  ====================  =====  ====  ==========================================
-mesh        ``mclk``  0.8695 ns (1.15 GHz)  26 ps  8 ps  0.43 to 0.48 / 0.33 to 0.38 / 0.28 to 0.32
-fabric      ``fclk``  2.5 ns (400 MHz)      75 ps  8 ps  0.14 to 0.21 / 0.11 to 0.16 / 0.09 to 0.13
+mesh        ``mclk``  0.8695 ns (1.15 GHz)  26 ps  8 ps  0.39 to 0.51 / 0.30 to 0.40 / 0.25 to 0.34
+fabric      ``fclk``  2.5 ns (400 MHz)      75 ps  8 ps  0.08 to 0.12 / 0.07 to 0.10 / 0.06 to 0.09
 scan shift  both      10 ns (100 MHz)       75 ps  8 ps
 ==========  ========  ====================  =====  ====  ==========================================
 
 Setup and hold are the clock uncertainties of the constraints, which also derate cells and wires by 5%.
-The insertion delays are the block's own clock trees from the pin to the registers, as the ECO views state them, and the chip's clock tree must balance them.
-The top's clock skew was 18.8 ps on the ECO layout (20.8 ps frozen) in the release 1.1 run.
+The insertion delays are the block's own clock trees from the pin to the registers, as the ECO views of 452ea92 state them, and the chip's clock tree must balance them.
+Each range runs from the lowest value of the view's ``min_clock_tree_path`` arcs to the highest of its ``max_clock_tree_path`` arcs, over both edges and every input slew that the view tabulates.
+In the release 4.1 run the top's clock skew was 22.6 ps on the ECO layout and 20.3 ps on the frozen one.
 
 ``fclk`` is asynchronous to ``mclk``, and the chip must time no path between them.
 Inside the block every crossing is either a level through a two-flop synchronizer or a bus that the register handshake holds stable while its request or acknowledge crosses (plan, section Clocks and modes).
@@ -139,10 +144,11 @@ A mesh register write in progress when ``frst_n`` falls may or may not take effe
 With both resets together each domain behaves as it does alone.
 
 Each reset pin reaches its synchronizers over about 157 um of wire inside the block, from the south edge to the spine, with no buffer of the block on the way.
-The first buffers of both stand in the spine's bottom row, ``rebuffer55`` (``frst_n``) at x = 310.72 um and ``rebuffer56`` (``mrst_n``) at x = 311.53 um, y = 156.06 and 156.33 um.
-In the ECO layout, which ships, the resets run apart from ``fclk``: ``frst_n`` on M7 at x = 312.40 um beyond the M7 VDD strap, and ``mrst_n`` on M5 in the channel under that strap.
-Their coupling to ``fclk`` fell from 5.1 fF each to under 0.1 fF, and the largest coupling to a net that switches in functional mode is 2.2 fF, on ``frst_n``.
-The router still estimates, from the length of the unbuffered run alone, that switching neighbours could move them by up to 0.68 of the supply ahead of the synchronizers' clear pins (run record Reset inputs and crosstalk at the top).
+The first buffers of both stand in the spine's bottom row, ``rebuffer42`` (``frst_n``) at x = 311.69 um, y = 156.33 um and ``rebuffer43`` (``mrst_n``) at x = 310.07 um, y = 156.06 um.
+In the ECO layout, which ships, neither reset runs beside ``fclk``, which goes north on M7 at x = 312.34 um, east of the M7 VDD strap (x = 311.69 to 312.23 um).
+``frst_n`` runs on M5 under that strap at x = 311.92 um, and ``mrst_n`` on M7 at x = 310.22 um.
+In sign-off's extraction of the ECO top in the release 4.1 run, each reset carries at most 0.11 fF of coupling in all, and the largest coupling to a net that switches in functional mode is 0.06 fF, from ``frst_n`` to ``fclk``.
+The router's repair in the ECO of 452ea92 still estimates, from the length of the unbuffered run alone, that switching neighbours could move them by up to 0.68 of the supply ahead of the synchronizers' clear pins (run record Reset inputs and crosstalk at the top).
 The request therefore stands: the chip must drive ``mrst_n`` and ``frst_n`` from a buffer placed beside their pins, of BUFx4 strength or more, and keep them steady while the block runs.
 
 ==============================  =====================================================================
@@ -187,17 +193,18 @@ Scan
 The block has full scan, and every chain stays in one clock domain (plan, section Scan).
 ``scan_out[n]`` ends the chain that ``scan_in[n]`` starts.
 
-============================  =====  ========  ========
-Chains (bits of ``scan_in``)  Clock  Flops     Output
-============================  =====  ========  ========
-[12b+10:12b] of bank b        mclk   659 each  inverted
-[12b+11] of bank b            mclk   660       true
-[96]                          mclk   752       true
-[102:97]                      mclk   753 each  inverted
-[103]                         fclk   102       true
-============================  =====  ========  ========
+================================================  =====  ========  ========
+Chains (bits of ``scan_in``)                      Clock  Flops     Output
+================================================  =====  ========  ========
+[12b] and [12b+6] of bank b                       mclk   661 each  inverted
+[12b+5:12b+1] and [12b+11:12b+7] of bank b        mclk   662 each  true
+[96]                                              mclk   752       true
+[102:97]                                          mclk   753 each  inverted
+[103]                                             fclk   102       true
+================================================  =====  ========  ========
 
-The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``), and the release 1.1 run shifted all 104 chains of both the frozen and the ECO netlists, the longest of 753 flops, in 817 mclk and 166 fclk cycles.
+The lengths and output polarity are those that the scan shift check traced in ``build/scan/kythira_sf/`` (``chains.txt`` and ``shift.log``) on the netlists of 452ea92.
+Our scan shift checks of that commit (``make scan-kythira_sf`` and ``make scan-eco-kythira_sf``) shifted all 104 chains of both the frozen and the ECO netlists, the longest of 753 flops, in 817 mclk and 166 fclk cycles, and found the same chains in both.
 
 The test ports are used as follows:
 
@@ -212,23 +219,24 @@ Timing views and port budgets
 ======================  ======  =============  ===================  ===================
 View                    Corner  Conditions     mclk minimum period  fclk minimum period
 ======================  ======  =============  ===================  ===================
-``kythira_sf_slow``     SS      0.63 V, 100 C  820.5 ps             797.1 ps
-``kythira_sf_typical``  TT      0.70 V, 25 C   639.6 ps             560.5 ps
-``kythira_sf_fast``     FF      0.77 V, 0 C    551.9 ps             429.5 ps
+``kythira_sf_slow``     SS      0.63 V, 100 C  821.1 ps             772.2 ps
+``kythira_sf_typical``  TT      0.70 V, 25 C   593.4 ps             535.0 ps
+``kythira_sf_fast``     FF      0.77 V, 0 C    484.3 ps             404.8 ps
 ======================  ======  =============  ===================  ===================
 
 Each view was written in a session of its own from the routed ECO database and its SPEF, on the updated kit, with the partitions' ECO views inside.
 With several corners loaded, every view would take the slow corner's clock-to-output and hide hold misses at the chip.
+The minimum periods are the ``minimum_period`` arcs of each view's clock pins, here and for the parts below, read from the views of 452ea92.
 The SRAMs have a typical timing view only, derated by 10% (twice the cells' 5%), so the slow and fast figures are estimates.
 The kit has one set of extraction rules, which the ECO sign-off uses at every corner.
-The top's ECO sign-off in the release 1.1 run read setup slack +0.034 ns and hold slack +0.015 ns, with the partitions timed by their own views; flat timing of the ECO pair read +10.4 ps and +13.3 ps.
+The top's ECO sign-off in the release 4.1 run read setup slack +0.056 ns and hold slack +0.013 ns, with the partitions timed by their own views, and our flat timing of the ECO pair of 452ea92 (``make flat-timing-eco``) read +16.6 ps and +13.7 ps.
 
 These views are written in the flow's own mode, with functional clocks and no driving cell, and the top is timed over the partitions' views of the same kind.
 They carry hold arcs and no setup arcs for ``mrst_n``, ``frst_n``, ``scan_en`` and ``scan_mode``, because the flow's constraints leave the setup of these ports to the shift mode.
 For the chip we therefore also hand over one model of each sign-off mode and corner, ``kythira_sf_func_{slow,typical,fast}`` and ``kythira_sf_shift_{slow,typical,fast}``, written with ``SIGNOFF_MODE`` set, which carry the resets' recovery arcs.
 The chip should time its functional mode with the ``func`` models and its shift mode with the ``shift`` models.
 ``make model-check`` times the routed ECO top flat, with every partition copy as its own netlist and parasitics, and as its model, with the same constraints in each mode at SS and FF, and compares the times at every port.
-Model and flat timing agree within 8.0 ps for every port group (west links, east link, AHB-Lite, resets and scan), against a limit of 10 ps; the model shows each port as a lumped pin capacitance, which accounts for most of that.
+On the layouts of 452ea92, model and flat timing agree within 8.4 ps for every port group (west links, east link, AHB-Lite, resets and scan), against a limit of 10 ps; the model shows each port as a lumped pin capacitance, which accounts for most of that.
 The model sessions leave out exceptions given with ``-through`` or ``-to``, among them the maximum delay from ``mrst_n`` into ``fclk``, so paths under them are modelled tighter than they are.
 
 The block was closed against these budgets, counted from the mean arrival of the clock at its registers.
@@ -246,7 +254,7 @@ every port in shift                                      shift  25% (2.5 ns)  25
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF.
 In the functional mode sign-off takes each link budget as both the latest and the earliest arrival.
-Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed in the release 1.1 run.
+Its shift mode times hold with every input changing right at the clock's mean arrival, and that passed at the ECO top in the release 4.1 run.
 The hand-off SDC files (``LEVEL.func.sdc`` and ``LEVEL.shift.sdc``) were read on each level's routed database and written back by the timer, so every budget is a number and they need no other file.
 Their budgets keep ``-reference_pin`` on the block's own register clock pins, so they serve with the block's netlist, not with the Liberty model.
 
@@ -267,9 +275,9 @@ For the faster part the chip therefore changes only the clock and the timing mod
 ======================  ======  ===================  ===================
 View                    Corner  mclk minimum period  fclk minimum period
 ======================  ======  ===================  ===================
-``kythira_sf_slow``     SS      756.9 ps             761.2 ps
-``kythira_sf_typical``  TT      546.2 ps             528.1 ps
-``kythira_sf_fast``     FF      467.5 ps             403.3 ps
+``kythira_sf_slow``     SS      758.2 ps             920.7 ps
+``kythira_sf_typical``  TT      540.2 ps             632.2 ps
+``kythira_sf_fast``     FF      431.0 ps             474.3 ps
 ======================  ======  ===================  ===================
 
 The reset inputs of the fast part each meet a BUFx4 repeater halfway up the channel between ``u_bank1`` and ``u_bank2``, on two short rows with their own taps, so the router no longer flags them (run record The 1.25 GHz grade, section Reset repeaters).
@@ -294,15 +302,15 @@ It has its own timing views and models, which the chip must take in place of the
 ======================  ======  ===================  ===================
 View                    Corner  mclk minimum period  fclk minimum period
 ======================  ======  ===================  ===================
-``kythira_sf_slow``     SS      797.5 ps             740.5 ps
-``kythira_sf_typical``  TT      568.0 ps             525.2 ps
-``kythira_sf_fast``     FF      460.0 ps             407.9 ps
+``kythira_sf_slow``     SS      779.3 ps             817.2 ps
+``kythira_sf_typical``  TT      552.1 ps             562.8 ps
+``kythira_sf_fast``     FF      458.1 ps             424.3 ps
 ======================  ======  ===================  ===================
 
-On sign-off's workload the block draws 374.5 mW, each partition 46.1 mW, against 641.9 mW and 79.56 mW for the released part, and its static drop is 1.14% at the top and 0.39% in a partition (1.53% together on VDD).
-The saving rests on the SRAM models, which charge 1.345 pJ on every clock edge whether the macro is enabled or not; a gated macro sees an edge only in its enabled cycles, about a quarter of them.
-A real memory states its idle-edge energy apart, so the power figure is an estimate, and the chip's power budget should be set from the memory's own data.
-The specification's analysis figures of 2.0 and 1.0 mW a macro, which the IR analysis adds for every cycle, stay in the figures above.
+In the release 4.1 run the lp pair drew 46.21 mW a partition and 375.76 mW at the top on the workload, against 79.95 and 645.1 mW for the frozen pair, and its static drop on VDD was 0.54% in the partition and 1.14% at the top, 1.68% together.
+Its power saving rests on the SRAM models, which charge 1.345 pJ on every clock edge whether the macro is enabled or not; a gated macro sees an edge only in its enabled cycles, about a quarter of them.
+A real memory states its idle-edge energy apart, so the pair's power figure is an estimate, and the chip's power budget should be set from the memory's own data.
+The IR analysis adds the specification's figures of 2.0 and 1.0 mW a macro for every cycle, gated or not.
 
 The six-way part
 ----------------
@@ -321,9 +329,9 @@ The derivative has its own abstract:
 ======================  ======  ===================  ===================
 View                    Corner  mclk minimum period  fclk minimum period
 ======================  ======  ===================  ===================
-``kythira_sf_slow``     SS      818.3 ps             860.8 ps
-``kythira_sf_typical``  TT      576.0 ps             593.1 ps
-``kythira_sf_fast``     FF      463.9 ps             444.4 ps
+``kythira_sf_slow``     SS      787.5 ps             845.4 ps
+``kythira_sf_typical``  TT      570.8 ps             588.5 ps
+``kythira_sf_fast``     FF      461.9 ps             448.2 ps
 ======================  ======  ===================  ===================
 
 The reset inputs each meet a BUFx4 repeater halfway up the channel between ``u_bank1`` and ``u_bank2``, as in the 1.25 GHz part, so the part needs no more than the BUFx4 driver that its constraints assume.
@@ -360,11 +368,12 @@ Revision A1
 Revision A1 (``kythira_sf_w6_a1``) adds the counter freeze to the six-way top, which we call A0 here (plan, section Revision A1).
 It is laid out from its own netlist by A0's scripts, over the same ``sf_bank_w6`` partitions, and it is a drop-in for A0:
 
-* The abstract is A0's. Both tops place their pins from the table of release 3.0's six-way abstract, and ``make lef-a1`` writes A1's abstract from its routed database as A0's is written and compares the two line for line. They hold the same lines, and only the pin order differs, with the supply pins first in A1 and last in A0.
+* The abstract is A0's. Both tops place their pins from the table of release 3.0's six-way abstract, and ``make lef-a1`` writes A1's abstract from its routed database as A0's is written and compares the two line for line. On the layouts of 452ea92 the two files are identical byte for byte.
 * The partitions stand where A0 has them (``make macros-a1``).
 * The timing models of each mode and corner have A0's pins and, pin by pin, the same kinds of arc. Only their values differ.
 
 A1 is a layout of its own, so every mask differs from A0's, and its scan chains are stitched as A0's are, with the FREEZE flop on a mesh chain, so the chip's scan patterns for A1 are its own.
+In our scan checks of 452ea92 (``make scan-w6-a1`` and ``make scan-w6-kythira_sf``), chain [99] holds 754 flops with a true output in A1 and 753 flops with an inverted output in A0, and every other chain has the same length and polarity in both.
 The top keeps 152 spare cells for later metal-only changes, as A0 does.
 
 Firmware must read REVISION, CONFIG[27:24], before it uses FREEZE, CTRL[1].
@@ -380,5 +389,5 @@ Known limits
 * A way that fails parity stays failed, and reported as present in every module, until the sweep of the next mesh reset.
 * The AHB-Lite slave serves word transfers only. Byte, halfword and unaligned transfers get the ERROR response.
 * The SRAMs have no layout in the kit, so the GDS holds them as empty cells and DRC and LVS take them as black boxes. The top's LVS traces its metal to the partition pins and does not look inside.
-* DRC ran on drawn shares of the windows: on the ECO layouts, about 880 of the top's 2,205 windows in three draws and about 114 of the partition's 256 in five, all passing (run record Whole sign-off runs, section DRC coverage).
+* DRC ran on drawn shares of the windows. In the release 4.1 run it passed on 441 of the ECO top's 2,205 windows and on 52 of each partition's 256, frozen and ECO.
 * The router's estimate of a glitch on the reset inputs stays at 0.68 of the supply, as the section Resets says. Clearing it needs a repeater partway up their run, and so rows in the south channel or the reset pins moved, in a later layout.

@@ -486,6 +486,116 @@ Each row is one run that decided something. Slack is in ps at the slow corner (s
      - 0 router violations; routing and DRC pass
      - 625.0 x 342.4 um
      - 5989f77
+   * - release 4.1 run, partition
+     - sf_bank
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 79.95 mW)
+     - +30.2
+     - 0
+     - +14.2
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um
+     - 452ea92
+   * - release 4.1 run, top
+     - kythira_sf
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 645.11 mW); flat +29.8 / +13.7
+     - +69.1
+     - 0
+     - +13.4
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 452ea92
+   * - release 4.1 run, partition ECO
+     - sf_bank_eco
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 80.06 mW, second run after the first was ended out of memory)
+     - +22.3
+     - 0
+     - +14.4
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um
+     - 452ea92
+   * - release 4.1 run, top ECO
+     - kythira_sf_eco
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 646.13 mW, second run; flat +16.6 / +13.7)
+     - +56.2
+     - 0
+     - +13.4
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 452ea92
+   * - release 4.1 run, fast partition
+     - sf_bank_fast
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 84.52 mW)
+     - +27.2
+     - 0
+     - +13.6
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um
+     - 452ea92
+   * - release 4.1 run, fast top
+     - kythira_sf_fast
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 682.49 mW); flat +34.7 / +14.4 at 0.8 ns
+     - +48.4
+     - 0
+     - +13.9
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 452ea92
+   * - release 4.1 run, six-way partition
+     - sf_bank_w6
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 46.68 mW)
+     - +42.5
+     - 0
+     - +13.7
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 126.36 x 110.70 um
+     - 452ea92
+   * - release 4.1 run, six-way top
+     - kythira_sf_w6
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 379.21 mW); flat +51.2 / +14.7
+     - +89.1
+     - 0
+     - +14.3
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 520.8 x 258.1 um
+     - 452ea92
+   * - release 4.1 run, A1
+     - kythira_sf_w6_a1
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 378.97 mW); flat +51.2 / +14.6
+     - +50.3
+     - 0
+     - +14.6
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 520.8 x 258.1 um
+     - 452ea92
+   * - release 4.1 run, lp partition
+     - sf_bank_lp
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 46.21 mW)
+     - +26.5
+     - 0
+     - +13.1
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 152.82 x 152.82 um
+     - 452ea92
+   * - release 4.1 run, lp top
+     - kythira_sf_lp
+     - GDS, clean-clone ``make signoff SIGNOFF_ARGS=--record`` (PASS, 375.76 mW); flat +43.6 / +13.2, shift hold +13.2
+     - +99.3
+     - 0
+     - +13.6
+     - not judged
+     - 0 router violations; routing and DRC pass
+     - 625.0 x 342.4 um
+     - 452ea92
 
 Records
 -------
@@ -504,4 +614,5 @@ Records
 * `w6.rst`: the six-way derivative, its floorplans, the reset repeaters' rows in its channel, the spare cells and its worst paths by class.
 * `a1.rst`: metal revision A1, its feasibility count, the patch cell by cell, its routing and new paths, and its sign-off runs.
 * `lp.rst`: the power recovery of the 1.15 GHz part, its baseline breakdown, the macro clock gates and their paths, and the levers not taken.
+* `entry_read.rst`: the entry read's mend, its test, what laying every level out again moved, and the release 4.1 run.
 * `signoff.csv`: the main figures of the last whole sign-off run of each level, written by the sign-off command itself (``make signoff SIGNOFF_ARGS=--record``); its record check compares later runs with it.

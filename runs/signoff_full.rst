@@ -426,6 +426,11 @@ The fast chain finished first; the released chain's mutant and coverage runs set
 Commit 7beb2e1 differs from 5fe7be2 in documents only.
 Two later commits share code that had been copied (the close-up command in make, and the banned-cell list of the fast configurations); the fast levels rebuilt to the release's DEF, LEF and Liberty byte for byte, and ``.ci/run`` alone on a fresh clone of 1d20c4c passed 68 of 68 steps in 1,232 s.
 
+Release 4.1 run
+---------------
+
+The release 4.1 run of 452ea92, with the second runs of the ECO pair, is recorded with the entry read's mend (``runs/entry_read.rst``, section Whole sign-off run).
+
 Release 4.0 run
 ---------------
 
