@@ -75,7 +75,7 @@ Results
 -------
 
 The release 4.1 run, a clean-clone ``make signoff SIGNOFF_ARGS=--record`` of 452ea92, lost its first sign-off of ``sf_bank_eco`` when the machine ran out of memory, and ``kythira_sf_eco`` then failed the power, IR and levels checks, which read the partition's report.
-Both were signed off again in the same clone, one at a time, and gave SIGNOFF PASS and SIGNOFF PASS (``runs/entry_read.rst``):
+Both were signed off again in the same clone, one at a time, and both gave SIGNOFF PASS (``runs/entry_read.rst``):
 
 .. list-table::
    :header-rows: 1
