@@ -146,6 +146,7 @@ Not run or not checked
 
 * The whole sign-off run is of commit 452ea92. The fifth race (7202d5b) and this record came after it. CI's steps ran the bench, coverage and mutant checks on the fifth race at the released, six-way, A1 and lp configurations, and the bench alone at the 1.25 GHz pair; no gate-level simulation ran it.
 * ``.ci/run`` was not timed alone for this release. A clean-clone run of 6deaf0c (the files of 7202d5b) passed its selftest and six bench steps beside the sign-off run and was then stopped, since it had run the machine out of memory. Its other 140 steps ran one at a time at low priority in a working build whose final DEF files equal the release clone's, and passed; the two proofs of the lp partition ran out of their time budget at that priority and passed when run again alone.
+  That build still held a router report of the ECO top from an earlier layout. Alone on a clean clone of ef6bb0a, ``.ci/run`` failed ``eco-check-route-kythira_sf`` for want of that report, since the top's ECO repair routes nothing on these layouts, and passed its other 146 steps in 2,867 s. From a7aeca9 the edits' detailed route writes the report; the ECO top's DEF is unchanged by it. A clean-clone ``.ci/run`` of a7aeca9, alone, passed all 147 steps in 2,721 s (45 minutes), over the 30-minute aim.
 * The races read way 0 of a set holding one or two lines, with one racing operation and an otherwise idle bank. No race has two operations between the reads, a failed way (where ENTRY_STATUS would change) or a racing set that holds a different presence.
 * The mend relies on the register block sending the high read right after its own low read to the same bank, which holds for every path of its state machine, including an aborted read, but no assertion checks it.
 * The fabric clock's own slack was not taken for this release. Sign-off's timing passes every clock at every level.
